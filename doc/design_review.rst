@@ -1,0 +1,149 @@
+HORNET-LPM design review
+========================
+
+The plan was reviewed against the requirements before design work, by working
+concrete cases through it and recomputing its budgets. The revised plan was
+reviewed again in the same way. Each row gives a failing case that was found,
+its severity, the change made to the plan and the test or run that covers it.
+The rules themselves are in the HORNET-LPM specification and the HORNET-LPM
+interface.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 10 31 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A /24 changes next hop some 300 commands after it was written. The
+       9-bit epoch has wrapped, the new write looks older and is refused, and
+       lookups keep the old next hop.
+     - Serious
+     - Order comes from the holds and from lanes working in command order.
+       The epoch only shows that an entry is unchanged between a read and its
+       write.
+     - Bench run ``epoch``, ``make model``
+   * - 2
+     - A delete-last is followed at once by an insert under the same /16, or
+       by a change of the covering route. Both go into the block, and the
+       write-back then loses them.
+     - Serious
+     - The write-back waits until no lane holds work for the block, and later
+       commands under or over the /16 are held until it is done.
+     - Bench run ``blocks``, ``make model``
+   * - 3
+     - Two /24 inserts under one /16 that holds a route arrive one cycle apart.
+       Both take a block, so one block and one route are lost.
+     - Serious
+     - The hold on the first-level index starts at the edge that accepts the
+       command.
+     - Bench run ``blocks``, ``make model``
+   * - 4
+     - One flow sends the same key in every cycle. Its banks never serve their
+       lanes, and updates under them wait for ever.
+     - Serious
+     - Each bank port answers repeated addresses from two copies of its last
+       words read. Distinct entries of one bank in more than half its cycles
+       remain a stated limitation, counted by ``LANE_WAIT``.
+     - Bench run ``single_flow``
+   * - 5
+     - A /24 delete under a first-level route allocates, fills and flips a
+       block that is never freed. 64 such deletes fill the table.
+     - Serious
+     - The delete ends with NOT_FOUND and changes nothing. A delete whose
+       replacement is not shorter ends with BAD_REPLACEMENT.
+     - Bench run ``errors``
+   * - 6
+     - The reset reaches the logic two edges late, so commands are accepted
+       into logic that is about to reset. Lookups in the first cycles after
+       release get no stated answer.
+     - Serious
+     - Transfer outputs are forced low from the synchronizer, and the shortest
+       reset, the loss of work in flight and each port's first transfer after
+       release are specified. Clock gates are open during reset.
+     - Bench runs ``core_reset`` and ``ring_reset``
+   * - 7
+     - The kit's RAM models OR each write into the old word and give an
+       unknown word on a cycle without a read. The clear and every route change
+       read back wrong.
+     - Serious
+     - Own simulation models with a plain write and read data in the cycle
+       after a read, which is the only cycle sampled.
+     - Every bench run on RTL, gate-level bench
+   * - 8
+     - A ring read overlaps a core reset and returns a cleared word with OK, or
+       a write lands after the reset.
+     - Moderate
+     - A sticky core-reset flag on the ring side fails the access. Read data is
+       held in ring flops, and the core takes a new request only after seeing
+       the request low.
+     - Bench run ``core_reset``
+   * - 9
+     - A double-bit error on the first-level entry of a /24 insert. A pointer
+       cannot be told from a route, and a guess loses a block.
+     - Moderate
+     - The command ends with UNCORRECTABLE, changes nothing and records the
+       entry in ``DBE_INDEX``.
+     - Bench run ``ecc``
+   * - 10
+     - At a height over width above 1.65 the sensor keep-out reaches above the
+       second-level row into the band.
+     - Moderate
+     - A south strip of about 10 um under the row keeps the keep-out inside it
+       at every ratio from 1.6 to 1.8.
+     - Floorplan check in CI
+   * - 11
+     - A hot key takes bank cycles during the clear after reset and stops it.
+     - Minor
+     - Lookups read no bank until the clear is done, and are answered as
+       misses.
+     - Bench run ``core_reset``, which times the clear
+   * - 12
+     - An insert is refused with TABLE_FULL although a block leaves quarantine
+       a few cycles later.
+     - Minor
+     - The insert waits for a quarantined block and is refused only when none
+       is free or in quarantine.
+     - Bench run ``blocks``
+   * - S1
+     - A lane writes an address in the cycle after a lookup read it from the
+       bank. The lookup's copy is inserted with the old word and stays stale.
+     - Serious
+     - A lane write is compared with the reads that are not yet in a copy, and
+       its data replaces the bank's word.
+     - Bench run ``copies``, ``make model``
+   * - S2
+     - The ready and valid outputs are gated by the first synchronizer stage,
+       which may be metastable, so a port can open or close on an unresolved
+       level.
+     - Serious
+     - Outputs are forced low from stage 2, and the logic is reset from
+       stage 3.
+     - Bench runs ``core_reset`` and ``ring_reset``
+   * - S3
+     - A double-bit error midway through a range is met after writes were
+       made, so the command cannot end with the table unchanged.
+     - Moderate
+     - The entry is skipped and the command ends with PARTIAL, with the entry
+       recorded. UNCORRECTABLE is given only before the first write.
+     - Bench run ``ecc``
+   * - S4
+     - An entry with a double-bit error is skipped by every command and can
+       only be rewritten by a core reset.
+     - Moderate
+     - A repair command writes the entry without reading it.
+     - Bench run ``ecc``
+   * - S5
+     - With every block in use, an insert after a delete-last succeeds or
+       fails depending on whether the write-back came first.
+     - Minor
+     - Block availability is decided in command order and counts the blocks
+       due back from earlier delete-last commands.
+     - Bench run ``blocks``
+
+No fault was found in the area and outline, the pin counts per edge, the lookup
+stages at 833 ps, the port budgets, the lane access counts for uniform keys at
+16 and 8 lanes, or the ``VDD_SNS`` budget.

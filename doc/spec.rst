@@ -1,0 +1,909 @@
+HORNET-LPM specification
+========================
+
+HORNET-LPM is one IPv4 longest-prefix-match slice of the switch. It answers
+one lookup in every core cycle, 9 cycles after the request, and applies route
+inserts and deletes from the table manager while lookups go on. Routes of
+length 0 to 24 are kept in a 16/8 expanded table of 16,384 first-level entries
+and 64 second-level blocks of 256 entries.
+
+The block is one flat level, ``hornet_lpm``, in ASAP7. It contains 16
+single-port banks of ``fakeram7_2048x39`` for the two table levels, two
+``fakeram7_64x21`` macros for the free-block list and the block owners, and the
+thermal and droop sensor ``hornet_sensor`` as instance ``u_sensor``. The core
+clock ``clk_core`` runs at 1.2 GHz. The register ring runs on ``clk_ring`` at
+200 MHz, asynchronous to the core clock. The ports, the command and completion
+words, the ring frames and the registers are specified in the HORNET-LPM
+interface.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 22 12 46
+
+   * - Unit
+     - Module
+     - Count
+     - Function
+   * - Lookup pipeline
+     - ``lpm_lookup``
+     - 1
+     - Request fan-out, first-level select, second-level request,
+       second-level select and result.
+   * - Bank port and arbiter
+     - ``lpm_bank_port``
+     - 16
+     - Gives its bank to the lookup, else to the writer lane, corrects every
+       word read and keeps copies of the last words read by lookups.
+   * - Update sequencer
+     - ``lpm_update_sequencer``
+     - 1
+     - Checks commands, holds overlapping ones, expands each into per-bank
+       work, runs the clear and returns completions.
+   * - Writer lane
+     - ``lpm_writer_lane``
+     - ``WRITER_LANES``
+     - Reads, checks and writes the entries of its banks.
+   * - Block allocator
+     - ``lpm_block_allocator``
+     - 1
+     - Keeps the free-block list and the block owners, and quarantines freed
+       blocks.
+   * - Ring node
+     - ``lpm_ring_node``
+     - 1
+     - Ring protocol, registers and counters, sensor control and the crossing
+       to the core domain.
+
+Sizes and types are kept in the package ``lpm_pkg``. ``WRITER_LANES`` is 16 in
+the plan, and 8 is the other accepted value. SRAMs, clock gates and
+synchronizers sit behind the wrappers ``lpm_sram_2048x39``, ``lpm_sram_64x21``,
+``lpm_clock_gate`` and ``lpm_sync``.
+
+The kit's simulation models of both RAMs OR a write into the old word and give
+an unknown word on a cycle without a read, so the project has a model of each,
+under the macro's name. Both write the whole word and give read data in
+the cycle after a read, and the read data is unknown in every other cycle.
+Every user of a RAM samples its read data only in the cycle after the read.
+
+The sign-off limits use these names:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Item
+     - Name
+   * - Top module
+     - ``hornet_lpm``
+   * - Clocks
+     - ``clk_core`` (1.2 GHz) and ``clk_ring`` (200 MHz)
+   * - Resets, active low
+     - ``rst_core_n`` and ``rst_ring_n``
+   * - Modes
+     - ``func`` and ``shift``
+   * - Bench figures
+     - ``update_interval_cycles``, ``writer_lanes`` and
+       ``lookup_latency_cycles``
+
+Tables
+------
+
+Entry word
+~~~~~~~~~~
+
+Every entry of both levels is one 39-bit codeword. Bits 31 to 0 hold the data
+and bits 38 to 32 the check bits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 38:32
+     - check
+     - SEC-DED check bits
+   * - 31:30
+     - kind
+     - 00 empty, 01 route, 10 pointer, 11 unused (read as a miss)
+   * - 29:25
+     - length
+     - Stored prefix length of a route, 0 to 24
+   * - 24:16
+     - epoch
+     - Version of the entry, incremented by each write modulo 512
+   * - 15:0
+     - value
+     - Next hop of a route, or block number of a pointer (bits 5:0)
+
+The code is a Hamming code over the 32 data bits with six check bits, and a
+seventh check bit for the parity of the whole word. Every check bit is an even
+parity, so the all-zero word is a valid codeword and reads as an empty entry
+with epoch 0. A single-bit error is corrected and a double-bit error is
+detected.
+
+Bank mapping
+~~~~~~~~~~~~
+
+The key is address bits 29 to 8 (22 bits). Both levels interleave their entries
+over eight banks on the low index bits, so that a range spreads evenly over the
+banks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 22 30
+
+   * - Level
+     - Index
+     - Bank
+     - Bank address
+   * - First, 16,384 entries
+     - ``key[21:8]``
+     - ``key[10:8]`` (banks 0 to 7)
+     - ``key[21:11]``
+   * - Second, 64 blocks of 256
+     - ``{block, key[7:0]}``
+     - ``8 + key[2:0]`` (banks 8 to 15)
+     - ``{block[5:0], key[7:3]}``
+
+A first-level route of length p (p at most 16) covers 2^(16-p) consecutive
+indices, so a /13 has one index in each first-level bank and a prefix of length
+2 or less covers all 16,384. A second-level route of length p (17 to 24) covers
+2^(24-p) entries of its block. A /17 is 128 entries, 16 in each second-level
+bank, a /21 is one entry in each bank and a /24 is one entry.
+
+Lookup pipeline
+---------------
+
+A lookup uses one first-level bank and, when that entry is a pointer, one
+second-level bank. Its bank port always gives it the bank, so a lookup never
+waits and the latency is fixed. The request registered at edge t gives its
+result from the output register at edge t+8, which the consumer samples at edge
+t+9.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 64
+
+   * - Edge
+     - Place
+     - Work
+   * - t
+     - west edge
+     - Input register
+   * - t+1
+     - north channels
+     - First-level request registered at the bank port of bank ``key[10:8]``
+   * - t+2
+     - first-level bank
+     - Read, unless a copy matched
+   * - t+3
+     - north channels
+     - Corrected first-level word registered at the bank port
+   * - t+4
+     - south channels
+     - 8:1 select of the first-level word, second-level request registered at
+       the bank port of bank ``8 + key[2:0]``
+   * - t+5
+     - second-level bank
+     - Read, unless a copy matched or the first-level word is not a pointer
+   * - t+6
+     - south channels
+     - Corrected second-level word registered at the bank port
+   * - t+7
+     - band
+     - Second-level select and the choice between the levels (spare stage)
+   * - t+8
+     - west edge
+     - Output register
+
+The second-level address is ``{block, key[7:3]}`` with the block from the
+first-level pointer. The result follows from the word that the lookup ends on.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Word
+     - Result
+   * - Route
+     - hit 1, next hop = value, length = stored length
+   * - Empty, unused (kind 11), or double-bit error
+     - hit 0, next hop 0, length 0
+   * - Pointer at the first level
+     - The second-level entry decides
+   * - Pointer at the second level
+     - hit 0, next hop 0, length 0
+
+Stage t+7 is the one spare. It may be moved to whichever boundary placed timing
+shows to be the worst, and the latency stays 9. The edges of the copy rule below
+then count from the bank read.
+
+Bank port and arbiter
+---------------------
+
+Each of the 16 banks has a bank port. The bank is a single-port RAM with one
+access per cycle. In each cycle the lookup gets the bank when it needs it, and
+otherwise the lane's request is granted. A lookup needs the bank when its
+registered request is for this bank, missed both copies and the clear is done.
+A second-level request exists only when the first-level word is a pointer.
+
+Every word read, by a lookup or by a lane, is corrected in the bank port before
+its register. A corrected word gives a one-cycle pulse on ``bank_sbe`` and a
+word with a double-bit error a pulse on ``bank_dbe``. A lookup treats a
+double-bit error as a miss. Lanes receive the flag with the word.
+
+Last-read copies
+~~~~~~~~~~~~~~~~
+
+Each bank port keeps two copies of the last words read by lookups, each with a
+valid bit, the bank address (11 bits) and the corrected data (32 bits). A word
+is inserted when the lookup's corrected word is registered. It goes into the
+copy that already holds its address, or else replaces the copy that was
+inserted earlier. A word with a double-bit error is not inserted, and lane reads
+are not inserted. All copies are invalid after a core reset.
+
+The request registered at t+1 is compared, in the cycle that follows, with the
+copies as they stand after edge t+1. On a match the lookup takes no bank cycle
+and the lane may have the bank at t+2. A flow that repeats one key therefore
+leaves both of its banks to their lanes.
+
+Copies and lane writes keep to one rule, given here for the first-level edges.
+The second-level edges are three later.
+
+- A lane write updates every copy that holds its address, at the same edge.
+- A lookup answered from a copy takes the copy's data at edge t+2, with a lane
+  write of that edge to the same address applied. A lane write of edge t+3 to
+  the same address replaces that data in its t+3 word.
+- A lookup that reads the bank at t+2 takes a lane write of edge t+3 to the
+  same address in place of the bank's word, both in its t+3 word and in the
+  copy that it inserts.
+
+A lane write at edge t+2 cannot meet a lookup's read of that edge, because the
+lookup holds the bank. With this rule every lookup returns, for each entry it
+reads, a value that the entry held at some edge between its request and its
+result. The third point keeps a copy from taking the bank's old word when a lane
+writes the address right after the lookup's read.
+
+Error injection
+~~~~~~~~~~~~~~~
+
+When the ``INJECT`` register is armed for a bank, the next write to that bank
+inverts codeword bit 0 (one error) or bits 0 and 1 (two errors) as it is
+stored. The port then pulses ``inject_taken`` and the arm clears. Every write to
+a bank is a lane write, including the clear, fill, flip, write-back and repair.
+
+Lane interface
+~~~~~~~~~~~~~~
+
+Each bank port has this interface to the lane that serves it. Directions are
+seen from the lane.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 10 58
+
+   * - Signal
+     - Dir
+     - Meaning
+   * - ``lane_req_valid``
+     - out
+     - The lane wants the bank in this cycle.
+   * - ``lane_req_write``
+     - out
+     - 1 for a write, 0 for a read.
+   * - ``lane_req_address[10:0]``
+     - out
+     - Bank address.
+   * - ``lane_req_data[31:0]``
+     - out
+     - Entry data to write. The port adds the check bits.
+   * - ``lane_req_grant``
+     - in
+     - The access happens at the coming edge. It is
+       ``lane_req_valid`` and not a lookup that needs the bank.
+   * - ``lane_rsp_valid``
+     - in
+     - Read data valid. For a read at edge e the corrected word is registered
+       at e+1 and this signal is high in the cycle from e+1 to e+2.
+   * - ``lane_rsp_data[31:0]``
+     - in
+     - Corrected data.
+   * - ``lane_rsp_uncorrectable``
+     - in
+     - The read word had a double-bit error.
+
+The lane drives its requests from registers. Grant is combinational, and no
+other combinational path leads from grant back into the request of the same
+cycle than the lane's own advance.
+
+Updates
+-------
+
+A command of length 16 or less is a first-level command, and a command of
+length 17 to 24 a second-level command. The command word is given in the
+HORNET-LPM interface, Commands.
+
+Write rule
+~~~~~~~~~~
+
+An insert of prefix P of length p with next hop h makes route ``{p, h}`` of
+every entry in its range that is empty, unused or a route of stored length p
+or less. A delete of length p with replacement R (a route ``{r, h}`` with r
+less than p, or empty when no replacement is present) makes R of every route
+entry in its range whose stored length is p. Other entries are left as they
+are.
+
+At the first level a pointer is not changed by these rules. The rule is
+applied instead to all 256 entries of the block that it points to.
+
+Every write stores one more than the epoch of the word it replaces, modulo 512.
+Writes that follow no read of the entry (clear, fill and repair) store epoch 0,
+and the write-back stores one more than the epoch that the command read from F.
+Order is kept by structure, not by comparing epochs, because a 9-bit epoch
+cannot order writes that are hundreds of commands apart. The epoch only shows
+whether an entry changed between a read and the write that follows it.
+
+First-level commands
+~~~~~~~~~~~~~~~~~~~~
+
+The range of a first-level command is the indices ``P << (16-p)`` to
+``(P << (16-p)) + 2^(16-p) - 1``, with P the top p bits of the prefix. Each
+first-level lane reads, checks and writes the range's entries in its banks.
+When it meets a pointer, the 256 entries of that block go to the second-level
+lanes under the same rule.
+
+Second-level commands
+~~~~~~~~~~~~~~~~~~~~~
+
+A second-level command first reads the first-level entry
+F = ``prefix[21:8]`` through the lane of its bank. What follows depends on F.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - F
+     - Action
+   * - Pointer to block B
+     - The range ``{B, entries of P}`` (2^(24-p) entries) is written by the
+       second-level lanes under the write rule.
+   * - Not a pointer, insert
+     - A new block B is taken. The second-level lanes write all 256 entries of
+       B with F's route (F's length and next hop, or empty when F is empty or
+       unused) and the new route in its range. Then the flip follows. Once
+       every fill write is done, F is read again. If F still has the epoch and
+       content read at first, pointer(B) is written. Otherwise the fill is
+       redone from the new F.
+   * - Not a pointer, delete or delete-last
+     - The command ends with NOT_FOUND and changes nothing.
+   * - Double-bit error
+     - The command ends with UNCORRECTABLE and changes nothing.
+
+A delete-last is a delete that the table manager sends for the last route of
+length 17 to 24 under its /16. Its range is written with the delete rule. Once
+no lane holds work for B, F is written without a read with the replacement
+(route ``{r, h}`` or empty). This is the write-back. The whole block is then
+discarded, so the table manager sends a delete-last only when no other route
+of length 17 to 24 remains under the /16. B stays in quarantine for
+``QUARANTINE_CYCLES`` = 16 core cycles and then returns to the free list.
+
+A repair rewrites an entry without reading it, so that an entry with a
+double-bit error can be mended without a core reset. Its route is
+``{replacement length, next hop}``, or empty when no replacement is present.
+
+- Length 16 writes first-level entry ``prefix[21:8]``. If a block in use is
+  owned by that index, the pointer to that block is written, otherwise the
+  route.
+- Length 24 writes second-level entry ``{B, prefix[7:0]}`` with the route. F
+  is read first. F must be a pointer to B, else the command ends with
+  NOT_FOUND, and a double-bit error on F gives UNCORRECTABLE.
+
+A repaired word has epoch 0.
+
+Holds
+~~~~~
+
+Every command covers a set of first-level indices. For a first-level command
+this is its range, and for a second-level command or a repair it is the single
+index F. A command is held, and not started, from the edge that accepts it for
+as long as an earlier accepted command that is not yet completed covers one of
+the same indices. The hold therefore covers the fill and the flip of an insert
+and the write-back of a delete-last. A command that is refused for its fields
+(BAD_COMMAND or BAD_REPLACEMENT) covers no index.
+
+Lanes work on their entries in command order. A lane keeps more than one entry
+in flight, with a read ahead of the write before it, and stalls when its next
+entry is one that it has still to write. Each bank is written only by the lane
+that serves it, so an entry still has the epoch that the lane read when the lane
+writes it. The flip's second read of F makes the same check across the fill.
+With the holds in place no other command writes F during a fill, so the check
+should never fail, and the protocol models check that it does not. A command
+completes when all of its writes, and its flip or write-back, are done.
+
+Block availability
+~~~~~~~~~~~~~~~~~~
+
+The sequencer classifies second-level commands one at a time in the order they
+were accepted. An insert that needs a block counts the blocks on the free list,
+the blocks in quarantine and the blocks due back, which are the blocks of
+accepted delete-last commands that found a pointer and are not yet written
+back. If that sum, less the blocks already promised to earlier inserts, is above
+zero, the insert is promised a block and waits until one reaches the free list.
+Otherwise it ends with TABLE_FULL and changes nothing. A held second-level
+command therefore also delays the classification of later second-level
+commands. The outcome depends only on the order of the commands, not on their
+timing.
+
+Errors met by commands
+~~~~~~~~~~~~~~~~~~~~~~
+
+A double-bit error on a word that a command must read before its first write
+ends the command with UNCORRECTABLE and changes nothing. This is the entry F of
+a second-level command or of a repair of length 24, read at classification or
+at the flip. A
+double-bit error at the flip returns the filled block straight to the free list,
+because no pointer to it was written.
+
+A double-bit error on an entry of a range makes the lane skip that entry and
+apply every other entry. The command ends with PARTIAL. A skipped first-level
+entry may be a pointer, so its block is not visited. The entry's level and
+index are sent to the ring node on ``dbe_index`` for the register
+``DBE_INDEX``. When a command meets several such entries, the last one is kept.
+Such an entry reads as a miss until a repair, or the clear after a core reset,
+rewrites it.
+
+Update sequencer
+~~~~~~~~~~~~~~~~
+
+The sequencer keeps a table of the commands in flight. It checks each command's
+fields, compares its index range with those of the commands in flight to set
+the hold, classifies second-level commands, asks the allocator for blocks,
+sends per-bank work to the lanes and collects their reports. It issues the
+completion when the command's last write is done, and it runs the clear after a
+core reset.
+
+Writer lanes
+~~~~~~~~~~~~
+
+With 16 lanes, lane i serves bank i. With 8 lanes each lane serves two banks of
+the same level. Lanes 0 to 3 serve first-level banks 2j and 2j+1, and lanes 4
+to 7 serve second-level banks 8+2j and 8+2j+1, with j the lane number within its
+level. A lane makes at most one bank access per cycle. Its work is
+read-check-write for ranges, plain writes for the clear, fill, write-back and
+repair, and the read, compare and write of the flip. A cycle in which any lane
+was refused its bank is reported on ``lane_wait``.
+
+Block allocator
+~~~~~~~~~~~~~~~
+
+One ``fakeram7_64x21`` holds the free list, a queue of block numbers. The other
+holds the owner table, with each block's state (free, filling, in use or
+quarantined) and the first-level index that owns it. The allocator hands out
+promised blocks in command order, marks a block in use at its flip, starts the
+quarantine at the write-back and pushes the block onto the free list 16 cycles
+later. It reports the length of the free list on ``free_blocks`` and answers
+whether a block in use belongs to a first-level index, for the repair.
+
+Clear after reset
+~~~~~~~~~~~~~~~~~
+
+After a core reset every lane writes the all-zero word to each address of its
+banks, one write per cycle, while the allocator writes blocks 0 to 63 into the
+free list and clears the owner table. The lane writes take
+``CLEAR_CYCLES`` = 2,048 x 16 / ``WRITER_LANES`` cycles, and ``clear_done``
+rises a few cycles after the last of them. The bound seen at the ports is
+given in the HORNET-LPM interface, Reset timing. Until then lookups take no bank
+cycle.
+
+Ring node
+---------
+
+The ring node forwards the frames that are not addressed to it and answers
+those that are, as the HORNET-LPM interface, Register ring, specifies. It holds
+the ring-side registers, the control of the sensor and the core-side registers
+and counters. The sensor control sits in the ring domain next to the sensor, so
+the sensor pins need no crossing.
+
+A core register is reached by a four-phase request and acknowledge between the
+two domains, with an ``lpm_sync`` in each direction. Address, write data and
+the write bit are held stable while the request is high, and the read data is
+captured in ring-domain flops. The core side takes a new request only after it
+has seen the request low, also after a core reset. The ring side waits for the
+acknowledge to be low before it raises a new request, also after a ring reset.
+
+``rst_core_n`` enters the ring domain through a separate ``lpm_sync``. A
+sticky flag on the ring side is set when that synchronized reset is asserted
+while an access is outstanding, and it ends that access with an error. While
+the core is in reset, a started access ends at once with an error. A ring reset
+drops the request, and the core side completes its handshake when it sees the
+request low.
+
+The core-side part of the node receives these signals from the other units, all
+on ``clk_core``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 30 36
+
+   * - Signal
+     - From, to
+     - Meaning
+   * - ``clear_done``
+     - sequencer to ring node and lookup
+     - The clear is finished.
+   * - ``free_blocks[6:0]``
+     - allocator to ring node
+     - Length of the free list.
+   * - ``bank_sbe[15:0]``, ``bank_dbe[15:0]``
+     - bank ports to ring node
+     - One-cycle pulse for each corrected or uncorrectable word.
+   * - ``lane_wait``
+     - lanes (OR at the top) to ring node
+     - Some lane was refused its bank in this cycle.
+   * - ``cmd_done``
+     - sequencer to ring node
+     - A completion is issued.
+   * - ``dbe_index_valid``, ``dbe_index[14:0]``
+     - sequencer to ring node
+     - ``{level, index}`` of an uncorrectable entry met by a command.
+   * - ``inject_arm``, ``inject_two``, ``inject_bank[3:0]``
+     - ring node to bank ports
+     - The pending injection.
+   * - ``inject_taken[15:0]``
+     - bank ports to ring node
+     - The injection was applied.
+
+Sensor
+------
+
+The sensor ``hornet_sensor`` is the chip's thermal and droop monitor, one in
+each slice. It is 14 x 12 um, with its signal pins on M6, its supply pins
+``VDD_SNS`` and ``VSS`` on M7 and an obstruction on M1 to M5 over the body.
+It draws 0.2 mW from ``VDD_SNS``, a separate net at core voltage that shares
+the core ground. Its pins, timing and behaviour are given in the HORNET-LPM
+interface, Sensor.
+
+The views are written from the figures of the HORNET-LPM requirements: a LEF, a
+Liberty file for each corner (SS 0.63 V 100 C, TT 0.7 V 25 C and FF 0.77 V 0 C,
+with the 0.2 mW stated on ``VDD_SNS``), an LVS netlist with the ports only, and
+a behavioural model. The sensor has no GDS and is a black box at sign-off. The
+supply pins appear in the LEF and the LVS netlist only, not in the RTL.
+
+Reset
+-----
+
+The two domains are reset alone and alike. Each reset input enters its domain
+through an ``lpm_sync`` of two plain flops without reset, whose second stage is
+the resolved reset. One more plain register gives stage 3. The port outputs
+that start a transfer (``upd_cmd_ready``, ``upd_cpl_valid`` and
+``lkp_rsp_valid`` in the core domain, ``ring_out_frame`` in the ring domain) are
+ANDed with stage 2, and the data outputs are forced to zero with them. All
+other logic takes a synchronous reset from stage 3, so the ports close one
+cycle before the logic resets and open only after the logic runs. No output is
+gated by stage 1, which may be metastable. Clock gates are held open while
+stage 3 is low, so that gated registers see their reset.
+
+With E1 the first rising edge of the domain's clock after release, and E2, E3
+and E4 the edges that follow, stage 1 is high after E1, stage 2 after E2 and
+stage 3 after E3, and the logic first runs at E4. The edges at which each port
+closes and opens are given in the HORNET-LPM interface, Reset timing.
+
+The shortest reset holds ``rst_core_n`` or ``rst_ring_n`` low across at least 4
+rising edges of its clock, with the clock running. Work in flight when the reset
+reaches stage 2 is lost. Commands get no completion, lookups get no response
+and frames are not forwarded. A core reset clears the table, the copies, the
+allocator and the core registers, and the clear then runs. The ring domain goes
+on forwarding frames during a core reset, and the core domain goes on with
+lookups and commands during a ring reset. The sensor has no reset.
+
+Sizes and margins
+-----------------
+
+Clear time
+~~~~~~~~~~
+
+The clear writes 2,048 x 16 = 32,768 words with one write per lane per cycle.
+With 16 lanes this is 2,048 cycles (1.71 us at 1.2 GHz), and with 8 lanes 4,096
+cycles (3.41 us). Lookups take no bank cycle during the clear, so no traffic can
+lengthen it.
+
+Update interval
+~~~~~~~~~~~~~~~
+
+The target is one /17-to-/24 update per 64 cycles at 16 lanes, written as the
+interval times the lane count at most 1,024.
+
+A /17 on an existing block costs each second-level lane 16 reads and at most 16
+writes, 32 bank cycles in all. A /17 into a new block costs each second-level
+lane 32 fill writes, and the first-level lane of F one read at classification
+and one read and one write at the flip. Uniformly spread lookups take one cycle
+in eight of each bank, 8 of every 64, which leaves 56 for the lane. The 32
+cycles needed fit with 24 to spare.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 25 25 30
+
+   * - Lanes
+     - Banks per lane
+     - Lane cycles per /17
+     - Interval (cycles)
+   * - 16
+     - 1
+     - 32
+     - 64 (64 x 16 = 1,024)
+   * - 8
+     - 2
+     - 64
+     - 128 (128 x 8 = 1,024)
+
+With 8 lanes each bank still has 112 of every 128 cycles free for its lane and
+needs 32 of them, so the lane's single access per cycle sets the interval.
+
+Hot-bank limitation
+~~~~~~~~~~~~~~~~~~~
+
+A lane needs 32 of each 64 cycles of its bank. The interval therefore holds
+unless lookups read distinct entries of one bank in more than half of its
+cycles. A single flow that repeats one key at line rate is answered from the
+copies and takes no bank cycle, but three or more distinct entries of one bank
+read in turn overflow the two copies. The register ``LANE_WAIT`` counts the
+cycles in which some lane waited.
+
+Quarantine
+~~~~~~~~~~
+
+A lookup reads the first level at t+2 and the second level at t+5, 3 cycles
+later. By the copy rule, a lookup still sees a pointer only if the write-back
+of F comes at t+4 or later, so its second-level read through the old pointer
+comes at most 1 cycle after the write-back, and never more than 3. A new owner
+can write the block only after its 16 cycles of quarantine, which leaves a
+margin of 13 cycles over the 3-cycle distance. Copies of the block's words are
+updated by the new owner's fill writes, which all come before its flip.
+
+Outline
+~~~~~~~
+
+The macros take 16 x 20.33 x 166.6 = 54,192 um2 for the banks and
+2 x 5.51 x 11.2 = 123 um2 for the small macros, about 54,300 um2 in all. With
+about 8,000 um2 of standard cells (taps included) at 52% utilization the core
+area is (54,300 + 8,000) / 0.52 = 119,800 um2, taken as 120,000 um2. At a
+height over width of 1.7 this is near 265 x 450 um. The outline is fixed from
+the first placed design at RTL freeze.
+
+Each row holds eight banks of 20.33 um, 162.6 um in all, which leaves
+102.4 um of the 265 um width for the four channels. The two bank rows take
+2 x 166.6 = 333.2 um of the height. With the 10 um south strip, 106.8 um
+remain for the north strip and the band.
+
+Sensor keep-out
+~~~~~~~~~~~~~~~
+
+The sensor is centered 40% of the width from the west edge and 35% of the
+height from the south. Its keep-out is 24 x 22 um (the 14 x 12 um body with
+5 um on each side). The second-level row spans 10 to 176.6 um from the south
+edge. At 120,000 um2 the keep-out stays inside it over the whole range of
+ratios.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Height / width
+     - Width (um)
+     - Height (um)
+     - Keep-out from south (um)
+     - Keep-out from west (um)
+   * - 1.6
+     - 273.9
+     - 438.2
+     - 142.4 to 164.4
+     - 97.5 to 121.5
+   * - 1.7
+     - 265.7
+     - 451.7
+     - 147.1 to 169.1
+     - 94.3 to 118.3
+   * - 1.8
+     - 258.2
+     - 464.8
+     - 151.7 to 173.7
+     - 91.3 to 115.3
+
+At 1.8 the keep-out ends 2.9 um below the top of the row. Without the south
+strip the row would end at 166.6 um and the keep-out would cross into the band
+above a ratio of 1.65.
+
+``VDD_SNS``
+~~~~~~~~~~~
+
+The sensor draws 0.2 mW, which is 0.29 mA at the nominal 0.7 V. A drop of 1%
+is 7 mV, so the resistance from the ``VDD_SNS`` bump to the sensor pins may be
+at most 24.5 ohm.
+
+Scan shift
+~~~~~~~~~~
+
+A chain of L flops shifts in L x 5 ns at 200 MHz. The 15 core chains are
+balanced to within one flop, so the core's flops divided by 15 set the shift
+time.
+
+Floorplan
+---------
+
+From north to south the block has these regions:
+
+- A north strip holds the update interface, the sequencer, the allocator and
+  its two small macros.
+- The row of first-level banks 0 to 7 follows.
+- A horizontal band holds the lookup pipeline, with the lookup ports on the
+  west edge at its height.
+- The row of second-level banks 8 to 15 follows.
+- A south strip of about 10 um holds the ring output, the scan ports and
+  taps.
+
+Each row is four face-to-face pairs of banks, with banks in index order from
+west to east (0 and 1, 2 and 3, and so on). The banks have their pins on one
+long edge on M4, with the read data at one end, the write data in the middle
+and the address and controls at the other end. The banks are placed R0, MY, MX
+or R180 and not rotated by 90 degrees. Both rows turn their read-data pins
+toward the band, so that the 39 read bits of each bank stay short and only the
+13 address and control bits run the length of the bank.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Row
+     - West bank of a pair
+     - East bank of a pair
+   * - First level
+     - MY (pins east)
+     - R0 (pins west)
+   * - Second level
+     - R180 (pins east)
+     - MX (pins west)
+
+The channel between the two banks of a pair holds their two bank ports and
+their lanes. The banks obstruct M1 to M4, and signals may cross them on M5 to
+M7.
+
+The sensor falls in the second channel of the second-level row (banks 10 and
+11). That channel is widened to about 36 um, so that at 265 um of width the
+four channels of that row are about 27, 36, 20 and 20 um. It holds the sensor,
+its keep-out with room for pin access on both sides, and the ring node with the
+sensor control. The ring enters on the north edge above this channel and leaves
+on the south edge below it. The first-level row spreads its four channels over
+the same 102.4 um.
+
+The keep-out is a placement blockage and routing blockages on M1 to M5. The
+grid's rails and straps stop at it, and buses cross it on M6 and M7.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Edge
+     - Pins in order
+   * - West
+     - At the band's height, from north to south: ``lkp_req_valid``,
+       ``lkp_req_key[21:0]`` (bit 21 first), ``clk_core``, ``rst_core_n``,
+       ``lkp_rsp_valid``, ``lkp_rsp_hit``, ``lkp_rsp_length[4:0]``,
+       ``lkp_rsp_next_hop[15:0]`` (high bits first).
+   * - North
+     - Above the sensor channel, from west to east: ``clk_ring``,
+       ``rst_ring_n``, ``ring_in_frame``, ``ring_in_data[15:0]`` (bit 15
+       first). East of them, from west to east: ``upd_cmd_valid``,
+       ``upd_cmd_data[63:0]`` (bit 63 first), ``upd_cmd_ready``,
+       ``upd_cpl_valid``, ``upd_cpl_data[15:0]`` (bit 15 first).
+   * - South
+     - Below the sensor channel, from west to east: ``ring_out_frame``,
+       ``ring_out_data[15:0]`` (bit 15 first). East of them: ``scan_en``,
+       then ``scan_in[i]`` and ``scan_out[i]`` side by side for i from 0 to 15.
+   * - East
+     - None.
+
+Clocking and test
+-----------------
+
+``clk_core`` has one tree over every core register and the clock pins of the
+18 SRAMs, so the banks are not on a separate macro tree. ``clk_ring`` has a
+small tree over the ring-domain registers of the ring node and the sensor's
+clock pin. The two clocks are asynchronous. Register groups of 16 bits or more
+with a common enable are clock gated through ``lpm_clock_gate``, the library's
+integrated gate ``ICGx1_ASAP7_75t_R``.
+
+The crossings are the synchronizer of ``rst_core_n`` into the ring domain, the
+request and acknowledge synchronizers of the core access, and the held address,
+write data and read data of that access. Each is bounded with a
+maximum delay of one period of the receiving clock (833 ps into the core, 5 ns
+into the ring), so that the held buses settle before the synchronized request
+or acknowledge is acted on, and each has its hold check cut.
+
+Every flop is scanned, including the synchronizer flops, and the RAMs are not.
+The library's scan flops have no reset pin, so every reset in the logic is
+synchronous. There are 16 chains, each kept within one clock domain. Chains 0
+to 14 are on ``clk_core`` and chain 15 on ``clk_ring``, from ``scan_in[i]`` to
+``scan_out[i]``. The chains are stitched in layout by location after a first
+global placement, and the RTL ties ``scan_out`` low. In the ``shift`` mode both
+clocks run at 200 MHz. The test enable of every clock gate is ``scan_en``, so
+the gates are open while the chains shift.
+
+Power
+-----
+
+VDD and VSS follow the cell rows on M1 and M2. Straps on M5 and M6 run across
+the core and over the banks, whose supply pins are M4 stripes, and a mesh on M8
+and M9 carries both nets over the block. Signals use M1 to M7 only. Power
+enters from the chip's bump array above the block, modelled as VDD and VSS
+bumps alternating on a 40 um grid on M9. These bumps, not the straps, are the
+sources of the IR analysis.
+
+``VDD_SNS`` has a bump of its own on M9 above the sensor and separate straps
+down to the sensor's M7 pins. The sensor's ``VSS`` joins the core ground. The
+static drop is at most 3% on each rail, taking 4 mW for each
+``fakeram7_2048x39`` and 0.3 mW for each ``fakeram7_64x21``, and at most 1% on
+``VDD_SNS`` at the sensor pins. The RAM models have a typical view only, so
+every power and IR figure that rests on them is an estimate.
+
+Verification
+------------
+
+The self-checking testbench drives the ports as the HORNET-LPM interface
+specifies and compares every response and completion with a reference model of
+the table. It prints ``FIGURE update_interval_cycles``, ``FIGURE writer_lanes``
+and ``FIGURE lookup_latency_cycles``. It has these runs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - Contents
+   * - ``workload``
+     - One lookup per cycle on uniformly spread keys while /17 to /24 updates
+       stream. Measures the update interval and the latency, and gives the
+       activity for power.
+   * - ``single_flow``
+     - Every lookup on one /24 while /17 updates stream, measuring the
+       interval.
+   * - ``first_level``
+     - Inserts and deletes of length 0 to 16, including ranges over pointers.
+   * - ``blocks``
+     - Fill and flip, back-to-back inserts under one /16, a delete-last
+       followed at once by an insert under the same /16 and by a change of the
+       covering route, quarantine, a full table and blocks due back.
+   * - ``errors``
+     - Every refused command and its status, with the free-block count.
+   * - ``ecc``
+     - Injected single and double errors on lookups and commands,
+       UNCORRECTABLE, PARTIAL, ``DBE_INDEX`` and repair.
+   * - ``epoch``
+     - More than 1,024 commands, with repeated next-hop changes of one prefix.
+   * - ``core_reset``
+     - A core reset alone in mid-traffic with a ring access in progress,
+       accesses from the first cycle after release, and the clear's duration.
+   * - ``ring_reset``
+     - A ring reset alone in mid-traffic with a core access in progress, and a
+       frame from the first cycle after release.
+   * - ``ring``
+     - Forwarding, hop counts, every register, NO_REGISTER and a sensor
+       conversion.
+   * - ``copies``
+     - Lane writes to addresses that lookups have just read or hold in a copy.
+
+``make model`` runs two Murphi models of the update protocol outside CI. The
+message model treats the sequencer, the lanes, the allocator and the lookups
+as agents exchanging messages, and a message that a state does not expect is
+an error. The pipeline model follows the lanes, the bank ports with their
+copies and the lookups cycle by cycle, with the stalls and bypasses stated
+here. Both check ownership, data, order and deadlock. Each counterexample
+becomes a bench case.
