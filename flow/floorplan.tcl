@@ -1,0 +1,241 @@
+source [file join [file dirname [info script]] common.tcl]
+
+read_libraries
+read_verilog $netlist
+link_design $top
+read_timing
+
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+foreach lib [[ord::get_db] getLibs] {
+  set site_db [$lib findSite $site]
+  if {$site_db != "NULL"} {
+    break
+  }
+}
+set site_width [$site_db getWidth]
+set row_height [$site_db getHeight]
+
+proc um {value} {
+  return [expr {round($value * $::dbu)}]
+}
+
+proc snap {value step} {
+  return [expr {round(double($value) / $step) * $step}]
+}
+
+# outline, core up to the die edge for banks flush with it
+initialize_floorplan -site $site \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list 0 0 $die_width $die_height]
+source $tracks_script
+
+# banks, sorted by name
+set banks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] == $bank_master} {
+    lappend banks [$inst getName]
+  }
+}
+set banks [lsort -dictionary $banks]
+if {[llength $banks] != 16} {
+  error "expected 16 instances of $bank_master, found [llength $banks]"
+}
+set bank_master_db [[ord::get_db] findMaster $bank_master]
+set bank_width [expr {[$bank_master_db getWidth]}]
+set bank_height [expr {[$bank_master_db getHeight]}]
+
+# bank columns
+set die_right [um $die_width]
+set column_x {}
+set x 0
+for {set column 0} {$column < 8} {incr column} {
+  set pair [expr {$column / 2}]
+  if {$column == 7} {
+    set x [expr {(($die_right - $bank_width) / $site_width) * $site_width}]
+  } elseif {$column % 2 == 1} {
+    set x [snap [expr {$x + [um [lindex $channels $pair]]}] $site_width]
+  } elseif {$column > 0} {
+    set x [expr {int(ceil(double($x) / $site_width)) * $site_width}]
+  }
+  lappend column_x $x
+  set x [expr {$x + $bank_width}]
+}
+
+set second_row_y [snap [um $south_strip] $row_height]
+set first_row_y [snap [expr {$second_row_y + $bank_height + [um $band_height]}] $row_height]
+
+# read data toward the band
+for {set index 0} {$index < 16} {incr index} {
+  set column [expr {$index % 8}]
+  set facing_east [expr {$column % 2 == 0}]
+  if {$index < 8} {
+    set y $first_row_y
+    set orientation [expr {$facing_east ? "MY" : "R0"}]
+  } else {
+    set y $second_row_y
+    set orientation [expr {$facing_east ? "R180" : "MX"}]
+  }
+  set inst [$block findInst [lindex $banks $index]]
+  $inst setOrient $orientation
+  $inst setLocation [lindex $column_x $column] $y
+  $inst setPlacementStatus FIRM
+}
+
+# table macros
+set tables {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] == $table_master} {
+    lappend tables $inst
+  }
+}
+set north_y [expr {$first_row_y + $bank_height}]
+set pair_left [expr {[lindex $column_x [expr {2 * $table_pair}]] + $bank_width}]
+set pair_right [lindex $column_x [expr {2 * $table_pair + 1}]]
+set table_x [snap [expr {($pair_left + $pair_right) / 2}] $site_width]
+set table_y [snap [expr {($north_y + [um $die_height]) / 2}] $row_height]
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $tables] {
+  $inst setOrient R0
+  $inst setLocation $table_x $table_y
+  $inst setPlacementStatus FIRM
+  set table_x [snap [expr {$table_x + [[$inst getMaster] getWidth] + [um 4.0]}] $site_width]
+}
+
+# sensor and keep-out
+set sensor {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] == $sensor_master} {
+    lappend sensor $inst
+  }
+}
+if {[llength $sensor] != 1} {
+  error "expected one instance of $sensor_master, found [llength $sensor]"
+}
+set sensor_width [[$sensor getMaster] getWidth]
+set sensor_height [[$sensor getMaster] getHeight]
+set sensor_x [snap [expr {[um $die_width] * [lindex $sensor_center 0] - $sensor_width / 2.0}] $site_width]
+set sensor_y [snap [expr {[um $die_height] * [lindex $sensor_center 1] - $sensor_height / 2.0}] $row_height]
+$sensor setOrient R0
+$sensor setLocation $sensor_x $sensor_y
+$sensor setPlacementStatus FIRM
+
+set keepout [um $sensor_keepout]
+set keepout_box [list \
+  [expr {$sensor_x - $keepout}] [expr {$sensor_y - $keepout}] \
+  [expr {$sensor_x + $sensor_width + $keepout}] [expr {$sensor_y + $sensor_height + $keepout}]]
+odb::dbBlockage_create $block {*}$keepout_box
+foreach layer_name $keepout_layers {
+  odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer_name] {*}$keepout_box
+}
+
+# rows stop at the keep-out so that no tap lands in it; the rows next to it go too,
+# because their rails on the row edge are cut at the keep-out
+lassign $keepout_box keepout_x1 keepout_y1 keepout_x2 keepout_y2
+set keepout_y1 [expr {$keepout_y1 - $row_height}]
+set keepout_y2 [expr {$keepout_y2 + $row_height}]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMax] <= $keepout_y1 || [$box yMin] >= $keepout_y2} {
+    continue
+  }
+  if {[$box xMax] <= $keepout_x1 || [$box xMin] >= $keepout_x2} {
+    continue
+  }
+  set name [$row getName]
+  set row_site [$row getSite]
+  set orientation [$row getOrient]
+  set spacing [$row getSpacing]
+  set row_left [$box xMin]
+  set row_right [$box xMax]
+  set row_y [$box yMin]
+  odb::dbRow_destroy $row
+  set west_sites [expr {($keepout_x1 - $row_left) / $site_width}]
+  if {$west_sites > 0} {
+    odb::dbRow_create $block ${name}_west $row_site $row_left $row_y $orientation HORIZONTAL $west_sites $spacing
+  }
+  set east_left [expr {int(ceil(double($keepout_x2) / $site_width)) * $site_width}]
+  set east_sites [expr {($row_right - $east_left) / $site_width}]
+  if {$east_sites > 0} {
+    odb::dbRow_create $block ${name}_east $row_site $east_left $row_y $orientation HORIZONTAL $east_sites $spacing
+  }
+}
+
+# taps
+tapcell -distance $tap_distance \
+  -tapcell_master $tap_cell \
+  -endcap_master $tap_cell \
+  -halo_width_x $macro_halo \
+  -halo_width_y $macro_halo
+
+# pins by edge and order
+proc expand_ports {names} {
+  set ports {}
+  foreach name $names {
+    if {$name == "scan_pairs"} {
+      set count [llength [get_ports scan_in[*]]]
+      for {set bit 0} {$bit < $count} {incr bit} {
+        lappend ports "scan_in\[$bit\]" "scan_out\[$bit\]"
+      }
+    } elseif {[llength [get_ports -quiet $name]] == 1} {
+      lappend ports $name
+    } else {
+      set bits [llength [get_ports $name\[*\]]]
+      for {set bit 0} {$bit < $bits} {incr bit} {
+        lappend ports "$name\[$bit\]"
+      }
+    }
+  }
+  return $ports
+}
+
+proc place_edge_pins {names edge from to} {
+  set ports [expand_ports $names]
+  set layer [expr {$edge == "west" ? $::pin_layer_horizontal : $::pin_layer_vertical}]
+  set grid [$::block findTrackGrid [[ord::get_db_tech] findLayer $layer]]
+  if {$edge == "west"} {
+    lassign [$grid getGridPatternY 0] origin count pitch
+  } else {
+    lassign [$grid getGridPatternX 0] origin count pitch
+  }
+  set step [expr {($to - $from) / double([llength $ports] + 1)}]
+  set position [expr {$from + $step}]
+  foreach port $ports {
+    set track [expr {($origin + round(($position * $::dbu - $origin) / $pitch) * $pitch) / double($::dbu)}]
+    switch $edge {
+      west {
+        set location [list 0 $track]
+      }
+      north {
+        set location [list $track $::die_height]
+      }
+      south {
+        set location [list $track 0]
+      }
+    }
+    place_pin -pin_name $port -layer $layer -location $location -force_to_die_boundary
+    set position [expr {$position + $step}]
+  }
+}
+
+set band_bottom [expr {double($second_row_y + $bank_height) / $dbu}]
+set band_top [expr {double($first_row_y) / $dbu}]
+place_edge_pins $west_pins west $band_bottom $band_top
+
+# ring and scan pins
+set sensor_middle [expr {$sensor_x + $sensor_width / 2}]
+for {set sensor_pair 0} {$sensor_pair < 3} {incr sensor_pair} {
+  if {$sensor_middle < [lindex $column_x [expr {2 * $sensor_pair + 1}]]} {
+    break
+  }
+}
+set ring_left [expr {double([lindex $column_x [expr {2 * $sensor_pair}]] + $bank_width) / $dbu}]
+set ring_right [expr {double([lindex $column_x [expr {2 * $sensor_pair + 1}]]) / $dbu}]
+place_edge_pins $north_ring_pins north $ring_left $ring_right
+place_edge_pins $south_pins south $ring_left $ring_right
+
+# update pins
+place_edge_pins $north_update_pins north [expr {$ring_right + $pin_margin}] [expr {$die_width - $pin_margin}]
+
+source [file join [file dirname [info script]] scan_swap.tcl]
+
+save_stage 1_floorplan
