@@ -143,6 +143,21 @@ interface.
      - Block availability is decided in command order and counts the blocks
        due back from earlier delete-last commands.
      - Bench run ``blocks``
+   * - M1
+     - Found by the message model. An insert's flip reads a damaged F, ends
+       with UNCORRECTABLE and returns its block, after a later insert was
+       refused with TABLE_FULL for want of that block.
+     - Moderate
+     - The flip writes the pointer over the damaged F and completes with OK,
+       with the error recorded. The holds keep F as it was classified.
+     - ``make model`` (the switch ``FLIP_OVER_DAMAGED_ENTRY``)
+   * - M2
+     - Found by the message model. Counting a delete-last as due back from its
+       acceptance lets an insert wait for the block of a later delete-last
+       that its own hold keeps waiting.
+     - Serious
+     - A delete-last counts as due back from its classification.
+     - ``make model`` (the switch ``DUE_ONCE_CLASSIFIED``)
 
 No fault was found in the area and outline, the pin counts per edge, the lookup
 stages at 833 ps, the port budgets, the lane access counts for uniform keys at

@@ -291,8 +291,8 @@ every write of that command.
    * - 5
      - UNCORRECTABLE
      - A double-bit error on the first-level entry that a second-level command
-       or a repair of length 24 reads before its first write, or at the flip.
-       Nothing changed, and the entry is recorded in ``DBE_INDEX``.
+       or a repair of length 24 reads at classification. Nothing changed,
+       and the entry is recorded in ``DBE_INDEX``.
    * - 6
      - PARTIAL
      - A double-bit error on an entry of the range. That entry was skipped and

@@ -342,8 +342,9 @@ At the first level a pointer is not changed by these rules. The rule is
 applied instead to all 256 entries of the block that it points to.
 
 Every write stores one more than the epoch of the word it replaces, modulo 512.
-Writes that follow no read of the entry (clear, fill and repair) store epoch 0,
-and the write-back stores one more than the epoch that the command read from F.
+Writes that follow no read of the entry (clear, fill and repair) store epoch 0.
+The flip and the write-back store one more than the epoch that the command
+read from F at classification.
 Order is kept by structure, not by comparing epochs, because a 9-bit epoch
 cannot order writes that are hundreds of commands apart. The epoch only shows
 whether an entry changed between a read and the write that follows it.
@@ -383,6 +384,9 @@ F = ``prefix[21:8]`` through the lane of its bank. What follows depends on F.
      - The command ends with NOT_FOUND and changes nothing.
    * - Double-bit error
      - The command ends with UNCORRECTABLE and changes nothing.
+
+The owner of a new block is recorded when the block is given out, and the
+block is in use from its flip.
 
 A delete-last is a delete that the table manager sends for the last route of
 length 17 to 24 under its /16. Its range is written with the delete rule. Once
@@ -431,9 +435,12 @@ Block availability
 The sequencer classifies second-level commands one at a time in the order they
 were accepted. An insert that needs a block counts the blocks on the free list,
 the blocks in quarantine and the blocks due back, which are the blocks of
-accepted delete-last commands that found a pointer and are not yet written
-back. If that sum, less the blocks already promised to earlier inserts, is above
+delete-last commands already classified with a pointer and not yet written
+back. A delete-last counts from its classification, not from its acceptance:
+counted from acceptance, an insert could wait for the block of a later
+delete-last that its own hold keeps waiting, and neither would complete. If that sum, less the blocks already promised to earlier inserts, is above
 zero, the insert is promised a block and waits until one reaches the free list.
+A new insert takes a free block only when no earlier insert is waiting for one.
 Otherwise it ends with TABLE_FULL and changes nothing. A held second-level
 command therefore also delays the classification of later second-level
 commands. The outcome depends only on the order of the commands, not on their
@@ -444,10 +451,14 @@ Errors met by commands
 
 A double-bit error on a word that a command must read before its first write
 ends the command with UNCORRECTABLE and changes nothing. This is the entry F of
-a second-level command or of a repair of length 24, read at classification or
-at the flip. A
-double-bit error at the flip returns the filled block straight to the free list,
-because no pointer to it was written.
+a second-level command or of a repair of length 24, read at classification.
+
+A double-bit error on F at the flip does not end the command. The holds have
+kept every other command away from F since classification, so the fill is
+right and the flip writes the pointer over the damaged word, which mends it.
+The error is counted and recorded in ``DBE_INDEX``, and the command completes
+with OK. Ending it instead would return its block after a later insert had
+been refused for want of one, which breaks block availability in command order.
 
 A double-bit error on an entry of a range makes the lane skip that entry and
 apply every other entry. The command ends with PARTIAL. A skipped first-level
@@ -663,7 +674,10 @@ later. By the copy rule, a lookup still sees a pointer only if the write-back
 of F comes at t+4 or later, so its second-level read through the old pointer
 comes at most 1 cycle after the write-back, and never more than 3. A new owner
 can write the block only after its 16 cycles of quarantine, which leaves a
-margin of 13 cycles over the 3-cycle distance. Copies of the block's words are
+margin of 13 cycles over the 3-cycle distance. The cycle-level protocol model
+finds a wrong lookup result with a quarantine of 1 cycle and none with 2, so
+the first write into a freed block must come at least three edges after its
+write-back. Copies of the block's words are
 updated by the new owner's fill writes, which all come before its flip.
 
 Outline

@@ -702,10 +702,7 @@ module lpm_update_sequencer
           end
           STATE_FLIP_WAIT: begin
             if (result_here) begin
-              if (result_held_uncorrectable) begin
-                status <= STATUS_UNCORRECTABLE;
-                state <= STATE_RELEASE;
-              end else if (result_held_match) begin
+              if (result_held_uncorrectable | result_held_match) begin
                 state <= STATE_FLIP_DRAIN;
               end else if (result_held_word.kind == KIND_POINTER) begin
                 redo <= 1'b1;

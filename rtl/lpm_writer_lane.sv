@@ -461,7 +461,7 @@ module lpm_writer_lane
 
   assign answer_rule = (answer_op == JOB_INSERT) | (answer_op == JOB_DELETE);
   assign answer_pointer = answer_word.kind == KIND_POINTER;
-  assign answer_epoch = answer_word.epoch + 9'd1;
+  assign answer_epoch = ((answer_op == JOB_FLIP) ? answer_rule_word[24:16] : answer_word.epoch) + 9'd1;
   assign flip_match = answer_word == answer_rule_word;
   assign answer_result = (answer_op == JOB_READ) | (answer_op == JOB_FLIP);
 
@@ -475,7 +475,8 @@ module lpm_writer_lane
     end
   end
 
-  assign answer_write = answer_valid & !answer_uncorrectable & answer_match;
+  // a flip over an unreadable entry still writes the pointer: the holds kept the entry as classified
+  assign answer_write = answer_valid & (answer_uncorrectable ? (answer_op == JOB_FLIP) : answer_match);
   assign answer_spawn = answer_valid & !answer_uncorrectable & answer_rule & answer_pointer & !SECOND_LEVEL;
   assign answer_error = answer_valid & answer_uncorrectable & answer_rule;
 
