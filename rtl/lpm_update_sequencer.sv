@@ -617,18 +617,21 @@ module lpm_update_sequencer
         hold <= hold & ~complete_pick;
 
         case (state)
+          // a slot that was never given a command stays here, since its fields are not loaded
           STATE_DECODE: begin
-            hold <= decode_overlap & slot_valid & slot_older[slot] & ~complete_pick;
-            slot_second[slot] <= second_level & !bad_command & !bad_replacement;
-            slot_classified[slot] <= !second_level | bad_command | bad_replacement;
-            if (bad_command) begin
-              status <= STATUS_BAD_COMMAND;
-              state <= STATE_DONE;
-            end else if (bad_replacement) begin
-              status <= STATUS_BAD_REPLACEMENT;
-              state <= STATE_DONE;
-            end else begin
-              state <= STATE_HOLD;
+            if (slot_valid[slot]) begin
+              hold <= decode_overlap & slot_valid & slot_older[slot] & ~complete_pick;
+              slot_second[slot] <= second_level & !bad_command & !bad_replacement;
+              slot_classified[slot] <= !second_level | bad_command | bad_replacement;
+              if (bad_command) begin
+                status <= STATUS_BAD_COMMAND;
+                state <= STATE_DONE;
+              end else if (bad_replacement) begin
+                status <= STATUS_BAD_REPLACEMENT;
+                state <= STATE_DONE;
+              end else begin
+                state <= STATE_HOLD;
+              end
             end
           end
           STATE_HOLD: begin
