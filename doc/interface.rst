@@ -600,9 +600,11 @@ timing below holds at the sensor's pins in every mode.
 When ``start`` is sampled high at edge s, ``done`` goes low after s. After edge
 s+20 ``done`` is high and ``code`` is 0x05A + 0x100 x ``sel``, with ``sel`` as
 sampled at s, so a conversion takes 100 ns. ``done`` stays high until the next
-start. A start during a conversion starts it again. After power-up ``done`` is
-low and ``code`` is 0 until the first conversion. The sensor has no reset, so a
-ring reset does not stop a conversion.
+start. A start during a conversion starts it again. The sensor has no reset,
+so a ring reset does not stop a conversion. The ring node's start output is
+reset only from stage 3 of the ring reset, so a conversion can begin at power-up
+before that, and ``SENSOR_STATUS`` is undefined until the first conversion
+started through ``SENSOR_CTRL`` has finished.
 
 Reset timing
 ------------

@@ -662,8 +662,10 @@ Hot-bank limitation
 A lane needs 32 of each 64 cycles of its bank. The interval therefore holds
 unless lookups read distinct entries of one bank in more than half of its
 cycles. A single flow that repeats one key at line rate is answered from the
-copies and takes no bank cycle, but three or more distinct entries of one bank
-read in turn overflow the two copies. The register ``LANE_WAIT`` counts the
+copies and takes no bank cycle. Three distinct entries of one bank read in
+turn at one lookup per cycle take the bank in about one cycle in four, because
+a lookup already sees the copies inserted two and three edges before it, and
+four or more overflow the two copies. The register ``LANE_WAIT`` counts the
 cycles in which some lane waited.
 
 Quarantine

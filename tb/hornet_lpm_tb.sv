@@ -7,6 +7,10 @@ module hornet_lpm_tb;
   localparam real RING_PERIOD_NS = 5.0;
   localparam real RING_PHASE_NS = 1.93;
   localparam int INTERVAL_LIMIT = 1024;
+  localparam int RACE_LEAD_CYCLES = 8;
+  localparam int RACE_HOLD_CYCLES = 48;
+  localparam int RACE_SETTLE_CYCLES = 5;
+  localparam int RACE_TRAIL_CYCLES = 40;
 
   real period_ns;
   string test;
@@ -168,6 +172,53 @@ module hornet_lpm_tb;
     $finish;
   endtask
 
+  // four other entries of the bank in turn miss both copies, since a lookup sees only the inserts of those sampled
+  // two and three edges before it; they keep the bank from the lane in every cycle but two, so the lane reads the
+  // target in the first and writes it in the second, the edge after the target's own bank read
+  task automatic race(bit [21:0] target, bit [21:0] blockers[4], bit [63:0] word, bit [3:0] expected,
+                      output command_record record);
+    longint accept_edge;
+    longint request_edge;
+    int saved_mode;
+    int saved_percent;
+    core.wait_quiet(0);
+    saved_mode = core.background_mode;
+    saved_percent = core.background_percent;
+    core.set_background(0, 0);
+    accept_edge = core_edge() + 4 + RACE_LEAD_CYCLES;
+    request_edge = accept_edge - RACE_LEAD_CYCLES;
+    for (int step = 0; step < RACE_LEAD_CYCLES + RACE_HOLD_CYCLES; step++) begin
+      core.scheduled[request_edge] = blockers[step % 4];
+      request_edge++;
+    end
+
+    // lane read
+    request_edge++;
+    for (int step = 0; step < RACE_SETTLE_CYCLES; step++) begin
+      core.scheduled[request_edge] = blockers[(RACE_LEAD_CYCLES + RACE_HOLD_CYCLES + step) % 4];
+      request_edge++;
+    end
+    core.scheduled[request_edge] = target;
+
+    // lane write, then lookups that the copy answers
+    request_edge += 2;
+    for (int step = 0; step < RACE_TRAIL_CYCLES; step++) begin
+      core.scheduled[request_edge] = target;
+      request_edge++;
+    end
+
+    core.command_from_edge = accept_edge;
+    record = core.push_command(word, 1, expected);
+    while (core.scheduled.size() > 0)
+      @(negedge clk_core);
+    core.wait_quiet(0);
+    if (record.accept_edge != accept_edge)
+      fail($sformatf("bench: %s accepted at edge %0d, not at %0d", record.text(), record.accept_edge,
+                     accept_edge));
+    core.command_from_edge = 0;
+    core.set_background(saved_mode, saved_percent);
+  endtask
+
   // case files from the reference model
   task automatic run_case(string name);
     logic [127:0] lines [CASE_LINES];
@@ -178,6 +229,9 @@ module hornet_lpm_tb;
     string path;
     int count;
     int commands;
+    bit race_next;
+    bit [21:0] race_target;
+    bit [21:0] race_blockers[4];
     foreach (lines[position])
       lines[position] = '1;
     path = {"tests/cases/", name, ".hex"};
@@ -185,11 +239,14 @@ module hornet_lpm_tb;
     if (lines[0] === '1 || $isunknown(lines[0]))
       fail_now($sformatf("case file %0s is missing or empty", path));
     commands = 0;
+    race_next = 0;
     for (int position = 0; position < CASE_LINES; position++) begin
       line = lines[position];
       operation = line[127:120];
       if (line === '1)
         fail_now($sformatf("case file %0s ends without its end line", path));
+      if (race_next && operation != CASE_COMMAND)
+        fail_now($sformatf("case file %0s line %0d follows a race line but is not a command", path, position));
       case (operation)
         CASE_END: begin
           core.wait_quiet(4);
@@ -197,7 +254,11 @@ module hornet_lpm_tb;
           return;
         end
         CASE_COMMAND: begin
-          record = core.push_command(line[63:0], 1, line[67:64]);
+          if (race_next)
+            race(race_target, race_blockers, line[63:0], line[67:64], record);
+          else
+            record = core.push_command(line[63:0], 1, line[67:64]);
+          race_next = 0;
           last_commands.push_back(record);
           if (last_commands.size() > 2)
             void'(last_commands.pop_front());
@@ -241,6 +302,14 @@ module hornet_lpm_tb;
         end
         CASE_WAIT:
           core.wait_cycles(int'(line[15:0]));
+        CASE_RACE: begin
+          race_next = 1;
+          race_target = line[21:0];
+          race_blockers[0] = line[45:24];
+          race_blockers[1] = line[69:48];
+          race_blockers[2] = line[93:72];
+          race_blockers[3] = line[117:96];
+        end
         default:
           fail_now($sformatf("case file %0s line %0d has unknown operation %02h", path, position, operation));
       endcase
@@ -574,8 +643,8 @@ module hornet_lpm_tb;
                               16'h0080, 16'h00FF, 16'h8001, 16'hFFFF};
     start();
 
-    // sensor before any conversion
-    ring.read_expect(RING_SENSOR_STATUS, 16'h0000, 16'h83FF);
+    // the sensor has no reset, so done and code are known only after a conversion
+    ring.read_expect(RING_SENSOR_STATUS, 16'h0000, 16'h7C00);
 
     // reset values, then plain registers
     ring.read_expect(RING_SCRATCH, 16'h0000, 16'hFFFF);
@@ -616,7 +685,7 @@ module hornet_lpm_tb;
     ring.write_ok(RING_SENSOR_CTRL, 16'hFFFC);
     ring.read_expect(RING_SENSOR_CTRL, 16'h0004, 16'hFFFF);
     ring.write_ok(RING_SENSOR_CTRL, 16'h0000);
-    ring.read_expect(RING_SENSOR_STATUS, 16'h0000, 16'hFFFF);
+    ring.read_expect(RING_SENSOR_STATUS, 16'h0000, 16'h7C00);
 
     // requests lose a hop and responses pass unchanged
     for (int hops = 1; hops < 64; hops = hops * 2 + 1) begin
@@ -687,6 +756,13 @@ module hornet_lpm_tb;
       fail($sformatf("SENSOR_STATUS %04h after a restarted conversion, 825A expected", value));
     if (ring.edge_count - started < 24)
       fail($sformatf("restarted conversion done %0d ring cycles after the first start", ring.edge_count - started));
+
+    // writes without the start bit change the select only
+    ring.write_ok(RING_SENSOR_CTRL, 16'hFFFC);
+    ring.read_expect(RING_SENSOR_CTRL, 16'h0004, 16'hFFFF);
+    ring.read_expect(RING_SENSOR_STATUS, 16'h825A, 16'hFFFF);
+    ring.write_ok(RING_SENSOR_CTRL, 16'h0000);
+    ring.read_expect(RING_SENSOR_STATUS, 16'h825A, 16'hFFFF);
 
     // core registers through the mailbox
     ring.core_read_expect(CORE_STATUS, 16'h0001, 16'hFFFF);

@@ -55,6 +55,7 @@ package lpm_bench_pkg;
   localparam bit [7:0] CASE_BACKGROUND = 8'h08;
   localparam bit [7:0] CASE_GAP = 8'h09;
   localparam bit [7:0] CASE_WAIT = 8'h0A;
+  localparam bit [7:0] CASE_RACE = 8'h0B;
 
   typedef struct packed {
     bit [1:0] kind;
