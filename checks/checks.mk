@@ -1,0 +1,171 @@
+CHECKS_OUT = build/checks
+CHECK_PLACED_DEF ?= build/flow/3_place.def
+CHECK_PLACED_NETLIST ?= build/flow/3_place.v
+CHECK_CTS_DEF ?= build/flow/4_cts.def
+CHECK_FINAL_DEF ?= build/flow/6_final.def
+CHECK_FINAL_NETLIST ?= build/flow/6_final.v
+CHECK_SYNTH_NETLIST ?= $(NETLIST)
+
+# parasitics of the routed layout: extracted afresh, or a SPEF that the flow wrote
+CHECK_FINAL_PARASITICS ?= extract
+
+CHECK_SIMULATE ?= bash tools/check_simulation.sh
+CHECK_MODES = func shift
+CHECK_CORNERS = slow fast
+export PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS SLOW_LIBS FAST_LIBS SDC_FILE
+
+# simulation models: the kit's cells, whose models are given for the regular threshold only, so the other
+# thresholds get renamed run-time copies; cells without logic get empty modules
+CELL_MODEL_DIR = $(CHECKS_OUT)/cells
+KIT_CELL_MODELS = $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v)
+CELL_MODELS = $(KIT_CELL_MODELS) \
+  $(foreach vt,L SL,$(patsubst %.v,$(CELL_MODEL_DIR)/%_$(vt).v,$(notdir $(KIT_CELL_MODELS)))) \
+  $(CELL_MODEL_DIR)/physical.v
+MACRO_MODELS = sim/fakeram7_2048x39.v sim/fakeram7_64x21.v $(SENSOR_VIEWS)/hornet_sensor.v
+PHYSICAL_LEFS = $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+$(CELL_MODEL_DIR)/%_L.v: $(PLATFORM_DIR)/verilog/stdcell/%.v
+	@mkdir -p $(@D)
+	sed -e 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $< > $@
+
+$(CELL_MODEL_DIR)/%_SL.v: $(PLATFORM_DIR)/verilog/stdcell/%.v
+	@mkdir -p $(@D)
+	sed -e 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' $< > $@
+
+$(CELL_MODEL_DIR)/physical.v: $(PHYSICAL_LEFS)
+	@mkdir -p $(@D)
+	awk '$$1 == "MACRO" { name = $$2 } /CLASS CORE (SPACER|WELLTAP)/ { print "module " name ";\nendmodule" }' $^ > $@
+
+.PHONY: check-models
+check-models: $(CELL_MODELS)
+
+# scan shift through every chain: trace the chains, then shift a pattern through all of them at once
+define scan_shift
+	@mkdir -p $(CHECKS_OUT)/scan_$(2)
+	python3 checks/scan_chains.py $(1) $(CELL_MODELS) $(MACRO_MODELS) --plusargs $(CHECKS_OUT)/scan_$(2)/chains.args
+	@printf '%s\n' $(CELL_MODELS) $(MACRO_MODELS) $(1) checks/scan_shift_tb.sv > $(CHECKS_OUT)/scan_$(2)/files.f
+	$(CHECK_SIMULATE) scan_shift_tb $(CHECKS_OUT)/scan_$(2)/files.f $(CHECKS_OUT)/scan_$(2)/shift.log \
+	  $$(cat $(CHECKS_OUT)/scan_$(2)/chains.args) > /dev/null || true
+	@grep -E '^(chain|PASS|FAIL) ' $(CHECKS_OUT)/scan_$(2)/shift.log || true
+	@grep -q '^PASS scan shift' $(CHECKS_OUT)/scan_$(2)/shift.log
+endef
+
+.PHONY: check-scan check-scan-placed
+check-scan: $(CELL_MODELS)
+	$(call scan_shift,$(CHECK_FINAL_NETLIST),final)
+
+check-scan-placed: $(CELL_MODELS)
+	$(call scan_shift,$(CHECK_PLACED_NETLIST),placed)
+
+# four-state run after reset: the RTL, then the synthesized netlist
+.PHONY: check-xstate check-xstate-netlist
+check-xstate:
+	@mkdir -p $(CHECKS_OUT)/xstate_rtl
+	@printf '%s\n' $(RTL_FILES) sim/ICGx1_ASAP7_75t_R.v $(MACRO_MODELS) checks/reset_xcheck_tb.sv \
+	  > $(CHECKS_OUT)/xstate_rtl/files.f
+	$(CHECK_SIMULATE) reset_xcheck_tb $(CHECKS_OUT)/xstate_rtl/files.f $(CHECKS_OUT)/xstate_rtl/run.log > /dev/null || true
+	@grep -E '^(unknown|PASS|FAIL) ' $(CHECKS_OUT)/xstate_rtl/run.log || true
+	@grep -q '^PASS reset x-check' $(CHECKS_OUT)/xstate_rtl/run.log
+
+check-xstate-netlist: $(CELL_MODELS)
+	@mkdir -p $(CHECKS_OUT)/xstate_netlist
+	@test -f $(CHECK_SYNTH_NETLIST) || { echo "FAIL reset x-check: $(CHECK_SYNTH_NETLIST) is missing"; exit 1; }
+	@printf '%s\n' $(CELL_MODELS) $(MACRO_MODELS) $(CHECK_SYNTH_NETLIST) checks/reset_xcheck_tb.sv \
+	  > $(CHECKS_OUT)/xstate_netlist/files.f
+	$(CHECK_SIMULATE) reset_xcheck_tb $(CHECKS_OUT)/xstate_netlist/files.f $(CHECKS_OUT)/xstate_netlist/run.log \
+	  > /dev/null || true
+	@grep -E '^(unknown|PASS|FAIL) ' $(CHECKS_OUT)/xstate_netlist/run.log || true
+	@grep -q '^PASS reset x-check' $(CHECKS_OUT)/xstate_netlist/run.log
+
+# share of super-low-threshold cells
+.PHONY: check-threshold check-threshold-placed
+check-threshold:
+	tclsh checks/threshold_share.tcl $(CHECK_FINAL_DEF)
+
+check-threshold-placed:
+	tclsh checks/threshold_share.tcl $(CHECK_PLACED_DEF)
+
+# openroad checks: the log keeps everything, the terminal gets the check's own lines and errors
+run_check = status=0; $(3) $(STA) $(1) > $(2) 2>&1 || status=$$?; grep -v -E '^\[(INFO|WARNING) ' $(2) || true; exit $$status
+
+.PHONY: check-utilization check-utilization-placed
+check-utilization:
+	@mkdir -p $(CHECKS_OUT)
+	@$(call run_check,checks/utilization.tcl,$(CHECKS_OUT)/utilization_final.log,CHECK_DEF=$(CHECK_FINAL_DEF) CHECK_STAGE=final)
+
+check-utilization-placed:
+	@mkdir -p $(CHECKS_OUT)
+	@$(call run_check,checks/utilization.tcl,$(CHECKS_OUT)/utilization_placed.log,CHECK_DEF=$(CHECK_PLACED_DEF) CHECK_STAGE=placed)
+
+# sensor pin timing in every mode at both corners
+define sensor_timing
+	@mkdir -p $(CHECKS_OUT)/sensor_timing_$(3)
+	@status=0; \
+	for mode in $(CHECK_MODES); do \
+	  for corner in $(CHECK_CORNERS); do \
+	    log=$(CHECKS_OUT)/sensor_timing_$(3)/$${mode}_$${corner}.log; \
+	    CHECK_DEF=$(1) CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_PARASITICS=$(2) CHECK_CLOCKS=$(4) \
+	      CHECK_OUT=$(CHECKS_OUT)/sensor_timing_$(3) \
+	      $(STA) checks/sensor_timing.tcl > $$log 2>&1 || status=1; \
+	    grep -v -E '^\[(INFO|WARNING) ' $$log || true; \
+	  done; \
+	done; \
+	exit $$status
+endef
+
+.PHONY: check-sensor-timing check-sensor-timing-cts check-sensor-timing-placed
+check-sensor-timing:
+	$(call sensor_timing,$(CHECK_FINAL_DEF),$(CHECK_FINAL_PARASITICS),final,propagated)
+
+check-sensor-timing-cts:
+	$(call sensor_timing,$(CHECK_CTS_DEF),placement,cts,propagated)
+
+check-sensor-timing-placed:
+	$(call sensor_timing,$(CHECK_PLACED_DEF),placement,placed,ideal)
+
+# static drop on VDD_SNS at the sensor, fed at its bump
+.PHONY: check-sensor-drop check-sensor-drop-placed
+check-sensor-drop:
+	@mkdir -p $(CHECKS_OUT)/sensor_drop_final
+	@$(call run_check,checks/sensor_drop.tcl,$(CHECKS_OUT)/sensor_drop_final/run.log,\
+	  CHECK_DEF=$(CHECK_FINAL_DEF) CHECK_OUT=$(CHECKS_OUT)/sensor_drop_final)
+
+check-sensor-drop-placed:
+	@mkdir -p $(CHECKS_OUT)/sensor_drop_placed
+	@$(call run_check,checks/sensor_drop.tcl,$(CHECKS_OUT)/sensor_drop_placed/run.log,\
+	  CHECK_DEF=$(CHECK_PLACED_DEF) CHECK_OUT=$(CHECKS_OUT)/sensor_drop_placed)
+
+# bump feed points for the sign-off configuration
+.PHONY: power-sources
+power-sources:
+	@mkdir -p $(CHECKS_OUT)
+	@$(call run_check,checks/power_sources.tcl,$(CHECKS_OUT)/power_sources.log,\
+	  CHECK_DEF=$(CHECK_FINAL_DEF) CHECK_SOURCES=$(CHECKS_OUT)/power_sources.toml)
+
+# insertion delay and skew of each clock at both corners
+define clock_tree
+	@mkdir -p $(CHECKS_OUT)/clock_tree_$(3)
+	@status=0; \
+	for corner in $(CHECK_CORNERS); do \
+	  log=$(CHECKS_OUT)/clock_tree_$(3)/$${corner}.log; \
+	  CHECK_DEF=$(1) CHECK_CORNER=$$corner CHECK_PARASITICS=$(2) CHECK_OUT=$(CHECKS_OUT)/clock_tree_$(3) \
+	    $(STA) checks/clock_tree.tcl > $$log 2>&1 || status=1; \
+	  grep -v -E '^\[(INFO|WARNING) ' $$log || true; \
+	done; \
+	exit $$status
+endef
+
+.PHONY: check-clock-tree check-clock-tree-cts
+check-clock-tree:
+	$(call clock_tree,$(CHECK_FINAL_DEF),$(CHECK_FINAL_PARASITICS),final)
+
+check-clock-tree-cts:
+	$(call clock_tree,$(CHECK_CTS_DEF),placement,cts)
+
+# every check on the placed layout, and every check on the finished one (make -k runs all of them)
+.PHONY: checks-placed checks
+checks-placed: check-xstate check-scan-placed check-threshold-placed check-utilization-placed \
+  check-sensor-timing-placed check-sensor-drop-placed
+
+checks: check-xstate check-xstate-netlist check-scan check-threshold check-utilization check-sensor-timing \
+  check-sensor-drop check-clock-tree

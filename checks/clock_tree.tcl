@@ -1,0 +1,133 @@
+# insertion delay and skew are reported; only a missing clock or tree fails
+set clocks {clk_core clk_ring}
+
+proc fail {message} {
+  puts "FAIL clock tree: $message"
+  exit 1
+}
+
+proc is_tree_cell {master} {
+  return [regexp {^(BUF|HB|INV|CKINV|ICG)} [$master getName]]
+}
+
+# buffers, inverters and clock gates reached from the clock port
+proc tree_cells {port} {
+  set count 0
+  set seen {}
+  set pending [list [[[ord::get_db_block] findBTerm $port] getNet]]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach term [$net getITerms] {
+      set inst [$term getInst]
+      if {![$term isInputSignal] || ![is_tree_cell [$inst getMaster]] || [dict exists $seen [$inst getName]]} {
+        continue
+      }
+      dict set seen [$inst getName] 1
+      incr count
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] != "NULL"} {
+          lappend pending [$output getNet]
+        }
+      }
+    }
+  }
+  return $count
+}
+
+# the rise edge's latency and skew from the timer's clock latency report
+proc latency {clock} {
+  sta::redirect_string_begin
+  report_clock_latency -clocks $clock -digits 1
+  set text [sta::redirect_string_end]
+  set block [lindex [regexp -inline {rise -> rise.*?(?=fall -> fall|$)} $text] 0]
+  if {![regexp {network latency (\S+)\s.*?network latency (\S+)} $block -> early_pin late_pin]
+      || ![regexp {\n\s*(-?[\d.]+)\s+(-?[\d.]+)\s+latency} $block -> early late]
+      || ![regexp {\n\s*(-?[\d.]+)\s+skew} $block -> skew]} {
+    error "cannot read the latency report of $clock:\n$text"
+  }
+  return [list $early $late $skew $early_pin $late_pin]
+}
+
+if {[catch {
+  foreach name {CHECK_OUT CHECK_DEF CHECK_CORNER CHECK_PARASITICS TECH_LEF CELL_LEFS MACRO_LEFS SDC_FILE PLATFORM_DIR} {
+    if {![info exists ::env($name)]} {
+      error "$name is not set"
+    }
+  }
+  set corner $::env(CHECK_CORNER)
+  set parasitics $::env(CHECK_PARASITICS)
+  set libraries [dict get {slow SLOW_LIBS fast FAST_LIBS} $corner]
+
+  read_lef $::env(TECH_LEF)
+  foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
+    read_lef $lef
+  }
+  foreach lib $::env($libraries) {
+    read_liberty $lib
+  }
+  read_def $::env(CHECK_DEF)
+  set ::sdc_mode func
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC_FILE)
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  if {$parasitics == "placement"} {
+    estimate_parasitics -placement
+    set source "parasitics estimated from placement, an estimate"
+  } elseif {$parasitics == "extract"} {
+    # the timer takes the extraction through a written SPEF
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    file mkdir $::env(CHECK_OUT)
+    set spef $::env(CHECK_OUT)/[file rootname [file tail $::env(CHECK_DEF)]].$corner.spef
+    write_spef $spef
+    read_spef $spef
+    set source "parasitics extracted from the routed layout"
+  } else {
+    read_spef $parasitics
+    set source "parasitics from [file tail $parasitics]"
+  }
+} message]} {
+  fail "cannot run: $message"
+}
+
+puts "clock trees in $::env(CHECK_DEF), $corner corner, func mode, $source"
+set failures {}
+if {[catch {
+  foreach clock $clocks {
+    if {[get_clocks -quiet $clock] == ""} {
+      lappend failures "no clock $clock"
+      continue
+    }
+    set sinks {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+      dict set sinks [get_full_name $pin] 1
+    }
+    if {[dict size $sinks] == 0} {
+      lappend failures "$clock reaches no register"
+      continue
+    }
+
+    # a built tree leaves no register on the port's own net
+    set direct 0
+    foreach term [[[[ord::get_db_block] findBTerm $clock] getNet] getITerms] {
+      if {[dict exists $sinks "[[$term getInst] getName]/[[$term getMTerm] getName]"]} {
+        incr direct
+      }
+    }
+    set cells [tree_cells $clock]
+    lassign [latency $clock] early late skew early_pin late_pin
+    puts [format "%-9s %6d sinks, %5d buffers, inverters and gates; insertion %7.1f to %7.1f ps, skew %6.1f ps (%s to %s)" \
+      $clock [dict size $sinks] $cells $early $late $skew $early_pin $late_pin]
+    if {$direct > 0 || $cells == 0} {
+      lappend failures "$clock has no tree: $direct registers on its port's net, $cells tree cells"
+    }
+  }
+} message]} {
+  fail "cannot run: $message"
+}
+
+if {[llength $failures] > 0} {
+  puts "FAIL clock tree ($corner): [join $failures {; }]"
+  exit 1
+}
+puts "PASS clock tree ($corner): [llength $clocks] clocks with built trees"
