@@ -1,6 +1,10 @@
 # laypnr's own options and steps at the layout stages' hook points
 proc layout_hook {step} {
   switch $step {
+    legalize_repair {
+      # only the cells of failing paths change after legalization
+      lappend ::legalize_repair_options -few_cells
+    }
     clock_tree {
       # laypnr spends skew on timing unless it is bounded
       lappend ::clock_tree_options -max_skew $::clock_skew_bound
