@@ -197,6 +197,8 @@ if {[catch {
   set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
   set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
   set grid [$tech getManufacturingGrid]
+  set pin_layer [$tech findLayer $pin_layer_horizontal]
+  lassign [[$block findTrackGrid $pin_layer] getGridPatternY 0] track_origin track_count track_pitch
   set bad {}
   foreach inst $blocks {
     set orientation [$inst getOrient]
@@ -204,27 +206,59 @@ if {[catch {
     if {[lsearch {R0 MY MX R180} $orientation] < 0} {
       lappend bad "[$inst getName] is $orientation"
     }
-    if {($x - [$core xMin]) % $site_width != 0 || ($y - [$core yMin]) % $row_height != 0} {
+
+    # pins on the horizontal pin layer sit on its tracks, which rows meet only now and then; other macros sit on rows
+    set track_pins 0
+    set off_track 0
+    foreach term [$inst getITerms] {
+      if {[[$term getMTerm] getSigType] != "SIGNAL"} {
+        continue
+      }
+      set layers {}
+      foreach pin [[$term getMTerm] getMPins] {
+        foreach shape [$pin getGeometry] {
+          lappend layers [[$shape getTechLayer] getName]
+        }
+      }
+      if {[lsearch $layers $pin_layer_horizontal] < 0} {
+        continue
+      }
+      incr track_pins
+      set box [$term getBBox]
+      if {(([$box yMin] + [$box yMax]) / 2 - $track_origin) % $track_pitch != 0} {
+        incr off_track
+      }
+    }
+    if {($x - [$core xMin]) % $site_width != 0 || ($track_pins == 0 && ($y - [$core yMin]) % $row_height != 0)} {
       lappend bad "[$inst getName] off the placement grid at ([um $x], [um $y])"
+    }
+    if {$off_track > 0} {
+      lappend bad "[$inst getName] has $off_track pins off the $pin_layer_horizontal tracks"
     }
     if {$grid > 0 && ($x % $grid != 0 || $y % $grid != 0)} {
       lappend bad "[$inst getName] off the manufacturing grid"
     }
   }
+  set spacing [expr {round($macro_spacing * $dbu)}]
   foreach inst $blocks {
     set box [$inst getBBox]
     if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
       lappend bad "[$inst getName] leaves the core"
     }
     foreach other $blocks {
-      if {$other != $inst && [string compare [$inst getName] [$other getName]] < 0
-          && [overlaps [$other getBBox] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
+      if {$other == $inst || [string compare [$inst getName] [$other getName]] > 0} {
+        continue
+      }
+      if {[overlaps [$other getBBox] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
         lappend bad "[$inst getName] overlaps [$other getName]"
+      } elseif {[overlaps [$other getBBox] [expr {[$box xMin] - $spacing + 1}] [expr {[$box yMin] - $spacing + 1}] \
+                   [expr {[$box xMax] + $spacing - 1}] [expr {[$box yMax] + $spacing - 1}]]} {
+        lappend bad "[$inst getName] is nearer [$other getName] than [format %.3f $macro_spacing] um"
       }
     }
   }
   verdict macro_placement [expr {[llength $bad] == 0 && [llength $blocks] > 0}] \
-    [expr {[llength $bad] ? [join $bad {; }] : "[llength $blocks] macros in R0, MY, MX or R180, on both grids, inside the core, apart"}]
+    [expr {[llength $bad] ? [join $bad {; }] : "[llength $blocks] macros in R0, MY, MX or R180, on both grids and their pin tracks, inside the core, apart"}]
 
   set tables [llength [lmap inst $blocks {expr {[[$inst getMaster] getName] == $table_master ? $inst : [continue]}}]]
   verdict macro_count [expr {[llength $banks] == 16 && $tables == 2 && $sensor != ""}] \

@@ -1,6 +1,13 @@
 source [file join [file dirname [info script]] settings.tcl]
 set_thread_count $threads
 
+# steps of the router's own, kept out of these scripts; a missing file stops the stage
+proc layout_hook {step} {
+}
+if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
+  source $::env(LAYOUT_HOOKS)
+}
+
 proc read_libraries {} {
   read_lef $::tech_lef
   foreach lef [concat $::cell_lefs $::macro_lefs] {

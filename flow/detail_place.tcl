@@ -7,7 +7,9 @@ detailed_placement
 estimate_parasitics -placement
 
 # repair after legalization
-repair_timing -setup -few_cells
+set legalize_repair_options {}
+layout_hook legalize_repair
+repair_timing -setup {*}$legalize_repair_options
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

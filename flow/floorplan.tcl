@@ -45,6 +45,22 @@ set bank_master_db [[ord::get_db] findMaster $bank_master]
 set bank_width [expr {[$bank_master_db getWidth]}]
 set bank_height [expr {[$bank_master_db getHeight]}]
 
+# a macro's M4 pins on the M4 tracks, or the router finds no way into them; rows and tracks meet only every 2.16 um,
+# so the macro takes the least lift that puts its pins on track
+proc lift_to_tracks {inst} {
+  set grid [$::block findTrackGrid [[ord::get_db_tech] findLayer $::pin_layer_horizontal]]
+  lassign [$grid getGridPatternY 0] origin count pitch
+  foreach term [$inst getITerms] {
+    if {[[$term getMTerm] getSigType] == "SIGNAL"} {
+      set box [$term getBBox]
+      break
+    }
+  }
+  set center [expr {([$box yMin] + [$box yMax]) / 2}]
+  lassign [$inst getLocation] x y
+  $inst setLocation $x [expr {$y + ($origin - $center) % $pitch}]
+}
+
 # bank columns
 set die_right [um $die_width]
 set column_x {}
@@ -56,7 +72,7 @@ for {set column 0} {$column < 8} {incr column} {
   } elseif {$column % 2 == 1} {
     set x [snap [expr {$x + [um [lindex $channels $pair]]}] $site_width]
   } elseif {$column > 0} {
-    set x [expr {int(ceil(double($x) / $site_width)) * $site_width}]
+    set x [expr {int(ceil(double($x + [um $macro_spacing]) / $site_width)) * $site_width}]
   }
   lappend column_x $x
   set x [expr {$x + $bank_width}]
@@ -79,6 +95,7 @@ for {set index 0} {$index < 16} {incr index} {
   set inst [$block findInst [lindex $banks $index]]
   $inst setOrient $orientation
   $inst setLocation [lindex $column_x $column] $y
+  lift_to_tracks $inst
   $inst setPlacementStatus FIRM
 }
 
@@ -97,6 +114,7 @@ set table_y [snap [expr {($north_y + [um $die_height]) / 2}] $row_height]
 foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $tables] {
   $inst setOrient R0
   $inst setLocation $table_x $table_y
+  lift_to_tracks $inst
   $inst setPlacementStatus FIRM
   set table_x [snap [expr {$table_x + [[$inst getMaster] getWidth] + [um 4.0]}] $site_width]
 }

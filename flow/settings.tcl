@@ -46,6 +46,8 @@ set sensor_center {0.40 0.35}
 set sensor_keepout 5.0
 set keepout_layers {M1 M2 M3 M4 M5}
 set macro_halo 1.0
+# the banks' M1 to M4 obstructions count as wide metal, which wants this much space from the next bank
+set macro_spacing 0.072
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
 

@@ -9,7 +9,11 @@ SENSOR_VIEWS ?= views
 FLOW_THREADS ?= 4
 export NETLIST SDC SENSOR_VIEWS FLOW_OUT FLOW_THREADS
 
-FLOW_COMMON := flow/settings.tcl flow/common.tcl
+# the router's own steps, at the stages' hook points
+LAYOUT_HOOKS ?= tools/layout_hooks.tcl
+export LAYOUT_HOOKS
+
+FLOW_COMMON := flow/settings.tcl flow/common.tcl $(LAYOUT_HOOKS)
 SENSOR_FILES := $(SENSOR_VIEWS)/hornet_sensor.lef $(SENSOR_VIEWS)/hornet_sensor_ss.lib
 
 # a stage reruns when the hash of its inputs changes, whatever their dates

@@ -1,0 +1,47 @@
+source [file join [file dirname [info script]] scenes.tcl]
+
+load_scenes 3_place
+estimate_parasitics -placement
+
+# clk_core enters on the west edge at the band's height, where most registers sit, and reaches up and down the
+# channels to the bank clock pins at the channels' far ends and to the table macros in the north strip. The banks
+# and tables are sinks of this one tree, so that bank requests and read data see the registers' skew only.
+# clk_ring enters on the north edge above the sensor's channel and serves the ring node and the sensor.
+
+# low-threshold buffers of every size, for the shortest insertion delay and one family on every path
+set clock_buffers [lsort -unique [lmap cell [get_lib_cells */BUFx*_ASAP7_75t_L] {get_name $cell}]]
+set clock_root_buffer BUFx24_ASAP7_75t_L
+
+# skew within the 5% of the period that port registers may lie from the mean, less a reserve for routing
+set port_register_share 0.05
+set clock_skew_bound 30
+
+set clock_tree_options [list -buf_list $clock_buffers -root_buf $clock_root_buffer]
+layout_hook clock_tree
+clock_tree_synthesis {*}$clock_tree_options
+file mkdir $out_dir/reports
+report_cts -out_file $out_dir/reports/4_cts.tree.rpt
+
+# port budgets follow the tree's mean arrival from here on
+set clock_tree_built 1
+read_modes
+estimate_parasitics -placement
+
+# setup at the slow corner, then hold at both, the banks' 50 ps and the sensor's 100 ps among them
+set setup_margin 10
+set hold_margin 10
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+connect_supplies
+save_stage 4_cts
+report_stage 4_cts
+report_scenes 4_cts
+
+set misses [report_clock_arrivals 4_cts $port_register_share]
+if {[llength $misses] > 0} {
+  error "port registers beyond [expr {100 * $port_register_share}]% of the period from the mean: $misses"
+}
