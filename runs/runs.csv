@@ -1,2 +1,4 @@
 run,record,stage reached,setup WNS (ns),setup TNS (ns),hold WNS (ns),overflow,DRC count,std-cell area (um2),cells,SLVT (%)
 001,001-synth.rst,synthesis,0.000,0.000,-0.032,,,7145,47344,0.0
+002,002-pin-access.rst,detailed route (stopped),,,,0,,,,0.0
+003,003-routed.rst,GDS,0.0372,0.000,0.0095,0,0,9023,,0.0
