@@ -837,6 +837,17 @@ clock pin. The two clocks are asynchronous. Register groups of 16 bits or more
 with a common enable are clock gated through ``lpm_clock_gate``, the library's
 integrated gate ``ICGx1_ASAP7_75t_R``.
 
+The clock trees follow the floorplan. ``clk_core`` enters on the west edge at
+the height of the lookup band, where most registers sit, and its tree reaches
+up and down the channels to the bank clock pins at the channels' far ends and
+to the two tables in the north strip. The port registers of ``lkp_`` and
+``upd_`` must lie within 5% of the period (42 ps) of the mean arrival, so the
+tree is built with a skew bound of 30 ps, which leaves a reserve for routing.
+Its buffers are low-threshold, with a ``BUFx24`` root at the port and no other
+buffer between the port and the root. ``clk_ring`` enters on the north edge
+above the sensor's channel and serves the ring node and the sensor. Both trees
+are routed on M4 to M7.
+
 The crossings are the synchronizer of ``rst_core_n`` into the ring domain, the
 request and acknowledge synchronizers of the core access, and the held address,
 write data and read data of that access. Each is bounded with a
