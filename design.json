@@ -68,7 +68,8 @@
       "+test=core_reset",
       "+test=ring_reset",
       "+test=ring",
-      "+test=copies"
+      "+test=copies",
+      "+test=counters"
     ]
   },
   "spec": "doc/spec.rst",

@@ -926,6 +926,11 @@ and ``FIGURE lookup_latency_cycles``. It has these runs:
        conversion.
    * - ``copies``
      - Lane writes to addresses that lookups have just read or hold in a copy.
+   * - ``counters``
+     - ``SBE_COUNT`` driven to saturation by corrected reads at two a cycle,
+       held there and cleared by a write, ``LANE_WAIT`` saturated by a command
+       waiting on a busy bank, and ``CMD_COUNT`` wrapped. ``DBE_COUNT`` is not
+       driven to saturation.
 
 ``make model`` runs two Murphi models of the update protocol outside CI. The
 message model treats the sequencer, the lanes, the allocator and the lookups

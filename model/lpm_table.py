@@ -294,7 +294,16 @@ class Table:
             return (1, length, value)
         return (0, 0, 0)
 
-    def _lookup_read(self, level, index):
+    def _insert_copy(self, bank, address, entry):
+        for copy in self.copies[bank]:
+            if copy[0] == address:
+                copy[1] = entry
+                return
+        self.copies[bank].append([address, entry])
+        if len(self.copies[bank]) > COPIES:
+            self.copies[bank].pop(0)
+
+    def _lookup_read(self, level, index, inserts=None):
         bank, address = self._place(level, index)
         for copy in self.copies[bank]:
             if copy[0] == address:
@@ -306,26 +315,42 @@ class Table:
             self.dbe_count = min(self.dbe_count + 1, 0xFFFF)
             return None
         entry = self._stored(level, index)
-        self.copies[bank].append([address, entry])
-        if len(self.copies[bank]) > COPIES:
-            self.copies[bank].pop(0)
+        if inserts is None:
+            self._insert_copy(bank, address, entry)
+        else:
+            inserts.append((bank, address, entry))
         return entry
 
-    def lookup(self, key):
+    def lookup(self, key, inserts=None):
         """One lookup with no other lookup in flight: counts corrected and uncorrectable reads and
         updates the copies. A scenario must not depend on a copy that differs from the stored word."""
         index = key >> 8
-        entry = self._lookup_read(0, index)
+        entry = self._lookup_read(0, index, inserts)
         answer = (0, 0, 0)
         if entry is not None and entry[0] == ROUTE:
             answer = (1, entry[1], entry[2])
         elif entry is not None and entry[0] == POINTER:
-            second = self._lookup_read(1, (entry[2], key & 0xFF))
+            second = self._lookup_read(1, (entry[2], key & 0xFF), inserts)
             if second is not None and second[0] == ROUTE:
                 answer = (1, second[1], second[2])
         if answer != self.result(key):
             raise ValueError("lookup of %06x is answered from a copy that differs from the stored word" % key)
         return answer
+
+    def lookup_stream(self, keys, count):
+        """Lookups in every cycle, taking the keys in turn, while no lane writes. A lookup sees the copies
+        inserted by the lookups two and more before it, not by the one just before."""
+        pending = deque()
+        for step in range(count):
+            if len(pending) == 2:
+                for bank, address, entry in pending.popleft():
+                    self._insert_copy(bank, address, entry)
+            inserts = []
+            self.lookup(keys[step % len(keys)], inserts)
+            pending.append(inserts)
+        for inserts in pending:
+            for bank, address, entry in inserts:
+                self._insert_copy(bank, address, entry)
 
     def register(self, address):
         if address == REG_STATUS:

@@ -8,7 +8,7 @@ sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 
 from lpm_table import (Command, Table, INSERT, DELETE, DELETE_LAST, REPAIR, OK, BAD_COMMAND, BAD_REPLACEMENT,
                        NOT_FOUND, TABLE_FULL, UNCORRECTABLE, PARTIAL, STATUS_NAMES, REG_STATUS, REG_FREE_BLOCKS,
-                       REG_SBE_COUNT, REG_DBE_COUNT, REG_DBE_INDEX, REG_CMD_COUNT, REG_INJECT)
+                       REG_SBE_COUNT, REG_DBE_COUNT, REG_DBE_INDEX, REG_LANE_WAIT, REG_CMD_COUNT, REG_INJECT)
 
 CASE_DIR = pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases"
 
@@ -24,6 +24,8 @@ OP_BACKGROUND = 0x08
 OP_GAP = 0x09
 OP_WAIT = 0x0A
 OP_RACE = 0x0B
+OP_ROTATE = 0x0C
+OP_REPEAT = 0x0D
 
 
 def key(index, offset=0):
@@ -36,6 +38,7 @@ class Case:
         self.table = Table()
         self.lines = []
         self.commands = 0
+        self.recent = []
 
     def _line(self, op, payload, note=None):
         self.lines.append(((op << 120) | payload, note))
@@ -51,6 +54,7 @@ class Case:
                              (self.name, self.commands, STATUS_NAMES[status], STATUS_NAMES[expect]))
         self.commands += 1
         self._line(OP_COMMAND, (status << 64) | command.encode(), note)
+        self.recent.append((command, status))
         return status
 
     def raw_command(self, word, expect, note=None):
@@ -60,6 +64,7 @@ class Case:
             raise ValueError("%s: raw command %016x gives %s" % (self.name, word, STATUS_NAMES[status]))
         self.commands += 1
         self._line(OP_COMMAND, (status << 64) | word, note)
+        self.recent.append((command, status))
 
     def insert(self, prefix, length, next_hop, expect=OK, note=None):
         return self.command(INSERT, prefix, length, next_hop, expect=expect, note=note)
@@ -110,6 +115,21 @@ class Case:
 
     def wait(self, cycles, note=None):
         self._line(OP_WAIT, cycles, note)
+
+    def rotate(self, keys, count, note=None):
+        self.table.lookup_stream(keys, count)
+        payload = (len(keys) << 116) | (count << 96)
+        for position, lookup_key in enumerate(keys):
+            payload |= lookup_key << (24 * position)
+        self._line(OP_ROTATE, payload, note)
+
+    def repeat(self, group, count, note=None):
+        for _ in range(count):
+            for command, status in self.recent[-group:]:
+                if self.table.apply(command) != status:
+                    raise ValueError("%s: a repeated command changes its status" % self.name)
+        self.commands += group * count
+        self._line(OP_REPEAT, (count << 16) | group, note)
 
     def race(self, target, blockers, note=None):
         payload = target
@@ -695,7 +715,78 @@ def copies():
     return case
 
 
-SCENARIOS = [first_level, blocks, errors, ecc, epoch, copies]
+def counters():
+    case = Case("counters")
+    case.background(False)
+    hot, offset, clean = 5, 0x2B, 0x2C
+    rotated = [0x0105 | (step << 10) for step in range(4)]
+    keys = [key(index, offset) for index in rotated]
+
+    # four pointers in one first-level bank, each to a block with one corrected entry in one second-level bank
+    for step, index in enumerate(rotated):
+        case.inject(hot, False)
+        case.insert(prefix_of(index, offset), 24, 0x5100 + step, note="the flip takes the flipped bit")
+        case.quiet()
+        case.inject(8 + (offset & 7), False)
+        case.insert(prefix_of(index, offset), 24, 0x5200 + step, note="the route takes the flipped bit")
+        case.quiet()
+
+    # four entries of a bank in turn overflow the two copies, so every lookup reads and corrects two words
+    case.core_write(REG_SBE_COUNT, 0)
+    case.core_read(REG_SBE_COUNT)
+    case.rotate(keys, 1000)
+    case.quiet()
+    case.core_read(REG_SBE_COUNT, note="two a lookup")
+    case.lookup(key(rotated[0], clean), note="one corrected word")
+    case.core_read(REG_SBE_COUNT)
+    case.core_write(REG_CMD_COUNT, 0)
+    case.core_write(REG_LANE_WAIT, 0)
+    case.core_read(REG_CMD_COUNT)
+    case.core_read(REG_LANE_WAIT, expect=0)
+
+    # the two reads of a lookup are three edges apart, so after three single steps from an odd count the steps
+    # of two land on 0xFFFE and the next one carries past 16 bits. A command waits for the first-level bank for
+    # as long as the lookups hold it, and refused commands, one completion in each cycle, bring the count of
+    # completions since the clear to 0xFFFF.
+    case.rotate(keys, 67000)
+    case.wait(24)
+    case.delete(prefix_of(rotated[0], offset - 1), 23, note="waits for the first-level bank")
+    case.command(4, prefix_of(rotated[1]), 16, expect=BAD_COMMAND)
+    case.command(5, prefix_of(rotated[1]), 16, expect=BAD_COMMAND)
+    case.command(6, prefix_of(rotated[1]), 16, expect=BAD_COMMAND)
+    case.command(7, prefix_of(rotated[1]), 16, expect=BAD_COMMAND)
+    case.insert(prefix_of(rotated[1]), 25, 0x2525, expect=BAD_COMMAND)
+    case.repair(prefix_of(rotated[1]), 20, replacement=16, next_hop=1, expect=BAD_COMMAND)
+    case.delete(prefix_of(rotated[1], offset), 24, replacement=24, next_hop=1, expect=BAD_REPLACEMENT)
+    case.repeat(7, (0xFFFF - 8) // 7)
+    case.quiet()
+    case.core_read(REG_SBE_COUNT, note="saturated")
+    case.core_read(REG_CMD_COUNT, note="65,535 completions")
+    case.core_read(REG_LANE_WAIT, expect=0xFFFF, note="saturated, about 67,000 cycles refused")
+
+    # one more completion wraps, and more corrected words leave the count saturated
+    case.insert(prefix_of(0x3000), 16, 0x1600)
+    case.quiet()
+    case.core_read(REG_CMD_COUNT, note="wrapped")
+    case.rotate(keys, 400)
+    case.quiet()
+    case.core_read(REG_SBE_COUNT, note="still saturated")
+
+    # a write of any value clears, and counting starts again from zero
+    case.core_write(REG_SBE_COUNT, 0xFFFF)
+    case.core_read(REG_SBE_COUNT)
+    case.rotate(keys, 100)
+    case.quiet()
+    case.core_read(REG_SBE_COUNT)
+    case.core_write(REG_LANE_WAIT, 0x8000)
+    case.core_read(REG_LANE_WAIT, expect=0)
+    case.core_write(REG_CMD_COUNT, 0x0001)
+    case.core_read(REG_CMD_COUNT)
+    case.core_read(REG_DBE_COUNT, note="no uncorrectable word was read")
+    return case
+
+
+SCENARIOS = [first_level, blocks, errors, ecc, epoch, copies, counters]
 
 
 def main():

@@ -232,6 +232,9 @@ module hornet_lpm_tb;
     bit race_next;
     bit [21:0] race_target;
     bit [21:0] race_blockers[4];
+    bit [67:0] recent[$];
+    int group;
+    int keys;
     foreach (lines[position])
       lines[position] = '1;
     path = {"tests/cases/", name, ".hex"};
@@ -262,6 +265,9 @@ module hornet_lpm_tb;
           last_commands.push_back(record);
           if (last_commands.size() > 2)
             void'(last_commands.pop_front());
+          recent.push_back(line[67:0]);
+          if (recent.size() > 16)
+            void'(recent.pop_front());
           commands++;
         end
         CASE_LOOKUP: begin
@@ -309,6 +315,30 @@ module hornet_lpm_tb;
           race_blockers[1] = line[69:48];
           race_blockers[2] = line[93:72];
           race_blockers[3] = line[117:96];
+        end
+
+        // lookups in every cycle over up to four keys in turn
+        CASE_ROTATE: begin
+          keys = int'(line[119:116]);
+          count = int'(line[115:96]);
+          if (keys < 1 || keys > 4)
+            fail_now($sformatf("case file %0s line %0d rotates over %0d keys", path, position, keys));
+          for (int step = 0; step < count; step++)
+            core.lookup_queue.push_back(line[24 * (step % keys) +: 22]);
+        end
+
+        // the last commands of the file sent again, as a group, many times over and as fast as they are taken
+        CASE_REPEAT: begin
+          group = int'(line[7:0]);
+          count = int'(line[31:16]);
+          if (group < 1 || group > recent.size())
+            fail_now($sformatf("case file %0s line %0d repeats %0d commands", path, position, group));
+          for (int step = 0; step < count; step++)
+            for (int slot = recent.size() - group; slot < recent.size(); slot++) begin
+              core.wait_queue_below(2);
+              void'(core.push_command(recent[slot][63:0], 1, recent[slot][67:64]));
+            end
+          commands += group * count;
         end
         default:
           fail_now($sformatf("case file %0s line %0d has unknown operation %02h", path, position, operation));
@@ -815,7 +845,7 @@ module hornet_lpm_tb;
       "core_reset": test_core_reset();
       "ring_reset": test_ring_reset();
       "ring": test_ring();
-      "first_level", "blocks", "errors", "ecc", "epoch", "copies": begin
+      "first_level", "blocks", "errors", "ecc", "epoch", "copies", "counters": begin
         start();
         run_case(test);
         finish_run();

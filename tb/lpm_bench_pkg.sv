@@ -56,6 +56,8 @@ package lpm_bench_pkg;
   localparam bit [7:0] CASE_GAP = 8'h09;
   localparam bit [7:0] CASE_WAIT = 8'h0A;
   localparam bit [7:0] CASE_RACE = 8'h0B;
+  localparam bit [7:0] CASE_ROTATE = 8'h0C;
+  localparam bit [7:0] CASE_REPEAT = 8'h0D;
 
   typedef struct packed {
     bit [1:0] kind;

@@ -422,11 +422,24 @@ module lpm_core_agent (
       void'(pool.pop_front());
   endfunction
 
+  // tags wrap at 256, so one that a command in flight still carries is passed over
+  function automatic bit [7:0] free_tag();
+    bit used;
+    do begin
+      used = current_valid && current.tag() == next_tag;
+      foreach (outstanding[position])
+        if (outstanding[position].tag() == next_tag)
+          used = 1;
+      if (used)
+        next_tag++;
+    end while (used);
+    return next_tag++;
+  endfunction
+
   function automatic command_record push_command(bit [63:0] word, bit has_expected, bit [3:0] expected);
     command_record record;
     int injected;
-    word[60:53] = next_tag;
-    next_tag++;
+    word[60:53] = free_tag();
     record = new(word);
     record.order = order_count++;
     record.find_range();
