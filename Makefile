@@ -127,7 +127,7 @@ signoff: final gds
 # what CI runs at each landing
 .PHONY: ci
 ci:
-	$(MAKE) bench BENCH_CHECKS=lock,design,bench,mutants
+	$(MAKE) bench BENCH_CHECKS=lock,design,bench,coverage,mutants
 	$(MAKE) place
 	$(MAKE) check-floorplan
 	$(MAKE) sensor-views
