@@ -1,8 +1,10 @@
 # VDD and VSS bumps alternate. Each rail has a 40 um grid on its own M9 straps, and the VSS grid lies half a
-# pitch from the VDD grid in both directions. VDD_SNS has one bump over the sensor.
+# pitch from the VDD grid in both directions. The VDD columns lie 10 um west of the sensor's bump and every 40 um
+# from there, the VSS columns 10 um east of it. VDD_SNS has one bump over the sensor.
 set layer M9
 set pitch 40.0
 set sensor u_sensor
+set sensor_gap 10.0
 
 proc fail {message} {
   puts "FAIL power sources: $message"
@@ -45,9 +47,12 @@ if {[catch {
   set core_y1 [expr {double([$core yMin]) / $dbu}]
   set core_y2 [expr {double([$core yMax]) / $dbu}]
 
+  set box [[$block findInst $sensor] getBBox]
+  set sensor_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+
   # rows of each rail's bumps, the VSS rows half a pitch above the VDD rows
   set lines {}
-  foreach {net_name row_offset} [list VDD [expr {$pitch / 2}] VSS $pitch] {
+  foreach {net_name row_offset column_offset} [list VDD [expr {$pitch / 2}] [expr {-$sensor_gap}] VSS $pitch $sensor_gap] {
     set net [$block findNet $net_name]
     if {$net == "NULL"} {
       error "no net $net_name"
@@ -56,6 +61,10 @@ if {[catch {
     set segments {}
     foreach strap [straps $net] {
       lassign $strap x y1 y2
+      set phase [expr {fmod($x - $sensor_x - $column_offset, $pitch)}]
+      if {abs($phase) > 0.01 && abs(abs($phase) - $pitch) > 0.01} {
+        continue
+      }
       dict lappend segments [format %.3f $x] [list $y1 $y2]
     }
     set points {}
@@ -92,7 +101,6 @@ if {[catch {
   }
 
   # the sensor supply's bump strap over the sensor
-  set box [[$block findInst $sensor] getBBox]
   set sensor_points {}
   foreach strap [straps [$block findNet VDD_SNS]] {
     lassign $strap x y1 y2

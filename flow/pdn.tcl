@@ -22,9 +22,13 @@ add_global_connection -net $sensor_supply -inst_pattern $sensor_pattern -pin_pat
 global_connect
 set_voltage_domain -name Core -power VDD -ground VSS -secondary_power $sensor_supply
 
-# the sensor's own straps sit between core straps: M7 to M9 are laid out from its centre, M6 stops at it
+# the sensor's own straps sit between core straps: M7 to M9 are laid out from its centre, M6 stops at it.
+# M9 straps stand every 8 um, so that the plan's VDD bumps lie on those 10 um west of the sensor's bump and the
+# VSS bumps on those 10 um east of it. M8 straps of each net run under its bump rows, which lie 20 um apart.
 set sensor_x [expr {([$sensor_box xMin] + [$sensor_box xMax]) / 2.0 / $dbu}]
 set sensor_y [expr {([$sensor_box yMin] + [$sensor_box yMax]) / 2.0 / $dbu}]
+set sensor_gap 10.0
+set bump_row 20.0
 set margin [expr {round(1.0 * $dbu)}]
 set sensor_cover [odb::dbObstruction_create $block [$tech findLayer M6] \
   [expr {[$sensor_box xMin] - $margin}] [expr {[$sensor_box yMin] - $margin}] \
@@ -43,9 +47,9 @@ add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 strap core M5 $m5_strap 1.0 -nets {VDD VSS}
 strap core M6 $m6_strap 1.0 -nets {VDD VSS}
-strap core M7 $m7_strap [expr {$sensor_x - [lindex $m7_strap 1] / 2.0}] -nets {VDD VSS}
-strap core M8 $m8_strap [expr {$sensor_y - [lindex $m8_strap 1] / 2.0}] -nets {VDD VSS}
-strap core M9 $m9_strap [expr {$sensor_x - [lindex $m9_strap 1] / 2.0}] -nets {VDD VSS}
+strap core M7 $m7_strap [expr {$sensor_x - $sensor_gap}] -nets {VDD VSS}
+strap core M8 $m8_strap $bump_row -nets {VDD VSS}
+strap core M9 $m9_strap [expr {$sensor_x - $sensor_gap}] -nets {VDD VSS}
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -63,13 +67,18 @@ add_pdn_connect -grid banks -layers {M5 M6}
 # table grid
 define_pdn_grid -name tables -macro -cells [list $table_master] -voltage_domains Core \
   -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
-strap tables M5 $m5_bank_strap 0.5 -nets {VDD VSS}
+# each table draws about 3.5 mW through a 5.5 um wide footprint, so it has its own straps up to M7
+strap tables M5 $m5_table_strap 0.5 -nets {VDD VSS}
+strap tables M6 $m6_table_strap 0.5 -nets {VDD VSS}
+strap tables M7 $m7_table_strap 1.5 -nets {VDD VSS}
 add_pdn_connect -grid tables -layers {M4 M5}
 add_pdn_connect -grid tables -layers {M5 M6}
+add_pdn_connect -grid tables -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
+add_pdn_connect -grid tables -layers {M7 M8}
 
 # sensor grid
 set sensor_half_width [expr {([$sensor_box xMax] - [$sensor_box xMin]) / 2.0 / $dbu}]
-set sensor_reach [expr {[lindex $m7_strap 1] / 2.0 - $sensor_half_width + [lindex $m7_strap 0]}]
+set sensor_reach [expr {$sensor_gap - $sensor_half_width + [lindex $m7_strap 0]}]
 define_pdn_grid -name sensor -macro -instances [list $sensor_name] -voltage_domains Core \
   -halo [list $sensor_reach 0 $sensor_reach 0]
 lassign $sensor_strap width spacing

@@ -77,12 +77,15 @@ set clock_layers {M4 M7}
 
 # power grid
 set rail_width 0.018
-set m5_strap {0.12 10.8}
+set m5_strap {0.12 5.4}
 set m5_bank_strap {0.12 2.16}
+set m5_table_strap {0.12 1.08}
+set m6_table_strap {0.288 1.08}
+set m7_table_strap {0.544 2.0}
 set m6_strap {0.288 5.4}
-set m7_strap {0.544 20.0}
-set m8_strap {1.6 20.0}
-set m9_strap {1.6 20.0}
+set m7_strap {0.544 5.0}
+set m8_strap {1.6 4.0}
+set m9_strap {1.6 4.0}
 set m6_m7_cut_pitch 0.078
 set m8_m9_cut_pitch 0.114
 set sensor_supply VDD_SNS
