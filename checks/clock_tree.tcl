@@ -110,7 +110,9 @@ if {[catch {
     # a built tree leaves no register on the port's own net
     set direct 0
     foreach term [[[[ord::get_db_block] findBTerm $clock] getNet] getITerms] {
-      if {[dict exists $sinks "[[$term getInst] getName]/[[$term getMTerm] getName]"]} {
+      # the database escapes bus indices in names and the timer does not
+      set name [string map {\\ {}} "[[$term getInst] getName]/[[$term getMTerm] getName]"]
+      if {[dict exists $sinks $name]} {
         incr direct
       }
     }

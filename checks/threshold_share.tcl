@@ -1,5 +1,7 @@
-# the specification allows super-low-threshold cells up to 28% of the kit cells
+# the specification allows super-low-threshold cells up to 28% of the logic cells; fill, decap and tap cells
+# carry no logic and are left out
 set limit 28.0
+set physical {^(FILLER|FILLERxp5|DECAP|TAPCELL)}
 
 if {[llength $argv] != 1} {
     puts stderr "usage: threshold_share.tcl NETLIST.v|LAYOUT.def"
@@ -30,6 +32,9 @@ while {[gets $channel line] >= 0} {
     } else {
         set master [lindex $words 0]
     }
+    if {[regexp $physical $master]} {
+        continue
+    }
     if {[regexp {_ASAP7_75t_(R|L|SL|SRAM)$} $master -> flavour]} {
         incr count($flavour)
     }
@@ -38,7 +43,7 @@ close $channel
 
 set total [expr {$count(R) + $count(L) + $count(SL) + $count(SRAM)}]
 if {$total == 0} {
-    puts "FAIL threshold share: no kit cells found in $path"
+    puts "FAIL threshold share: no kit logic cells found in $path"
     exit 1
 }
 
