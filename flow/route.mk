@@ -39,3 +39,12 @@ gds: $(FLOW_OUT)/6_final.gds
 final: $(FLOW_OUT)/6_final.odb $(FLOW_OUT)/6_final.gds
 
 .PHONY: cts grt drt eco final gds
+
+# picture of the routed layout: M3 to M7, with the rails and the upper mesh hidden
+$(FLOW_OUT)/layout_final.png: $(FLOW_OUT)/6_final.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_OUT)/6_final.def PICTURE=$@ \
+	  PICTURE_HIDDEN="M1 M2 M8 M9 V1 V2 V7 V8" PICTURE_RESOLUTION=0.5 $(STA) flow/picture.tcl > $(FLOW_OUT)/logs/picture_final.log 2>&1
+
+picture-final: $(FLOW_OUT)/layout_final.png
+
+.PHONY: picture-final
