@@ -2,3 +2,5 @@ run,record,stage reached,setup WNS (ns),setup TNS (ns),hold WNS (ns),overflow,DR
 001,001-synth.rst,synthesis,0.000,0.000,-0.032,,,7145,47344,0.0
 002,002-pin-access.rst,detailed route (stopped),,,,0,,,,0.0
 003,003-routed.rst,GDS,0.0372,0.000,0.0095,0,0,9023,,0.0
+004,004-signoff.rst,whole sign-off (IR failed),0.0391,0.000,0.0092,0,0,9023,47659,0.0
+005,005-grid.rst,whole sign-off (pass),0.0353,0.000,0.0092,0,0,8981,47659,0.0
