@@ -69,3 +69,10 @@ max = 1024
 [[goal]]
 figure = "bench_lookup_latency_cycles"
 max = 9
+
+# outline fixed at RTL freeze: 52% utilization of 63,283.5 um2 of placed cells, taps and macros,
+# 268.326 x 453.6 um (height over width 1.69)
+[[goal]]
+figure = "die_area_um2"
+min = 121700
+max = 121725
