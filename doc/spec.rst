@@ -688,14 +688,56 @@ Outline
 The macros take 16 x 20.33 x 166.6 = 54,192 um2 for the banks and
 2 x 5.51 x 11.2 = 123 um2 for the small macros, about 54,300 um2 in all. With
 about 8,000 um2 of standard cells (taps included) at 52% utilization the core
-area is (54,300 + 8,000) / 0.52 = 119,800 um2, taken as 120,000 um2. At a
-height over width of 1.7 this is near 265 x 450 um. The outline is fixed from
-the first placed design at RTL freeze.
+area is (54,300 + 8,000) / 0.52 = 119,800 um2, near 265 x 450 um at a height
+over width of 1.7.
 
-Each row holds eight banks of 20.33 um, 162.6 um in all, which leaves
-102.4 um of the 265 um width for the four channels. The two bank rows take
-2 x 166.6 = 333.2 um of the height. With the 10 um south strip, 106.8 um
-remain for the north strip and the band.
+The outline was fixed from the first placed design at RTL freeze. That design
+holds 8,800.4 um2 of cells with their taps and 54,483.1 um2 of macros
+(63,283.5 um2), so 52% asks for 121,699 um2. In whole rows of 0.27 um and sites
+of 0.054 um, at a height over width of 1.69, this is 4,969 sites by 1,680 rows,
+268.326 x 453.6 um (121,712.7 um2). The core is the whole die, because the
+banks sit flush with the west, east and south edges.
+
+Across the width, eight banks of 20.33 um take 162.64 um. Each bank is placed
+on a site of 0.054 um with 0.072 um of space from its back-to-back neighbour,
+so a pair of banks between two channels takes 40.73 um. The four channels
+share the remaining 105.4 um.
+
+Along the height, the two bank rows take 2 x 166.6 = 333.2 um and leave
+120.4 um for three strips:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 18 42
+
+   * - Region
+     - From south (um)
+     - Height (um)
+     - Sized by
+   * - South strip
+     - 0
+     - 10.3
+     - the sensor keep-out inside the second-level row at every ratio
+   * - Second-level row
+     - 10.3
+     - 166.6
+     - the bank height
+   * - Band
+     - 176.9
+     - 91.2
+     - what the strips and rows leave
+   * - First-level row
+     - 268.1
+     - 166.6
+     - the bank height
+   * - North strip
+     - 434.7
+     - 18.9
+     - the two small macros (11.2 um) with 3.7 um below and 3.9 um above
+
+The rows sit on whole rows of cells, and the banks are lifted by at most one
+M4 track so that their pins meet the tracks, so the figures are rounded to
+0.1 um.
 
 Sensor keep-out
 ~~~~~~~~~~~~~~~
@@ -735,6 +777,12 @@ At 1.8 the keep-out ends 2.9 um below the top of the row. Without the south
 strip the row would end at 166.6 um and the keep-out would cross into the band
 above a ratio of 1.65.
 
+At the fixed outline the sensor's corner is placed at (100.33, 152.82) um, so
+its keep-out spans 147.8 to 169.8 um from the south edge, inside the
+second-level row (10.3 to 176.9 um), and 95.3 to 119.3 um from the west edge,
+inside the second channel (89.1 to 125.1 um) with 6.3 um and 5.7 um left for pin
+access on its two sides.
+
 ``VDD_SNS``
 ~~~~~~~~~~~
 
@@ -754,14 +802,27 @@ Floorplan
 
 From north to south the block has these regions:
 
-- A north strip holds the update interface, the sequencer, the allocator and
-  its two small macros.
+- A north strip holds the allocator's two small macros under the update pins.
 - The row of first-level banks 0 to 7 follows.
-- A horizontal band holds the lookup pipeline, with the lookup ports on the
-  west edge at its height.
+- A horizontal band holds the lookup pipeline, the sequencer, the allocator's
+  logic and the part of the lanes and bank ports that the channels don't take,
+  with the lookup ports on the west edge at its height.
 - The row of second-level banks 8 to 15 follows.
 - A south strip of about 10 um holds the ring output, the scan ports and
   taps.
+
+The sequencer and the allocator are not held in the north strip. The sequencer
+sends work to all 16 lanes and takes their completions, and the lanes sit at
+their banks' read-data ends, in the band and the channels. In the first placed
+design, with a north strip of 66 um, the placer left that strip nearly empty
+(0.3% of the cell area) and put the sequencer in the band among its lanes,
+where the update port paths still had 65 ps of slack or more. Holding it in the
+strip would put every sequencer-to-lane path across a bank row (166.6 um), and
+the paths to the second-level lanes across the band as well, to shorten only
+the port paths, which have slack to spare. The north strip is therefore sized
+to its two macros, and the height goes to the band, where the cells and the
+buses between the rows are. At the fixed outline the band holds 75% of the
+cell area at 26% density.
 
 Each row is four face-to-face pairs of banks, with banks in index order from
 west to east (0 and 1, 2 and 3, and so on). The banks have their pins on one
@@ -790,12 +851,12 @@ their lanes. The banks obstruct M1 to M4, and signals may cross them on M5 to
 M7.
 
 The sensor falls in the second channel of the second-level row (banks 10 and
-11). That channel is widened to about 36 um, so that at 265 um of width the
-four channels of that row are about 27, 36, 20 and 20 um. It holds the sensor,
-its keep-out with room for pin access on both sides, and the ring node with the
-sensor control. The ring enters on the north edge above this channel and leaves
-on the south edge below it. The first-level row spreads its four channels over
-the same 102.4 um.
+11). That channel is widened to 36 um to hold the sensor, its keep-out with
+room for pin access on both sides, and the ring node with the sensor control.
+The first channel is 28 um, which centres the keep-out in the second one at
+40% of the width, and the third and fourth share the rest, 21.0 and 20.4 um.
+The first-level row uses the same columns. The ring enters on the north edge
+above the sensor's channel and leaves on the south edge below it.
 
 The keep-out is a placement blockage and routing blockages on M1 to M5. The
 grid's rails and straps stop at it, and buses cross it on M6 and M7.
@@ -850,10 +911,13 @@ are routed on M4 to M7.
 
 The crossings are the synchronizer of ``rst_core_n`` into the ring domain, the
 request and acknowledge synchronizers of the core access, and the held address,
-write data and read data of that access. Each is bounded with a
-maximum delay of one period of the receiving clock (833 ps into the core, 5 ns
-into the ring), so that the held buses settle before the synchronized request
-or acknowledge is acted on, and each has its hold check cut.
+write data and read data of that access. Each is bounded in both directions
+with a maximum delay of 833 ps, one period of the faster clock, and each has its
+hold check cut. A held bus is used only two receiving periods after its request
+or acknowledge changes, so a bound of one receiving period (833 ps into the
+core, 5 ns into the ring) would be enough. The one shorter figure is used for
+both directions and both modes, because these nets are short and it leaves the
+margin to the synchronizers at no cost.
 
 Every flop is scanned, including the synchronizer flops, and the RAMs are not.
 The library's scan flops have no reset pin, so every reset in the logic is

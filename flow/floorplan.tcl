@@ -78,8 +78,9 @@ for {set column 0} {$column < 8} {incr column} {
   set x [expr {$x + $bank_width}]
 }
 
+# the band takes the height that the strips and rows leave
 set second_row_y [snap [um $south_strip] $row_height]
-set first_row_y [snap [expr {$second_row_y + $bank_height + [um $band_height]}] $row_height]
+set first_row_y [snap [expr {[um $die_height] - [um $north_strip] - $bank_height}] $row_height]
 
 # read data toward the band
 for {set index 0} {$index < 16} {incr index} {
@@ -110,7 +111,7 @@ set north_y [expr {$first_row_y + $bank_height}]
 set pair_left [expr {[lindex $column_x [expr {2 * $table_pair}]] + $bank_width}]
 set pair_right [lindex $column_x [expr {2 * $table_pair + 1}]]
 set table_x [snap [expr {($pair_left + $pair_right) / 2}] $site_width]
-set table_y [snap [expr {($north_y + [um $die_height]) / 2}] $row_height]
+set table_y [snap [expr {($north_y + [um $die_height] - [[[ord::get_db] findMaster $table_master] getHeight]) / 2}] $row_height]
 foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $tables] {
   $inst setOrient R0
   $inst setLocation $table_x $table_y

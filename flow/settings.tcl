@@ -33,11 +33,11 @@ set tracks_script $platform_dir/openRoad/make_tracks.tcl
 set site asap7sc7p5t
 
 # floorplan
-set die_width 265.68
-set die_height 450.09
+set die_width 268.326
+set die_height 453.6
 set south_strip 10.26
-set band_height 40.5
-set channels {27.0 36.0 20.0}
+set north_strip 18.9
+set channels {28.0 36.0 21.0}
 set bank_master fakeram7_2048x39
 set table_master fakeram7_64x21
 set table_pair 2
@@ -99,7 +99,7 @@ set synchronizer_first_stage {*_sync.stage\[0\]*}
 set scan_flop_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 
 # placement and timing
-set utilization_range {45 60}
+set utilization_range {51 53}
 set place_density 0.55
 set max_fanout 24
 set setup_margin 15

@@ -72,6 +72,6 @@ reason = "read data, held while the acknowledge is high and captured once the sy
 
 # bump feed points of the plan, written by 'make power-sources' (checks/power_sources.tcl) from the final DEF
 [power]
-sources.VDD = [["M9", 16.252, 20.000], ["M9", 16.252, 60.000], ["M9", 16.252, 100.000], ["M9", 16.252, 140.000], ["M9", 16.252, 180.000], ["M9", 16.252, 220.000], ["M9", 16.252, 260.000], ["M9", 16.252, 300.000], ["M9", 16.252, 340.000], ["M9", 16.252, 380.000], ["M9", 16.252, 420.000], ["M9", 56.252, 20.000], ["M9", 56.252, 60.000], ["M9", 56.252, 100.000], ["M9", 56.252, 140.000], ["M9", 56.252, 180.000], ["M9", 56.252, 220.000], ["M9", 56.252, 260.000], ["M9", 56.252, 300.000], ["M9", 56.252, 340.000], ["M9", 56.252, 380.000], ["M9", 56.252, 420.000], ["M9", 96.252, 20.000], ["M9", 96.252, 60.000], ["M9", 96.252, 100.000], ["M9", 96.252, 140.000], ["M9", 96.252, 180.000], ["M9", 96.252, 220.000], ["M9", 96.252, 260.000], ["M9", 96.252, 300.000], ["M9", 96.252, 340.000], ["M9", 96.252, 380.000], ["M9", 96.252, 420.000], ["M9", 136.252, 20.000], ["M9", 136.252, 60.000], ["M9", 136.252, 100.000], ["M9", 136.252, 140.000], ["M9", 136.252, 180.000], ["M9", 136.252, 220.000], ["M9", 136.252, 260.000], ["M9", 136.252, 300.000], ["M9", 136.252, 340.000], ["M9", 136.252, 380.000], ["M9", 136.252, 420.000], ["M9", 176.252, 20.000], ["M9", 176.252, 60.000], ["M9", 176.252, 100.000], ["M9", 176.252, 140.000], ["M9", 176.252, 180.000], ["M9", 176.252, 220.000], ["M9", 176.252, 260.000], ["M9", 176.252, 300.000], ["M9", 176.252, 340.000], ["M9", 176.252, 380.000], ["M9", 176.252, 420.000], ["M9", 216.252, 20.000], ["M9", 216.252, 60.000], ["M9", 216.252, 100.000], ["M9", 216.252, 140.000], ["M9", 216.252, 180.000], ["M9", 216.252, 220.000], ["M9", 216.252, 260.000], ["M9", 216.252, 300.000], ["M9", 216.252, 340.000], ["M9", 216.252, 380.000], ["M9", 216.252, 420.000], ["M9", 256.252, 20.000], ["M9", 256.252, 60.000], ["M9", 256.252, 100.000], ["M9", 256.252, 140.000], ["M9", 256.252, 180.000], ["M9", 256.252, 220.000], ["M9", 256.252, 260.000], ["M9", 256.252, 300.000], ["M9", 256.252, 340.000], ["M9", 256.252, 380.000], ["M9", 256.252, 420.000]]
-sources.VSS = [["M9", 36.252, 40.000], ["M9", 36.252, 80.000], ["M9", 36.252, 120.000], ["M9", 36.252, 160.000], ["M9", 36.252, 200.000], ["M9", 36.252, 240.000], ["M9", 36.252, 280.000], ["M9", 36.252, 320.000], ["M9", 36.252, 360.000], ["M9", 36.252, 400.000], ["M9", 76.252, 40.000], ["M9", 76.252, 80.000], ["M9", 76.252, 120.000], ["M9", 76.252, 160.000], ["M9", 76.252, 200.000], ["M9", 76.252, 240.000], ["M9", 76.252, 280.000], ["M9", 76.252, 320.000], ["M9", 76.252, 360.000], ["M9", 76.252, 400.000], ["M9", 116.252, 40.000], ["M9", 116.252, 80.000], ["M9", 116.252, 120.000], ["M9", 116.252, 200.000], ["M9", 116.252, 240.000], ["M9", 116.252, 280.000], ["M9", 116.252, 320.000], ["M9", 116.252, 360.000], ["M9", 116.252, 400.000], ["M9", 156.252, 40.000], ["M9", 156.252, 80.000], ["M9", 156.252, 120.000], ["M9", 156.252, 160.000], ["M9", 156.252, 200.000], ["M9", 156.252, 240.000], ["M9", 156.252, 280.000], ["M9", 156.252, 320.000], ["M9", 156.252, 360.000], ["M9", 156.252, 400.000], ["M9", 196.252, 40.000], ["M9", 196.252, 80.000], ["M9", 196.252, 120.000], ["M9", 196.252, 160.000], ["M9", 196.252, 200.000], ["M9", 196.252, 240.000], ["M9", 196.252, 280.000], ["M9", 196.252, 320.000], ["M9", 196.252, 360.000], ["M9", 196.252, 400.000], ["M9", 236.252, 40.000], ["M9", 236.252, 80.000], ["M9", 236.252, 120.000], ["M9", 236.252, 160.000], ["M9", 236.252, 200.000], ["M9", 236.252, 240.000], ["M9", 236.252, 280.000], ["M9", 236.252, 320.000], ["M9", 236.252, 360.000], ["M9", 236.252, 400.000]]
-sources.VDD_SNS = [["M9", 106.252, 155.870]]
+sources.VDD = [["M9", 17.332, 20.000], ["M9", 17.332, 60.000], ["M9", 17.332, 100.000], ["M9", 17.332, 140.000], ["M9", 17.332, 180.000], ["M9", 17.332, 220.000], ["M9", 17.332, 260.000], ["M9", 17.332, 300.000], ["M9", 17.332, 340.000], ["M9", 17.332, 380.000], ["M9", 17.332, 420.000], ["M9", 57.332, 20.000], ["M9", 57.332, 60.000], ["M9", 57.332, 100.000], ["M9", 57.332, 140.000], ["M9", 57.332, 180.000], ["M9", 57.332, 220.000], ["M9", 57.332, 260.000], ["M9", 57.332, 300.000], ["M9", 57.332, 340.000], ["M9", 57.332, 380.000], ["M9", 57.332, 420.000], ["M9", 97.332, 20.000], ["M9", 97.332, 60.000], ["M9", 97.332, 100.000], ["M9", 97.332, 140.000], ["M9", 97.332, 180.000], ["M9", 97.332, 220.000], ["M9", 97.332, 260.000], ["M9", 97.332, 300.000], ["M9", 97.332, 340.000], ["M9", 97.332, 380.000], ["M9", 97.332, 420.000], ["M9", 137.332, 20.000], ["M9", 137.332, 60.000], ["M9", 137.332, 100.000], ["M9", 137.332, 140.000], ["M9", 137.332, 180.000], ["M9", 137.332, 220.000], ["M9", 137.332, 260.000], ["M9", 137.332, 300.000], ["M9", 137.332, 340.000], ["M9", 137.332, 380.000], ["M9", 137.332, 420.000], ["M9", 177.332, 20.000], ["M9", 177.332, 60.000], ["M9", 177.332, 100.000], ["M9", 177.332, 140.000], ["M9", 177.332, 180.000], ["M9", 177.332, 220.000], ["M9", 177.332, 260.000], ["M9", 177.332, 300.000], ["M9", 177.332, 340.000], ["M9", 177.332, 380.000], ["M9", 177.332, 420.000], ["M9", 217.332, 20.000], ["M9", 217.332, 60.000], ["M9", 217.332, 100.000], ["M9", 217.332, 140.000], ["M9", 217.332, 180.000], ["M9", 217.332, 220.000], ["M9", 217.332, 260.000], ["M9", 217.332, 300.000], ["M9", 217.332, 340.000], ["M9", 217.332, 380.000], ["M9", 217.332, 420.000], ["M9", 257.332, 20.000], ["M9", 257.332, 60.000], ["M9", 257.332, 100.000], ["M9", 257.332, 140.000], ["M9", 257.332, 180.000], ["M9", 257.332, 220.000], ["M9", 257.332, 260.000], ["M9", 257.332, 300.000], ["M9", 257.332, 340.000], ["M9", 257.332, 380.000], ["M9", 257.332, 420.000]]
+sources.VSS = [["M9", 37.332, 40.000], ["M9", 37.332, 80.000], ["M9", 37.332, 120.000], ["M9", 37.332, 160.000], ["M9", 37.332, 200.000], ["M9", 37.332, 240.000], ["M9", 37.332, 280.000], ["M9", 37.332, 320.000], ["M9", 37.332, 360.000], ["M9", 37.332, 400.000], ["M9", 77.332, 40.000], ["M9", 77.332, 80.000], ["M9", 77.332, 120.000], ["M9", 77.332, 160.000], ["M9", 77.332, 200.000], ["M9", 77.332, 240.000], ["M9", 77.332, 280.000], ["M9", 77.332, 320.000], ["M9", 77.332, 360.000], ["M9", 77.332, 400.000], ["M9", 117.332, 40.000], ["M9", 117.332, 80.000], ["M9", 117.332, 120.000], ["M9", 117.332, 200.000], ["M9", 117.332, 240.000], ["M9", 117.332, 280.000], ["M9", 117.332, 320.000], ["M9", 117.332, 360.000], ["M9", 117.332, 400.000], ["M9", 157.332, 40.000], ["M9", 157.332, 80.000], ["M9", 157.332, 120.000], ["M9", 157.332, 160.000], ["M9", 157.332, 200.000], ["M9", 157.332, 240.000], ["M9", 157.332, 280.000], ["M9", 157.332, 320.000], ["M9", 157.332, 360.000], ["M9", 157.332, 400.000], ["M9", 197.332, 40.000], ["M9", 197.332, 80.000], ["M9", 197.332, 120.000], ["M9", 197.332, 160.000], ["M9", 197.332, 200.000], ["M9", 197.332, 240.000], ["M9", 197.332, 280.000], ["M9", 197.332, 320.000], ["M9", 197.332, 360.000], ["M9", 197.332, 400.000], ["M9", 237.332, 40.000], ["M9", 237.332, 80.000], ["M9", 237.332, 120.000], ["M9", 237.332, 160.000], ["M9", 237.332, 200.000], ["M9", 237.332, 240.000], ["M9", 237.332, 280.000], ["M9", 237.332, 320.000], ["M9", 237.332, 360.000], ["M9", 237.332, 400.000]]
+sources.VDD_SNS = [["M9", 107.332, 157.220]]
