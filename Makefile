@@ -120,7 +120,7 @@ check-floorplan: floorplan_check
 .PHONY: signoff
 signoff: final gds
 	mkdir -p $(SIGNOFF_RUNS)
-	$(call signoff_run,signoff) && echo 0 > $(SIGNOFF_RUNS)/signoff.status || echo 1 > $(SIGNOFF_RUNS)/signoff.status
+	$(call signoff_run,signoff) --record && echo 0 > $(SIGNOFF_RUNS)/signoff.status || echo 1 > $(SIGNOFF_RUNS)/signoff.status
 	$(MAKE) -k checks
 	exit $$(cat $(SIGNOFF_RUNS)/signoff.status)
 

@@ -11,7 +11,7 @@ CHECK_FINAL_PARASITICS ?= extract
 
 CHECK_SIMULATE ?= bash tools/check_simulation.sh
 CHECK_MODES = func shift
-CHECK_CORNERS = slow fast
+CHECK_CORNERS = slow typical fast
 export PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS SLOW_LIBS FAST_LIBS SDC_FILE
 
 # simulation models: the kit's cells, whose models are given for the regular threshold only, so the other
@@ -142,7 +142,12 @@ power-sources:
 	@$(call run_check,checks/power_sources.tcl,$(CHECKS_OUT)/power_sources.log,\
 	  CHECK_DEF=$(CHECK_FINAL_DEF) CHECK_SOURCES=$(CHECKS_OUT)/power_sources.toml)
 
-# insertion delay and skew of each clock at both corners
+# the configuration's feed points must be those of the final layout
+.PHONY: check-power-sources
+check-power-sources: power-sources
+	python3 checks/power_sources_match.py $(CHECKS_OUT)/power_sources.toml $(SIGNOFF_CONFIG)
+
+# insertion delay and skew of each clock at every corner
 define clock_tree
 	@mkdir -p $(CHECKS_OUT)/clock_tree_$(3)
 	@status=0; \
@@ -168,4 +173,4 @@ checks-placed: check-xstate check-scan-placed check-threshold-placed check-utili
   check-sensor-timing-placed check-sensor-drop-placed
 
 checks: check-xstate check-xstate-netlist check-scan check-threshold check-utilization check-sensor-timing \
-  check-sensor-drop check-clock-tree
+  check-sensor-drop check-clock-tree check-power-sources

@@ -57,7 +57,7 @@ if {[catch {
   }
   set corner $::env(CHECK_CORNER)
   set parasitics $::env(CHECK_PARASITICS)
-  set libraries [dict get {slow SLOW_LIBS fast FAST_LIBS} $corner]
+  set libraries [dict get {slow SLOW_LIBS typical TYPICAL_LIBS fast FAST_LIBS} $corner]
 
   read_lef $::env(TECH_LEF)
   foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {

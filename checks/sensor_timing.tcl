@@ -102,7 +102,7 @@ if {[catch {
   if {$mode ni {func shift}} {
     error "no mode $mode"
   }
-  set libraries [dict get {slow SLOW_LIBS fast FAST_LIBS} $corner]
+  set libraries [dict get {slow SLOW_LIBS typical TYPICAL_LIBS fast FAST_LIBS} $corner]
 
   read_lef $::env(TECH_LEF)
   foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
