@@ -26,6 +26,7 @@ OP_WAIT = 0x0A
 OP_RACE = 0x0B
 OP_ROTATE = 0x0C
 OP_REPEAT = 0x0D
+OP_SPAN = 0x0E
 
 
 def key(index, offset=0):
@@ -116,6 +117,9 @@ class Case:
     def wait(self, cycles, note=None):
         self._line(OP_WAIT, cycles, note)
 
+    def span(self, further_entries, note=None):
+        self._line(OP_SPAN, further_entries, note)
+
     def rotate(self, keys, count, note=None):
         self.table.lookup_stream(keys, count)
         payload = (len(keys) << 116) | (count << 96)
@@ -153,17 +157,31 @@ def prefix_of(index, offset=0):
 def first_level():
     case = Case("first_level")
     base = 0x2A5B
+    case.background(False)
+
+    # time of a range alone against one entry in each bank, inserted and then deleted
+    case.insert(prefix_of(0x0100), 13, 0x0D0D, note="one entry in each first-level bank")
+    case.quiet()
+    case.insert(prefix_of(0x0800), 8, 0x0808, note="32 entries in each first-level bank")
+    case.span(31, note="at most two cycles more for each further entry")
+    case.delete(prefix_of(0x0100), 13)
+    case.quiet()
+    case.delete(prefix_of(0x0800), 8)
+    case.span(31)
     case.background(True)
 
-    # blocks that the short prefixes must reach through their pointers
+    # blocks that the short prefixes must reach through their pointers, one in each bank under the /13
     case.insert(prefix_of(base ^ 0x0001, 0x35), 24, 0x0A01, note="block under the /15")
     case.insert(prefix_of(base ^ 0x0100, 0x80), 20, 0x0A02, note="block under the /7")
     case.insert(prefix_of(base ^ 0x2000, 0x00), 17, 0x0A03, note="block under the /2")
     case.insert(prefix_of(base ^ 0x2000, 0xC4), 22, 0x0A04)
+    for mask in (0x2, 0x3, 0x4, 0x5, 0x6, 0x7):
+        case.insert(prefix_of(base ^ mask, 0x10 * mask), 16 + mask, 0x0A00 | (mask << 4))
     case.quiet()
 
     probes = [key(base, 0x11), key(base ^ 0x0001, 0x35), key(base ^ 0x0001, 0x36), key(base ^ 0x0002, 0x01),
-              key(base ^ 0x0004, 0x02), key(base ^ 0x0010, 0x03), key(base ^ 0x0040, 0x04),
+              key(base ^ 0x0004, 0x02), key(base ^ 0x0003, 0x30), key(base ^ 0x0005, 0x50), key(base ^ 0x0006, 0x61),
+              key(base ^ 0x0007, 0x70), key(base ^ 0x0010, 0x03), key(base ^ 0x0040, 0x04),
               key(base ^ 0x0100, 0x85), key(base ^ 0x0100, 0x05), key(base ^ 0x0400, 0x06),
               key(base ^ 0x1000, 0x07), key(base ^ 0x2000, 0x10), key(base ^ 0x2000, 0xC5),
               key(base ^ 0x2000, 0xFE), key(base ^ 0x3FFF, 0x08), key(0x0000, 0x00), key(0x3FFF, 0xFF)]
@@ -173,7 +191,7 @@ def first_level():
         for probe in probes:
             case.lookup(probe)
 
-    check("empty table with three blocks")
+    check("empty table with nine blocks")
 
     # nested first-level routes, longest first, so the shorter ones fill only what the longer ones leave
     for length in range(16, 2, -1):
@@ -688,11 +706,27 @@ def copies():
     case.lookup(key(second, 0x3C))
     case.lookup(key(second, 0x3D))
 
+    # four entries of the last second-level bank in turn keep its lane from the bank, so the command stays in
+    # flight until the lookups stop, and the lookups of its entry that follow its completion see its write. Two
+    # commands in a row give the lane's two job places one job each.
+    waited = 0x1C71
+    rotated = [key(waited, offset) for offset in (0x07, 0x0F, 0x17, 0x1F)]
+    case.insert(prefix_of(waited), 16, 0x1C00)
+    case.insert(prefix_of(waited, 0x00), 20, 0x1C20)
+    case.quiet()
+    for step in range(2):
+        case.rotate(rotated, 800)
+        case.wait(24)
+        case.insert(rotated[step], 24, 0x1C24 + step, note="waits for bank 15")
+        case.quiet()
+    for lookup_key in rotated:
+        case.lookup(lookup_key)
+
     # repeated keys across a last delete and the reuse of its block
     case.insert(prefix_of(reused_from), 16, 0x1600)
     case.insert(prefix_of(reused_from, 0x5A), 24, 0x245A)
     case.insert(prefix_of(reused_to), 16, 0x3C00)
-    used = {first, second, reused_from, reused_to, raced}
+    used = {first, second, reused_from, reused_to, raced, waited}
     while case.table.free_blocks() > 0:
         index = rng.randrange(0x0400, 0x3FFF)
         if index in used:
@@ -721,6 +755,8 @@ def counters():
     hot, offset, clean = 5, 0x2B, 0x2C
     rotated = [0x0105 | (step << 10) for step in range(4)]
     keys = [key(index, offset) for index in rotated]
+    spoiled = 0x1105
+    spoiled_key = key(spoiled, 0x00)
 
     # four pointers in one first-level bank, each to a block with one corrected entry in one second-level bank
     for step, index in enumerate(rotated):
@@ -730,6 +766,11 @@ def counters():
         case.inject(8 + (offset & 7), False)
         case.insert(prefix_of(index, offset), 24, 0x5200 + step, note="the route takes the flipped bit")
         case.quiet()
+
+    # an uncorrectable route in the same first-level bank, which no copy ever holds
+    case.inject(hot, True)
+    case.insert(prefix_of(spoiled), 16, 0x1616, note="the route takes two flipped bits")
+    case.quiet()
 
     # four entries of a bank in turn overflow the two copies, so every lookup reads and corrects two words
     case.core_write(REG_SBE_COUNT, 0)
@@ -741,14 +782,21 @@ def counters():
     case.core_read(REG_SBE_COUNT)
     case.core_write(REG_CMD_COUNT, 0)
     case.core_write(REG_LANE_WAIT, 0)
+    case.core_write(REG_DBE_COUNT, 0)
     case.core_read(REG_CMD_COUNT)
     case.core_read(REG_LANE_WAIT, expect=0)
+    case.core_read(REG_DBE_COUNT, expect=0)
 
     # the two reads of a lookup are three edges apart, so after three single steps from an odd count the steps
-    # of two land on 0xFFFE and the next one carries past 16 bits. A command waits for the first-level bank for
+    # of two land on 0xFFFE and the next one carries past 16 bits
+    case.rotate(keys, 34000)
+    case.quiet()
+    case.core_read(REG_SBE_COUNT, note="saturated")
+
+    # every lookup of the uncorrectable route reads the bank, one word a cycle. A command waits for that bank for
     # as long as the lookups hold it, and refused commands, one completion in each cycle, bring the count of
     # completions since the clear to 0xFFFF.
-    case.rotate(keys, 67000)
+    case.rotate([spoiled_key], 66000)
     case.wait(24)
     case.delete(prefix_of(rotated[0], offset - 1), 23, note="waits for the first-level bank")
     case.command(4, prefix_of(rotated[1]), 16, expect=BAD_COMMAND)
@@ -760,17 +808,21 @@ def counters():
     case.delete(prefix_of(rotated[1], offset), 24, replacement=24, next_hop=1, expect=BAD_REPLACEMENT)
     case.repeat(7, (0xFFFF - 8) // 7)
     case.quiet()
-    case.core_read(REG_SBE_COUNT, note="saturated")
+    case.core_read(REG_DBE_COUNT, note="saturated, 66,000 uncorrectable words")
     case.core_read(REG_CMD_COUNT, note="65,535 completions")
-    case.core_read(REG_LANE_WAIT, expect=0xFFFF, note="saturated, about 67,000 cycles refused")
+    case.core_read(REG_LANE_WAIT, expect=0xFFFF, note="saturated, about 66,000 cycles refused")
+    case.core_read(REG_SBE_COUNT, note="still saturated")
 
-    # one more completion wraps, and more corrected words leave the count saturated
+    # one more completion wraps, and more events leave the saturated counts where they are
     case.insert(prefix_of(0x3000), 16, 0x1600)
     case.quiet()
     case.core_read(REG_CMD_COUNT, note="wrapped")
     case.rotate(keys, 400)
     case.quiet()
     case.core_read(REG_SBE_COUNT, note="still saturated")
+    case.rotate([spoiled_key], 400)
+    case.quiet()
+    case.core_read(REG_DBE_COUNT, note="still saturated")
 
     # a write of any value clears, and counting starts again from zero
     case.core_write(REG_SBE_COUNT, 0xFFFF)
@@ -778,11 +830,15 @@ def counters():
     case.rotate(keys, 100)
     case.quiet()
     case.core_read(REG_SBE_COUNT)
+    case.core_write(REG_DBE_COUNT, 0x7FFF)
+    case.core_read(REG_DBE_COUNT)
+    case.rotate([spoiled_key], 100)
+    case.quiet()
+    case.core_read(REG_DBE_COUNT)
     case.core_write(REG_LANE_WAIT, 0x8000)
     case.core_read(REG_LANE_WAIT, expect=0)
     case.core_write(REG_CMD_COUNT, 0x0001)
     case.core_read(REG_CMD_COUNT)
-    case.core_read(REG_DBE_COUNT, note="no uncorrectable word was read")
     return case
 
 

@@ -235,6 +235,9 @@ module hornet_lpm_tb;
     bit [67:0] recent[$];
     int group;
     int keys;
+    int extra;
+    longint span;
+    longint reference;
     foreach (lines[position])
       lines[position] = '1;
     path = {"tests/cases/", name, ".hex"};
@@ -308,6 +311,22 @@ module hornet_lpm_tb;
         end
         CASE_WAIT:
           core.wait_cycles(int'(line[15:0]));
+
+        // a lane reads one entry ahead of the write before it and makes one access per cycle, so each further
+        // entry in a bank adds at most two cycles to a range that runs alone
+        CASE_SPAN: begin
+          core.wait_quiet(0);
+          extra = 2 * int'(line[15:0]) * lpm_pkg::BANKS / lpm_pkg::WRITER_LANES;
+          if (last_commands.size() != 2)
+            fail_now($sformatf("case file %0s line %0d compares spans without two commands", path, position));
+          span = last_commands[1].complete_edge - last_commands[1].accept_edge;
+          reference = last_commands[0].complete_edge - last_commands[0].accept_edge;
+          $display("case %0s: %0d cycles from transfer to completion, %0d for the command before", name, span,
+                   reference);
+          if (span > reference + extra)
+            fail($sformatf("%s took %0d cycles from transfer to completion, %0d more than %s, at most %0d expected",
+                           last_commands[1].text(), span, span - reference, last_commands[0].text(), extra));
+        end
         CASE_RACE: begin
           race_next = 1;
           race_target = line[21:0];

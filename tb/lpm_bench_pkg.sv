@@ -58,6 +58,7 @@ package lpm_bench_pkg;
   localparam bit [7:0] CASE_RACE = 8'h0B;
   localparam bit [7:0] CASE_ROTATE = 8'h0C;
   localparam bit [7:0] CASE_REPEAT = 8'h0D;
+  localparam bit [7:0] CASE_SPAN = 8'h0E;
 
   typedef struct packed {
     bit [1:0] kind;
