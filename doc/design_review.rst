@@ -162,3 +162,56 @@ interface.
 No fault was found in the area and outline, the pin counts per edge, the lookup
 stages at 833 ps, the port budgets, the lane access counts for uniform keys at
 16 and 8 lanes, or the ``VDD_SNS`` budget.
+
+Findings after the first full pass
+----------------------------------
+
+The design, its constraints and its documents were read again against the
+results of the first whole sign-off run. Each row gives the finding, the change
+and the run that shows it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 36 22
+
+   * - Case
+     - Finding
+     - Change
+     - Covered by
+   * - V1
+     - Dead logic. The flip compared F with the word read at classification
+       and, on a difference, filled the block again or gave it back and wrote
+       the range into the block that F then named. F is written only by a
+       first-level range that covers it, the flip of an insert under it, the
+       write-back of a delete-last under it, a repair of length 16 at it and
+       the clear after a core reset. Each such command covers the index of F,
+       so the holds place it wholly before the insert's classification or
+       wholly after its completion. The clear follows a core reset, which ends
+       the insert, and lookups never write. A single-bit error is corrected
+       alike at both reads, a double-bit error at the flip takes the path of a
+       damaged F, and an injected error changes only the word of the write
+       that takes it. The two reads therefore always agree, and the redo could
+       not be reached from the ports. Three mutants in it survived every bench
+       run.
+     - The compare and the redo are removed. The flip writes the pointer after
+       its read of F, as the holds allow.
+     - ``make model`` (the flip assertion), every bench run
+   * - V2
+     - The specification bounded the crossings into the ring domain at one
+       ring period (5 ns), and the constraints bound both directions at
+       833 ps.
+     - The specification gives the constraints' single bound of 833 ps and the
+       reason (Clocking and test).
+     - Sign-off crossings and timing
+   * - V3
+     - The north strip held 0.3% of the placed cell area in 14% of the die.
+     - The north strip is sized to the small macros and the band takes the
+       height (Floorplan).
+     - Placement at the fixed outline
+   * - V4
+     - The lane job codes are defined twice, in the sequencer and in the lane,
+       with the same values.
+     - None. Both copies are checked by every bench run, since a job that one
+       side coded differently would write the wrong entries. They are listed
+       as a weakness of the source.
+     - Every bench run

@@ -376,10 +376,8 @@ F = ``prefix[21:8]`` through the lane of its bank. What follows depends on F.
    * - Not a pointer, insert
      - A new block B is taken. The second-level lanes write all 256 entries of
        B with F's route (F's length and next hop, or empty when F is empty or
-       unused) and the new route in its range. Then the flip follows. Once
-       every fill write is done, F is read again. If F still has the epoch and
-       content read at first, pointer(B) is written. Otherwise the fill is
-       redone from the new F.
+       unused) and the new route in its range. Once every fill write is done,
+       the flip reads F and writes pointer(B) over it.
    * - Not a pointer, delete or delete-last
      - The command ends with NOT_FOUND and changes nothing.
    * - Double-bit error
@@ -424,9 +422,10 @@ Lanes work on their entries in command order. A lane keeps more than one entry
 in flight, with a read ahead of the write before it, and stalls when its next
 entry is one that it has still to write. Each bank is written only by the lane
 that serves it, so an entry still has the epoch that the lane read when the lane
-writes it. The flip's second read of F makes the same check across the fill.
-With the holds in place no other command writes F during a fill, so the check
-should never fail, and the protocol models check that it does not. A command
+writes it. With the holds in place no other command writes F between an
+insert's classification and its flip, so the flip writes the pointer without
+comparing F with the word read at classification. The protocol models assert
+that F is unchanged at every flip. A command
 completes when all of its writes, and its flip or write-back, are done.
 
 Block availability
@@ -486,8 +485,11 @@ the same level. Lanes 0 to 3 serve first-level banks 2j and 2j+1, and lanes 4
 to 7 serve second-level banks 8+2j and 8+2j+1, with j the lane number within its
 level. A lane makes at most one bank access per cycle. Its work is
 read-check-write for ranges, plain writes for the clear, fill, write-back and
-repair, and the read, compare and write of the flip. A cycle in which any lane
-was refused its bank is reported on ``lane_wait``.
+repair, and the read and write of the flip. A cycle in which any lane
+was refused its bank is reported on ``lane_wait``. A lane reads one entry ahead
+of the write before it, so a range that runs alone, with no lookup on its banks,
+takes at most two cycles more for each further entry in one of the lane's banks
+than a range with a single entry in each bank.
 
 Block allocator
 ~~~~~~~~~~~~~~~
@@ -967,7 +969,9 @@ and ``FIGURE lookup_latency_cycles``. It has these runs:
      - Every lookup on one /24 while /17 updates stream, measuring the
        interval.
    * - ``first_level``
-     - Inserts and deletes of length 0 to 16, including ranges over pointers.
+     - Inserts and deletes of length 0 to 16, including ranges over pointers in
+       every first-level bank, and the time of a range with 32 entries in each
+       bank against a range with one, inserted and deleted.
    * - ``blocks``
      - Fill and flip, back-to-back inserts under one /16, a delete-last
        followed at once by an insert under the same /16 and by a change of the
@@ -989,12 +993,15 @@ and ``FIGURE lookup_latency_cycles``. It has these runs:
      - Forwarding, hop counts, every register, NO_REGISTER and a sensor
        conversion.
    * - ``copies``
-     - Lane writes to addresses that lookups have just read or hold in a copy.
+     - Lane writes to addresses that lookups have just read or hold in a copy,
+       and commands whose second-level lane is kept from its bank by lookups,
+       with their entries looked up after their completions.
    * - ``counters``
-     - ``SBE_COUNT`` driven to saturation by corrected reads at two a cycle,
-       held there and cleared by a write, ``LANE_WAIT`` saturated by a command
-       waiting on a busy bank, and ``CMD_COUNT`` wrapped. ``DBE_COUNT`` is not
-       driven to saturation.
+     - ``SBE_COUNT`` driven to saturation by corrected reads at two a cycle
+       and ``DBE_COUNT`` by uncorrectable reads at one a cycle, each held there,
+       cleared by a write and counted again from zero. ``LANE_WAIT`` saturated
+       by a command waiting on a bank that lookups hold, and ``CMD_COUNT``
+       wrapped.
 
 ``make model`` runs two Murphi models of the update protocol outside CI. The
 message model treats the sequencer, the lanes, the allocator and the lookups

@@ -184,7 +184,6 @@ module hornet_lpm (
   logic [LANES-1:0][2:0]            result_slot;
   logic [LANES-1:0][31:0]           result_word;
   logic [LANES-1:0]                 result_uncorrectable;
-  logic [LANES-1:0]                 result_match;
   logic [LANES-1:0]                 result_taken;
   logic [LANES-1:0]                 error_valid;
   logic [LANES-1:0][2:0]            error_slot;
@@ -241,7 +240,6 @@ module hornet_lpm (
     .result_slot(result_slot),
     .result_word(result_word),
     .result_uncorrectable(result_uncorrectable),
-    .result_match(result_match),
     .result_taken(result_taken),
     .error_valid(error_valid),
     .error_slot(error_slot),
@@ -290,7 +288,6 @@ module hornet_lpm (
       .result_slot(result_slot[lane]),
       .result_word(result_word[lane]),
       .result_uncorrectable(result_uncorrectable[lane]),
-      .result_match(result_match[lane]),
       .result_taken(result_taken[lane]),
       .error_valid(error_valid[lane]),
       .error_slot(error_slot[lane]),

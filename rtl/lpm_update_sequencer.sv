@@ -43,7 +43,6 @@ module lpm_update_sequencer
   input  logic [WRITER_LANES-1:0][2:0]            result_slot,
   input  logic [WRITER_LANES-1:0][31:0]           result_word,
   input  logic [WRITER_LANES-1:0]                 result_uncorrectable,
-  input  logic [WRITER_LANES-1:0]                 result_match,
   output logic [WRITER_LANES-1:0]                 result_taken,
   input  logic [WRITER_LANES-1:0]                 error_valid,
   input  logic [WRITER_LANES-1:0][2:0]            error_slot,
@@ -282,7 +281,6 @@ module lpm_update_sequencer
   logic [2:0]             result_held_slot;
   entry_t                 result_held_word;
   logic                   result_held_uncorrectable;
-  logic                   result_held_match;
   logic                   result_any;
 
   always_comb begin
@@ -323,7 +321,6 @@ module lpm_update_sequencer
         result_held_slot <= result_slot[lane];
         result_held_word <= result_word[lane];
         result_held_uncorrectable <= result_uncorrectable[lane];
-        result_held_match <= result_match[lane];
       end
     end
   end
@@ -450,7 +447,6 @@ module lpm_update_sequencer
     logic        accept_here;
     logic        result_here;
     logic        load_clk;
-    logic        redo;
     logic        first_uncorrectable;
     logic        partial;
     logic [3:0]  status;
@@ -592,7 +588,6 @@ module lpm_update_sequencer
       if (!rst_n) begin
         slot_valid[slot] <= 1'b0;
         state <= STATE_DECODE;
-        redo <= 1'b0;
         partial <= 1'b0;
         status <= STATUS_OK;
         hold <= '0;
@@ -602,7 +597,6 @@ module lpm_update_sequencer
       end else if (accept_here) begin
         slot_valid[slot] <= 1'b1;
         state <= STATE_DECODE;
-        redo <= 1'b0;
         partial <= 1'b0;
         status <= STATUS_OK;
         slot_second[slot] <= 1'b0;
@@ -705,14 +699,7 @@ module lpm_update_sequencer
           end
           STATE_FLIP_WAIT: begin
             if (result_here) begin
-              if (result_held_uncorrectable | result_held_match) begin
-                state <= STATE_FLIP_DRAIN;
-              end else if (result_held_word.kind == KIND_POINTER) begin
-                redo <= 1'b1;
-                state <= STATE_RELEASE;
-              end else begin
-                state <= STATE_FILL;
-              end
+              state <= STATE_FLIP_DRAIN;
             end
           end
           STATE_FLIP_DRAIN: begin
@@ -747,13 +734,7 @@ module lpm_update_sequencer
           end
           STATE_RELEASE_WAIT: begin
             if (release_accept & (release_slot == 3'(slot))) begin
-              if (redo) begin
-                redo <= 1'b0;
-                slot_block[slot] <= first_word.value[5:0];
-                state <= STATE_RANGE;
-              end else begin
-                state <= STATE_DONE;
-              end
+              state <= STATE_DONE;
             end
           end
           STATE_WRITE: begin

@@ -34,7 +34,6 @@ module lpm_writer_lane
   output logic [2:0]  result_slot,
   output logic [31:0] result_word,
   output logic        result_uncorrectable,
-  output logic        result_match,
   input  logic        result_taken,
 
   // uncorrectable entry skipped in a range
@@ -455,14 +454,12 @@ module lpm_writer_lane
   logic       answer_spawn;
   logic       answer_error;
   logic       answer_result;
-  logic       flip_match;
   logic [8:0] answer_epoch;
   logic [8:0] answer_keep;
 
   assign answer_rule = (answer_op == JOB_INSERT) | (answer_op == JOB_DELETE);
   assign answer_pointer = answer_word.kind == KIND_POINTER;
   assign answer_epoch = ((answer_op == JOB_FLIP) ? answer_rule_word[24:16] : answer_word.epoch) + 9'd1;
-  assign flip_match = answer_word == answer_rule_word;
   assign answer_result = (answer_op == JOB_READ) | (answer_op == JOB_FLIP);
 
   always_comb begin
@@ -471,7 +468,7 @@ module lpm_writer_lane
     end else if (answer_op == JOB_DELETE) begin
       answer_match = (answer_word.kind == KIND_ROUTE) & (answer_word.length == answer_length);
     end else begin
-      answer_match = (answer_op == JOB_FLIP) & flip_match;
+      answer_match = answer_op == JOB_FLIP;
     end
   end
 
@@ -603,7 +600,6 @@ module lpm_writer_lane
     assign result_slot = '0;
     assign result_word = '0;
     assign result_uncorrectable = 1'b0;
-    assign result_match = 1'b0;
   end else begin : g_first_outputs
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -648,7 +644,6 @@ module lpm_writer_lane
       result_slot <= queue_slot[answer_job];
       result_word <= answer_word;
       result_uncorrectable <= answer_uncorrectable;
-      result_match <= flip_match;
     end
   end
 
