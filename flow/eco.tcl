@@ -18,8 +18,9 @@ proc cell_places {} {
   return $places
 }
 
-# the last misses on the extracted wires: only the nets of new, changed or removed cells are routed again
-set setup_margin 0
+# the last misses on the extracted wires: only the nets of new, changed or removed cells are routed again;
+# setup is repaired to 40 ps, so that sign-off keeps the margin of the first full pass (35 ps)
+set setup_margin 40
 set hold_margin 8
 set hold_slack [tcl::mathfunc::min {*}[lmap scene [sta::scenes] {scene_slack [$scene name] min}]]
 if {[scene_slack $setup_scene max] < $setup_margin || $hold_slack < $hold_margin} {
