@@ -59,8 +59,8 @@ The flow routed with no router marker and no overflow, at +46.3 ps setup and +13
 report. ``make power-sources`` moved the bump columns by 1.08 um with the sensor, and the sign-off configuration
 took the new points (77 VDD, 59 VSS, VDD_SNS at (107.332, 157.22) um).
 
-A whole sign-off run on this layout (``signoff run -j 4``, outside the work tree) had passed 27 checks when it was
-stopped after 57 minutes, because the RTL was changing (design review finding V1): lock, size, structure,
+A whole sign-off run on this layout (``signoff run -j 4``, outside the work tree) had passed 23 checks, with three
+more that had nothing to judge (rebuilt, frozen, antenna), when it was stopped after 57 minutes, because the RTL was changing (design review finding V1): lock, size, structure,
 design, placement, crossings, equiv, lvs, parasitics, electrical, slack (36 items), corners, coverage, grid,
 exceptions, constrained, clocks, sdc, routing, rtl, power, macros and bench passed, and the static drop read
 1.96% on VDD and 0.07% on VDD_SNS. ir (VSS), drc, mutants, gatesim and goals had not finished, so this run

@@ -4,4 +4,4 @@ run,record,stage reached,setup WNS (ns),setup TNS (ns),hold WNS (ns),overflow,DR
 003,003-routed.rst,GDS,0.0372,0.000,0.0095,0,0,9023,,0.0
 004,004-signoff.rst,whole sign-off (IR failed),0.0391,0.000,0.0092,0,0,9023,47659,0.0
 005,005-grid.rst,whole sign-off (pass),0.0353,0.000,0.0092,0,0,8981,47659,0.0
-007,007-outline.rst,whole sign-off (stopped after 27 checks passed),0.0463,0.000,0.0132,0,0,9473,47659,0.0
+007,007-outline.rst,whole sign-off (stopped after 23 checks passed),0.0463,0.000,0.0132,0,0,9473,47659,0.0
