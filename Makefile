@@ -67,6 +67,7 @@ include flow/stages.mk
 ifneq ($(wildcard flow/route.mk),)
 include flow/route.mk
 endif
+include flow/handoff.mk
 
 # the project's own checks: sensor views, scan shift, four-state reset, thresholds, sensor timing and drop
 include checks/sensor_views.mk

@@ -167,6 +167,15 @@ check-clock-tree:
 check-clock-tree-cts:
 	$(call clock_tree,$(CHECK_CTS_DEF),placement,cts)
 
+# pin order of the placed layout and of the committed pin list against the specification's pin table
+.PHONY: check-pin-table
+check-pin-table: $(FLOW_OUT)/3_place.odb
+	@mkdir -p $(CHECKS_OUT)
+	python3 flow/pin_list.py $(FLOW_OUT)/3_place.def --source "the placed DEF" --out $(CHECKS_OUT)/pins_placed.csv
+	python3 checks/pin_table.py doc/spec.rst $(CHECKS_OUT)/pins_placed.csv doc/pins.csv
+
+floorplan_check: check-pin-table
+
 # every check on the placed layout, and every check on the finished one (make -k runs all of them)
 .PHONY: checks-placed checks
 checks-placed: check-xstate check-scan-placed check-threshold-placed check-utilization-placed \

@@ -873,19 +873,19 @@ Pins
    * - Edge
      - Pins in order
    * - West
-     - At the band's height, from north to south: ``lkp_req_valid``,
-       ``lkp_req_key[21:0]`` (bit 21 first), ``clk_core``, ``rst_core_n``,
-       ``lkp_rsp_valid``, ``lkp_rsp_hit``, ``lkp_rsp_length[4:0]``,
-       ``lkp_rsp_next_hop[15:0]`` (high bits first).
+     - At the band's height, from north to south: ``lkp_rsp_length[4:0]``
+       (bit 4 first), ``lkp_rsp_next_hop[15:0]`` (bit 15 first),
+       ``lkp_rsp_hit``, ``lkp_rsp_valid``, ``rst_core_n``, ``clk_core``,
+       ``lkp_req_key[21:0]`` (bit 21 first), ``lkp_req_valid``.
    * - North
      - Above the sensor channel, from west to east: ``clk_ring``,
-       ``rst_ring_n``, ``ring_in_frame``, ``ring_in_data[15:0]`` (bit 15
+       ``rst_ring_n``, ``ring_in_frame``, ``ring_in_data[15:0]`` (bit 0
        first). East of them, from west to east: ``upd_cmd_valid``,
-       ``upd_cmd_data[63:0]`` (bit 63 first), ``upd_cmd_ready``,
-       ``upd_cpl_valid``, ``upd_cpl_data[15:0]`` (bit 15 first).
+       ``upd_cmd_data[63:0]`` (bit 0 first), ``upd_cmd_ready``,
+       ``upd_cpl_valid``, ``upd_cpl_data[15:0]`` (bit 0 first).
    * - South
      - Below the sensor channel, from west to east: ``ring_out_frame``,
-       ``ring_out_data[15:0]`` (bit 15 first). East of them: ``scan_en``,
+       ``ring_out_data[15:0]`` (bit 0 first). East of them: ``scan_en``,
        then ``scan_in[i]`` and ``scan_out[i]`` side by side for i from 0 to 15.
    * - East
      - None.

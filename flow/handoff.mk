@@ -1,0 +1,132 @@
+DESIGN_TOP ?= hornet_lpm
+FLOW_OUT ?= build/flow
+HANDOFF_OUT ?= build/handoff
+# netlist reader of the LVS tool, for the sensor circuit read-back
+NETGEN ?= netgen -noconsole
+HANDOFF_SOURCES ?= signoff/$(DESIGN_TOP).toml
+PYTHON_EXE ?= python3
+
+handoff_corners = ss tt ff
+handoff_modes = func shift
+handoff_libs_ss = $(SLOW_LIBS)
+handoff_libs_tt = $(TYPICAL_LIBS)
+handoff_libs_ff = $(FAST_LIBS)
+
+# every view comes from one copy of the final database, which holds still while the flow runs again
+handoff_final = $(HANDOFF_OUT)/final
+handoff_checked = $(HANDOFF_OUT)/read
+handoff_env = HANDOFF_OUT=$(HANDOFF_OUT) HANDOFF_FINAL=$(handoff_final) HANDOFF_SOURCES=$(HANDOFF_SOURCES)
+
+handoff_gds = $(HANDOFF_OUT)/$(DESIGN_TOP).gds
+handoff_lef = $(HANDOFF_OUT)/$(DESIGN_TOP).lef
+handoff_netlists = $(HANDOFF_OUT)/$(DESIGN_TOP).v $(HANDOFF_OUT)/$(DESIGN_TOP)_pg.v
+handoff_spefs = $(foreach corner,$(handoff_corners),$(HANDOFF_OUT)/$(DESIGN_TOP)_$(corner).spef)
+handoff_libs = $(foreach corner,$(handoff_corners),$(HANDOFF_OUT)/$(DESIGN_TOP)_$(corner).lib)
+handoff_sdcs = $(foreach mode,$(handoff_modes),$(HANDOFF_OUT)/$(DESIGN_TOP)_$(mode).sdc)
+handoff_sensor = $(addprefix $(HANDOFF_OUT)/,hornet_sensor.lef hornet_sensor_ss.lib hornet_sensor_tt.lib \
+  hornet_sensor_ff.lib hornet_sensor.cdl)
+handoff_views = $(handoff_gds) $(handoff_lef) $(handoff_netlists) $(handoff_spefs) $(handoff_libs) $(handoff_sdcs) \
+  $(handoff_sensor) $(HANDOFF_OUT)/pins.csv
+
+# read-back: the router reads the LEF, KLayout the GDS, the LVS reader the sensor's circuit, and the timer every
+# mode at every corner, the model at each corner and the netlist with supply pins
+handoff_timing_reads = $(foreach corner,$(handoff_corners),$(foreach mode,$(handoff_modes),timing_$(mode)_$(corner))) \
+  timing_supply_tt
+handoff_reads = $(addprefix $(handoff_checked)/,$(addsuffix .ok,lef gds cdl $(handoff_timing_reads)))
+
+# one step of the hand-off, with its log and run time: name, command
+define handoff_step
+	@mkdir -p $(HANDOFF_OUT)/logs $(HANDOFF_OUT)/work
+	@echo "handoff $(1)"
+	@start=$$(date +%s); \
+	  $(2) > $(HANDOFF_OUT)/logs/$(1).log 2>&1 || { tail -20 $(HANDOFF_OUT)/logs/$(1).log; exit 1; }; \
+	  echo "handoff $(1): $$(( $$(date +%s) - start )) s" | tee $(HANDOFF_OUT)/logs/$(1).time
+endef
+
+# one read-back: its own lines go to the terminal, and only a PASS line with a clean exit counts
+define handoff_read
+	@mkdir -p $(handoff_checked)
+	@rm -f $@
+	@start=$$(date +%s); status=0; \
+	  $(2) > $(handoff_checked)/$(1).log 2>&1 || status=$$?; \
+	  grep -E '^(readback|PASS|FAIL) ' $(handoff_checked)/$(1).log || tail -5 $(handoff_checked)/$(1).log; \
+	  echo "read $(1): $$(( $$(date +%s) - start )) s" > $(handoff_checked)/$(1).time; \
+	  test $$status -eq 0 && grep -q '^PASS ' $(handoff_checked)/$(1).log
+	@touch $@
+endef
+
+.PHONY: handoff pin-list
+.NOTPARALLEL: handoff
+
+handoff: $(handoff_views) $(handoff_reads)
+	@echo "handoff: $(words $(handoff_views)) views in $(HANDOFF_OUT), $(words $(handoff_reads)) read back"
+
+# copy of the final layout; the flow's own targets stay out of this, so that the hand-off never starts a layout run
+$(handoff_final)/6_final.odb $(handoff_final)/6_final.def $(handoff_gds) &: $(FLOW_OUT)/6_final.def
+	@mkdir -p $(handoff_final); \
+	if cmp -s $(FLOW_OUT)/6_final.def $(handoff_final)/6_final.def && cmp -s $(FLOW_OUT)/6_final.odb $(handoff_final)/6_final.odb \
+	    && test -f $(handoff_gds); then \
+	  echo "handoff: the final layout in $(FLOW_OUT) is the copy's"; \
+	else \
+	  for file in $(FLOW_OUT)/6_final.odb $(FLOW_OUT)/6_final.gds; do \
+	    test -f $$file || { echo "$$file is missing: make final gds builds it"; exit 1; }; \
+	  done; \
+	  test ! $(FLOW_OUT)/6_final.odb -nt $(FLOW_OUT)/6_final.def || { echo "$(FLOW_OUT)/6_final.odb is newer than its DEF"; exit 1; }; \
+	  test ! $(FLOW_OUT)/6_final.def -nt $(FLOW_OUT)/6_final.gds || { echo "$(FLOW_OUT)/6_final.gds is older than the final DEF: make gds"; exit 1; }; \
+	  before=$$(stat -c '%Y %s' $(FLOW_OUT)/6_final.odb $(FLOW_OUT)/6_final.def $(FLOW_OUT)/6_final.gds); \
+	  cp $(FLOW_OUT)/6_final.odb $(FLOW_OUT)/6_final.def $(handoff_final)/; \
+	  cp $(FLOW_OUT)/6_final.gds $(handoff_gds); \
+	  after=$$(stat -c '%Y %s' $(FLOW_OUT)/6_final.odb $(FLOW_OUT)/6_final.def $(FLOW_OUT)/6_final.gds); \
+	  test "$$before" = "$$after" || { echo "the final layout changed while it was copied"; rm -f $(handoff_final)/6_final.* $(handoff_gds); exit 1; }; \
+	  echo "handoff: final layout of $$(date -r $(FLOW_OUT)/6_final.def '+%F %T') copied from $(FLOW_OUT)"; \
+	fi
+
+# parasitics as sign-off extracts them, by the open extractor with the kit's rules and via resistances; the router's
+# own extraction of the same layout gave about 17% more capacitance and no via resistance
+$(handoff_spefs) &: $(handoff_final)/6_final.def flow/handoff_spef.tcl flow/settings.tcl
+	$(call handoff_step,spef,$(handoff_env) $(STA) flow/handoff_spef.tcl)
+
+$(handoff_netlists) &: $(handoff_final)/6_final.odb flow/handoff_netlist.tcl
+	$(call handoff_step,netlist,$(handoff_env) $(PNR) flow/handoff_netlist.tcl)
+
+$(handoff_lef): $(handoff_final)/6_final.odb $(HANDOFF_SOURCES) flow/handoff_abstract.tcl flow/settings.tcl
+	$(call handoff_step,lef,$(handoff_env) $(PNR) flow/handoff_abstract.tcl)
+
+$(handoff_sdcs) &: $(handoff_final)/6_final.odb $(handoff_spefs) $(SDC) flow/handoff_sdc.tcl
+	$(call handoff_step,sdc,$(handoff_env) HANDOFF_SLOW_LIBS="$(SLOW_LIBS)" HANDOFF_TYPICAL_LIBS="$(TYPICAL_LIBS)" \
+	  HANDOFF_FAST_LIBS="$(FAST_LIBS)" $(PNR) flow/handoff_sdc.tcl)
+
+$(HANDOFF_OUT)/$(DESIGN_TOP)_%.lib: $(handoff_final)/6_final.odb $(HANDOFF_OUT)/$(DESIGN_TOP)_%.spef $(SDC) flow/handoff_model.tcl
+	$(call handoff_step,lib_$*,$(handoff_env) HANDOFF_CORNER=$* HANDOFF_LIBS="$(handoff_libs_$*)" $(PNR) flow/handoff_model.tcl)
+
+$(handoff_sensor): $(HANDOFF_OUT)/%: $(SENSOR_VIEWS)/%
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_OUT)/pins.csv: $(handoff_final)/6_final.def flow/pin_list.py
+	$(PYTHON_EXE) flow/pin_list.py $< --out $@
+
+# read-back
+handoff_read_libs = $(patsubst $(SENSOR_VIEWS)/%,$(HANDOFF_OUT)/%,$(handoff_libs_$(1)))
+handoff_word = $(word $(1),$(subst _, ,$(2)))
+
+$(handoff_checked)/lef.ok: $(handoff_lef) $(HANDOFF_OUT)/hornet_sensor.lef flow/handoff_read_lef.tcl
+	$(call handoff_read,lef,$(handoff_env) $(PNR) flow/handoff_read_lef.tcl)
+
+$(handoff_checked)/gds.ok: $(handoff_gds) flow/handoff_read_gds.py
+	$(call handoff_read,gds,$(PYTHON_EXE) flow/handoff_read_gds.py --gds $< --def $(handoff_final)/6_final.def \
+	  --top $(DESIGN_TOP) --black-box-lef $(MACRO_LEFS))
+
+$(handoff_checked)/cdl.ok: $(HANDOFF_OUT)/hornet_sensor.cdl
+	$(call handoff_read,cdl,{ printf 'readnet spice %s\nports "%s hornet_sensor"\nquit\n' $< $< | $(NETGEN) \
+	  | sed -E -n 's/^(Cell hornet_sensor contains [0-9]+ ports)\.$$/readback cdl: \1\nPASS handoff cdl/p'; })
+
+$(handoff_checked)/timing_%.ok: $(handoff_netlists) $(handoff_spefs) $(handoff_sdcs) $(handoff_libs) \
+  $(filter %.lib,$(handoff_sensor)) flow/handoff_read_timing.tcl
+	$(call handoff_read,timing_$*,$(handoff_env) HANDOFF_MODE=$(call handoff_word,1,$*) \
+	  HANDOFF_CORNER=$(call handoff_word,2,$*) HANDOFF_LIBS="$(call handoff_read_libs,$(call handoff_word,2,$*))" \
+	  $(STA) flow/handoff_read_timing.tcl)
+
+# pin list for the neighbours, committed beside the specification
+pin-list: $(FLOW_OUT)/6_final.def
+	$(PYTHON_EXE) flow/pin_list.py $< --out doc/pins.csv
