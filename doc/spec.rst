@@ -276,6 +276,8 @@ When the ``INJECT`` register is armed for a bank, the next write to that bank
 inverts codeword bit 0 (one error) or bits 0 and 1 (two errors) as it is
 stored. The port then pulses ``inject_taken`` and the arm clears. Every write to
 a bank is a lane write, including the clear, fill, flip, write-back and repair.
+A lane writes the entries of one command to its bank in ascending address
+order, so the injection lands on the lowest entry of the command in that bank.
 
 Lane interface
 ~~~~~~~~~~~~~~
@@ -980,7 +982,12 @@ and ``FIGURE lookup_latency_cycles``. It has these runs:
      - Every refused command and its status, with the free-block count.
    * - ``ecc``
      - Injected single and double errors on lookups and commands,
-       UNCORRECTABLE, PARTIAL, ``DBE_INDEX`` and repair.
+       UNCORRECTABLE, PARTIAL, ``DBE_INDEX`` and repair. In every bank a
+       double-error injection is followed by a command that writes more
+       entries of that bank in the next cycles (a /11 range in each
+       first-level bank, a new block in each second-level bank). Only the
+       first entry written reads back as uncorrectable, and ``DBE_COUNT``
+       rises by one.
    * - ``epoch``
      - More than 1,024 commands, with repeated next-hop changes of one prefix.
    * - ``core_reset``

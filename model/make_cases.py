@@ -621,6 +621,36 @@ def ecc():
             case.lookup(key(owner, spoiled))
         case.core_read(REG_SBE_COUNT, note="bank %d" % bank)
         case.core_read(REG_DBE_COUNT)
+
+    # one write only takes the error
+    # a range writes more entries of the armed bank within two cycles of the spoiled one, before the cleared
+    # arm has reached the bank port
+    case.core_write(REG_SBE_COUNT, 0)
+    case.core_write(REG_DBE_COUNT, 0)
+    for bank in range(8):
+        base = 0x3000 + 0x20 * bank
+        case.inject(bank, True)
+        case.insert(prefix_of(base), 11, 0x3100 + bank, note="four entries in bank %d, the first spoiled" % bank)
+        case.quiet()
+        case.core_read(REG_INJECT, expect=0, mask=0x8000)
+        for entry in range(bank, 0x20, 8):
+            case.lookup(key(base + entry, 0x60 + bank))
+        case.core_read(REG_DBE_COUNT, note="one uncorrectable read")
+        case.core_read(REG_SBE_COUNT)
+    for bank in range(8, 16):
+        cover = 0x3200 + 0x10 * (bank - 8)
+        case.insert(prefix_of(cover), 16, 0x3300 + bank)
+        case.quiet()
+        case.inject(bank, True)
+        case.insert(prefix_of(cover, 0xF0), 24, 0x3400 + bank, note="new block, 32 writes in bank %d" % bank)
+        case.quiet()
+        case.core_read(REG_INJECT, expect=0, mask=0x8000)
+        for offset in range(bank - 8, 0x20, 8):
+            case.lookup(key(cover, offset))
+        case.lookup(key(cover, 0xF0))
+        case.core_read(REG_DBE_COUNT, note="one uncorrectable read")
+        case.core_read(REG_SBE_COUNT)
+    case.core_read(REG_FREE_BLOCKS)
     return case
 
 

@@ -272,7 +272,8 @@ package lpm_bench_pkg;
     stored = value;
     stored.sbe = 0;
     stored.dbe = 0;
-    if (command.inject && int'(command.inject_bank) == bank) begin
+    // only the first write to the armed bank takes the error
+    if (command.inject && int'(command.inject_bank) == bank && effect.injected == 0) begin
       effect.injected++;
       if (command.inject_two)
         stored.dbe = 1;
