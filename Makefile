@@ -33,7 +33,8 @@ MACRO_LIBS = $(KIT_LIB_DIR)/fakeram7_2048x39.lib $(KIT_LIB_DIR)/fakeram7_64x21.l
 SLOW_LIBS = $(call kit_libs,SS) $(MACRO_LIBS) $(SENSOR_VIEWS)/hornet_sensor_ss.lib
 TYPICAL_LIBS = $(call kit_libs,TT) $(MACRO_LIBS) $(SENSOR_VIEWS)/hornet_sensor_tt.lib
 FAST_LIBS = $(call kit_libs,FF) $(MACRO_LIBS) $(SENSOR_VIEWS)/hornet_sensor_ff.lib
-TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+KIT_TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+TECH_LEF = build/kit/asap7_tech_1x_201209.lef
 vt_tag = $(patsubst %VT,%,$(1))
 CELL_LEFS = $(foreach vt,$(THRESHOLDS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(call vt_tag,$(vt))_1x_220121a.lef)
 MACRO_LEFS = $(PLATFORM_DIR)/lef/fakeram7_2048x39.lef $(PLATFORM_DIR)/lef/fakeram7_64x21.lef $(SENSOR_VIEWS)/hornet_sensor.lef
@@ -46,6 +47,14 @@ export DONT_USE_CELLS
 
 include tools/tools.mk
 
+# run-time copy of the kit's technology LEF: its V6 cuts may stand 34 nm apart, the DRC deck wants 45 nm
+# (V6.S.1-2-3), and the router broke the deck in short M7 jogs at the sensor's M6 pins
+$(TECH_LEF): $(KIT_TECH_LEF)
+	@mkdir -p $(@D)
+	awk '/^LAYER V6/ { cut = 1 } cut && /DEFAULT 0.034/ { sub(/0.034/, "0.045"); changed++ } /^END V6/ { cut = 0 } \
+	  { print } END { if (changed != 1) exit 1 }' $< > $@.new
+	mv $@.new $@
+
 # synthesis at the slow corner
 SYNTH_DIR = build/synth
 NETLIST = $(SYNTH_DIR)/$(DESIGN_TOP).v
@@ -54,7 +63,7 @@ export SYNTH_DIR NETLIST
 .PHONY: synth
 synth: $(NETLIST)
 
-$(NETLIST): design.json $(RTL_FILES) $(SDC_FILE) $(SYNTH_SCRIPT) $(SLOW_LIBS) $(MACRO_LEFS)
+$(NETLIST): design.json $(RTL_FILES) $(SDC_FILE) $(SYNTH_SCRIPT) $(SLOW_LIBS) $(TECH_LEF) $(MACRO_LEFS)
 	rm -rf $(SYNTH_DIR)
 	mkdir -p $(SYNTH_DIR)
 	$(SYNTHESIZE) > $(SYNTH_DIR)/synthesis.log 2>&1 || { tail -n 40 $(SYNTH_DIR)/synthesis.log; exit 1; }

@@ -34,7 +34,7 @@ $(FLOW_OUT)/$(1).odb: $(FLOW_OUT)/$(1).hash | $(if $(3),$(FLOW_OUT)/$(3).odb)
 	@grep -h "setup wns" $(FLOW_OUT)/logs/$(1).log || true
 endef
 
-$(FLOW_OUT)/1_floorplan.hash: $(NETLIST)
+$(FLOW_OUT)/1_floorplan.hash: $(NETLIST) $(TECH_LEF)
 
 $(eval $(call stage,1_floorplan,$(NETLIST) $(SDC) $(SENSOR_FILES) flow/scan_swap.tcl,,flow/floorplan.tcl))
 $(eval $(call stage,2_pdn,,1_floorplan,flow/pdn.tcl))
