@@ -3,17 +3,17 @@ hornet_lpm,bench_clear_cycles,2055
 hornet_lpm,bench_lookup_latency_cycles,9
 hornet_lpm,bench_update_interval_cycles,13.8
 hornet_lpm,bench_writer_lanes,16
-hornet_lpm,cell_area_um2,8981.05
-hornet_lpm,core_area_um2,119580
-hornet_lpm,die_area_um2,119580
+hornet_lpm,cell_area_um2,8709.77
+hornet_lpm,core_area_um2,121713
+hornet_lpm,die_area_um2,121713
 hornet_lpm,excepted_endpoints,152
 hornet_lpm,exceptions,8
-hornet_lpm,hold_slack_ns,0.00919
+hornet_lpm,hold_slack_ns,0.012365
 hornet_lpm,max_delays_ns,0.833
 hornet_lpm,period_ns,0.83333
-hornet_lpm,power_mw,139.078
-hornet_lpm,setup_slack_ns,0.035283
-hornet_lpm,synth_cells,47659
-hornet_lpm,timed_endpoints,47774
+hornet_lpm,power_mw,139.135
+hornet_lpm,setup_slack_ns,0.049488
+hornet_lpm,synth_cells,46140
+hornet_lpm,timed_endpoints,47194
 hornet_lpm,update_interval_lanes,220.8
-hornet_lpm,wire_length_um,581736
+hornet_lpm,wire_length_um,544195
