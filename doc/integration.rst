@@ -1,0 +1,785 @@
+HORNET-LPM integration
+======================
+
+``hornet_lpm`` is a hard block with one flat level. The chip places one
+instance for each of its 64 slices, four to each 800G pipeline. Every instance
+contains the 16 table banks (``fakeram7_2048x39``), the two allocator tables
+(``fakeram7_64x21``) and the thermal and droop sensor ``u_sensor``, which is
+fed from its own supply ``VDD_SNS``. The block is clocked by ``clk_core`` at
+1.2 GHz and by the register ring's ``clk_ring`` at 200 MHz, which is
+asynchronous to it.
+
+The figures in this manual come from run 008, the ``make signoff`` run of
+commit f55b8c7 from a clean checkout. They are read from its routed database,
+from the whole sign-off run on that database and from the project's own checks
+on it.
+The corners are SS (0.63 V, 100 C), TT (0.7 V, 25 C) and FF (0.77 V, 0 C).
+The behaviour at the ports is specified in the HORNET-LPM interface and the
+design behind it in the HORNET-LPM specification.
+
+Views
+-----
+
+``make handoff`` writes the views from the final database into
+``build/handoff/`` and reads each one back into the tool that will use it. The
+pin list is also kept in the repository as ``doc/pins.csv`` (``make
+pin-list``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - File
+     - Contents
+   * - ``hornet_lpm.gds``
+     - Layout. The 18 RAMs and the sensor are references to cells that the
+       file does not contain, and the chip's merge supplies them.
+   * - ``hornet_lpm.lef``
+     - Abstract: outline, signal pins, supply pins at the bump points on M9,
+       and obstructions on M1 to M7 over the whole outline.
+   * - ``hornet_lpm_ss.lib``, ``hornet_lpm_tt.lib``, ``hornet_lpm_ff.lib``
+     - Timing models at the slow, typical and fast corners.
+   * - ``hornet_lpm.v``, ``hornet_lpm_pg.v``
+     - Routed netlist, without and with supply pins.
+   * - ``hornet_lpm_ss.spef``, ``hornet_lpm_tt.spef``, ``hornet_lpm_ff.spef``
+     - Parasitics of the routed layout at each corner.
+   * - ``hornet_lpm_func.sdc``, ``hornet_lpm_shift.sdc``
+     - Constraints of the functional and the scan shift mode.
+   * - ``hornet_sensor.lef``, ``hornet_sensor_ss.lib``,
+       ``hornet_sensor_tt.lib``, ``hornet_sensor_ff.lib``,
+       ``hornet_sensor.cdl``
+     - Sensor views, for the chip's own timing, merge and LVS.
+   * - ``pins.csv``
+     - Every signal pin with its direction, edge, order, layer, coordinates
+       and neighbour.
+
+Outline
+-------
+
+The block is a rectangle of 268.326 x 453.6 um (121,712.7 um2, height over
+width 1.69) with its origin at the lower-left corner. The core is the whole
+die, with 1,680 rows of 0.27 um and 4,969 sites of 0.054 um, so that the banks
+can sit flush with the west edge (run 008).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Value
+   * - Cell name
+     - ``hornet_lpm``
+   * - Size
+     - 268.326 x 453.6 um
+   * - Origin
+     - Lower-left corner, (0, 0)
+   * - Orientation
+     - R0
+   * - Placement grid
+     - Origin on a multiple of 0.432 um in x and 2.16 um in y
+   * - Signal layers
+     - M1 to M7 (pins on M4 and M5)
+   * - Supply layers
+     - Rails on M1 and M2, straps on M5 to M9 (bump points on M9)
+   * - Obstructed in the abstract
+     - M1 to M7 over the whole outline
+
+Instances are placed R0. The chip's thermal plan fixes the sensor at
+40% of the width from the west edge and 35% of the height from the south, so
+a mirrored instance moves it (to 60% of the width under MY, to 65% of the
+height under MX) and needs that plan's agreement first. A rotation by 90
+degrees is never allowed, because the pins and the supply straps would then
+leave the preferred directions of their layers.
+
+The placement grid is where the kit's site (0.054 um), a pair of rows
+(0.54 um) and the M4 and M5 tracks (0.048 um from an offset of 0.012 um) meet.
+An origin on it puts the block's rows on the chip's rows and every pin on a
+chip track. The west pins lie on M4 tracks and the north and south pins on M5
+tracks of the block's own grid.
+
+The chip routes no signal over the block. M1 to M7 are obstructed in the
+abstract. M8 and M9 hold the block's own mesh, with straps of 1.6 um every
+8 um for each net on both layers, and they are left open in the abstract only
+for the bump pins, so the chip keeps its own M8 and M9 wiring off the block
+and connects only at the bump points (see Power).
+
+Floorplan
+~~~~~~~~~
+
+The block is built in five horizontal regions, with the sensor in the second
+channel of the second-level row (run 008, placed macros of the final DEF).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 56
+
+   * - Region
+     - y (um)
+     - Contents
+   * - North strip
+     - 434.728 to 453.6
+     - The two ``fakeram7_64x21`` tables, update and ring input pins
+   * - First-level row
+     - 268.128 to 434.728
+     - Banks 0 to 7 and their bank ports and lanes in the channels
+   * - Band
+     - 176.904 to 268.128
+     - Lookup pipeline, sequencer, allocator logic, the lookup pins
+   * - Second-level row
+     - 10.304 to 176.904
+     - Banks 8 to 15, the sensor and the ring node
+   * - South strip
+     - 0 to 10.304
+     - Ring output and scan pins, taps
+
+Both rows use the same columns. Each pair of banks faces a channel that holds
+their two bank ports and lanes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 24 36
+
+   * - Pair
+     - West bank x (um)
+     - East bank x (um)
+     - Channel x (um)
+   * - 0
+     - 0 to 20.33
+     - 48.33 to 68.66
+     - 20.33 to 48.33 (28.0)
+   * - 1
+     - 68.742 to 89.072
+     - 125.064 to 145.394
+     - 89.072 to 125.064 (35.992), sensor
+   * - 2
+     - 145.476 to 165.806
+     - 186.786 to 207.116
+     - 165.806 to 186.786 (20.98)
+   * - 3
+     - 207.198 to 227.528
+     - 247.968 to 268.298
+     - 227.528 to 247.968 (20.44)
+
+The first-level banks are ``g_bank[0]`` to ``g_bank[7]`` from west to east,
+placed MY (west of a pair) and R0 (east), and the second-level banks
+``g_bank[8]`` to ``g_bank[15]``, placed R180 and MX, so that every bank turns
+its read-data pins toward the band. The tables are placed R0 at x 176.31 and
+185.814 um, y 438.48 um. The banks and tables obstruct M1 to M4, and the
+block's own wiring crosses them on M5 to M7.
+
+Pins
+----
+
+Every signal pin is a shape 0.084 um deep and 0.024 um wide on the die edge,
+on M4 on the west edge and on M5 on the north and south edges (run 008). The
+east edge has no pins. ``doc/pins.csv`` gives the coordinates of each pin, in
+the same order as this table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 8 8 22 52
+
+   * - Edge
+     - Layer
+     - Pins
+     - Span (um)
+     - Order
+   * - West
+     - M4
+     - 48
+     - y 266.268 down to 178.716
+     - From the north end: ``lkp_rsp_length[4:0]``,
+       ``lkp_rsp_next_hop[15:0]``, ``lkp_rsp_hit``, ``lkp_rsp_valid``,
+       ``rst_core_n``, ``clk_core``, ``lkp_req_key[21:0]``,
+       ``lkp_req_valid``. High bits first.
+   * - North
+     - M5
+     - 102
+     - x 90.876 to 260.748
+     - From the west end: ``clk_ring``, ``rst_ring_n``, ``ring_in_frame``,
+       ``ring_in_data[0:15]`` (x 90.876 to 123.276, over the sensor
+       channel), then ``upd_cmd_valid``, ``upd_cmd_data[0:63]``,
+       ``upd_cmd_ready``, ``upd_cpl_valid``, ``upd_cpl_data[0:15]`` (x
+       132.636 to 260.748). Low bits first.
+   * - South
+     - M5
+     - 50
+     - x 89.772 to 124.38
+     - From the west end: ``ring_out_frame``, ``ring_out_data[0:15]``,
+       ``scan_en``, then ``scan_in[i]`` and ``scan_out[i]`` side by side for
+       i from 0 to 15. Low bits first.
+   * - East
+     -
+     - 0
+     -
+     -
+
+The pins of one interface keep to their neighbour's side: the lookup
+pipeline on the west at the band's height, the table manager and the upstream
+ring node on the north, and the downstream ring node and the tester's scan
+ports on the south. The pitch is 1.824 to 1.872 um on the west edge, 1.776
+to 1.824 um in the ring group and 1.536 to 1.584 um in the update group on the
+north edge, and 0.672 to 0.72 um on the south edge.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 20 50
+
+   * - Clock
+     - Period
+     - Entry
+     - Sinks
+   * - ``clk_core``
+     - 833.33 ps (func), 5 ns (shift)
+     - West edge, y 221.532 um
+     - Every core register and the clock pins of the 18 RAMs
+   * - ``clk_ring``
+     - 5 ns
+     - North edge, x 90.876 um
+     - The ring-domain registers of the ring node and the sensor's clock pin
+
+Each clock has one tree of low-threshold buffers with a ``BUFx24`` at the
+port. The RAMs are sinks of the core tree, so no separate macro tree is
+needed at the chip. The two clocks are asynchronous and every crossing
+between them is inside the block.
+
+The insertion delay below runs from the clock pin to the clock pins of the
+registers and RAMs, with parasitics extracted from the routed layout
+(run 008, own clock tree check). The skew is over all sinks of the clock,
+the RAM clock pins included, and the tree cells are the buffers, inverters
+and clock gates of the tree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 12 20 14 28
+
+   * - Clock
+     - Corner
+     - Sinks
+     - Insertion delay (ps)
+     - Skew (ps)
+     - Tree cells
+   * - ``clk_core``
+     - SS
+     - 11,124
+     - 290.5 to 365.2
+     - 74.6
+     - 933
+   * - ``clk_core``
+     - TT
+     - 11,124
+     - 220.6 to 275.8
+     - 55.2
+     - 933
+   * - ``clk_core``
+     - FF
+     - 11,124
+     - 180.9 to 228.1
+     - 47.2
+     - 933
+   * - ``clk_ring``
+     - SS
+     - 145
+     - 256.4 to 303.5
+     - 47.2
+     - 64
+   * - ``clk_ring``
+     - TT
+     - 145
+     - 189.4 to 222.9
+     - 33.4
+     - 64
+   * - ``clk_ring``
+     - FF
+     - 145
+     - 151.5 to 178.5
+     - 27.0
+     - 64
+
+The port budgets count from the mean clock arrival at the block's registers,
+which the sign-off timing takes as the latency of the register nearest to the
+mean (run 008). A neighbour's registers meet the budgets when the chip's tree
+clocks them at the same time, so the chip balances each clock pin of the block
+as a sink with this insertion delay.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20
+
+   * - Clock
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - ``clk_core``
+     - 330.1
+     - 250.0
+     - 205.0
+   * - ``clk_ring``
+     - 279.1
+     - 206.7
+     - 165.3
+
+Resets
+------
+
+Each clock domain has its own active-low reset, ``rst_core_n`` on the west
+edge and ``rst_ring_n`` on the north edge. Both may fall and rise at any time
+relative to the clocks. Each enters its domain through a two-flop
+synchronizer, so the domain's clock must run while its reset is low, and the
+reset must be held low across at least 4 rising edges of that clock. The
+timing of every port around a reset, counted in edges of the domain's clock,
+is given in the HORNET-LPM interface, Reset timing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Reset alone
+     - Resets
+     - Goes on
+   * - ``rst_core_n``
+     - The table, the last-read copies, the allocator and the core registers.
+       The core outputs close from the cycle after the second edge of the
+       reset, and commands and lookups in flight are lost. After release the
+       table is
+       cleared, which takes 2,048 core cycles (1.71 us) with 16 writer lanes.
+       ``upd_cmd_ready`` stays low and every lookup result is a miss until the
+       clear is done.
+     - The ring forwards frames. A core register access that overlaps the
+       reset ends with the error bit of ``CORE_STATUS`` set.
+   * - ``rst_ring_n``
+     - The ring-side registers. ``ring_out_frame`` is low from the cycle
+       after the second edge of the reset, and a frame being received or sent
+       is lost.
+     - Lookups and commands. A core register access in progress is made once
+       or not at all. A sensor conversion in progress goes on.
+
+The reset inputs have no timing relation to either clock. The constraints
+bound each one from its pin to the first synchronizer stage within 833 ps and
+check no hold on it. The routed slack of that bound is given under Port
+timing.
+
+Port timing
+-----------
+
+The constraints give every port a budget against the mean clock arrival at
+the block's registers, which is the clock edge that a neighbour's registers
+must see for the budget to hold. The inputs are driven by a ``BUFx4`` of the
+kit and the outputs carry 10 fF. The setup uncertainty is 25 ps and the hold
+uncertainty 8 ps, with a derate of 5% on cells and nets (10% on the RAM and
+sensor cells). The port registers of ``lkp_`` and ``upd_`` must lie within 5%
+of the period (41.7 ps) of the mean arrival. The sign-off run's clocks check
+found the 156 port registers of ``clk_core`` within 18.5 ps of it at SS,
+13.8 ps at TT and 11.5 ps at FF, and the 44 of ``clk_ring`` within 2.6 ps
+(run 008).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 16 16 32
+
+   * - Ports
+     - Clock
+     - Input delay (ps)
+     - Output delay (ps)
+     - Mode
+   * - ``lkp_req_*``, ``lkp_rsp_*``
+     - ``clk_core``
+     - 375
+     - 415
+     - func
+   * - ``upd_cmd_valid``, ``upd_cmd_data``, ``upd_cmd_ready``, ``upd_cpl_*``
+     - ``clk_core``
+     - 300
+     - 300
+     - func
+   * - ``ring_in_*``, ``ring_out_*``
+     - ``clk_ring``
+     - 2,500
+     - 2,500
+     - func and shift
+   * - ``lkp_*``, ``upd_*``, ``scan_in``, ``scan_out``
+     - ``clk_core``, a scan port on its chain's clock
+     - 2,500
+     - 2,500
+     - shift (half the 5 ns period)
+
+Every minimum input and output delay is 0. ``scan_en`` is held at 0 in the
+func mode and at 1 in the shift mode, so its own paths are not timed at
+sign-off. The chip must let it settle before the first shift or capture edge.
+The constraints of the layout flow give its paths six core periods.
+
+The routed slacks below, in ps, are the worst at each corner over the endpoints
+whose worst path starts or ends at a port of the group (run 008, sign-off
+timing with extracted parasitics, func mode, shift mode for the scan ports).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 13 13 13 13 13 13
+
+   * - Ports
+     - Setup SS
+     - Setup TT
+     - Setup FF
+     - Hold SS
+     - Hold TT
+     - Hold FF
+   * - Lookup inputs
+     - 157.5
+     - 242.7
+     - 290.4
+     - 82.2
+     - 46.9
+     - 27.6
+   * - Lookup outputs
+     - 127.0
+     - 199.8
+     - 240.5
+     - 144.3
+     - 101.4
+     - 74.0
+   * - Update inputs
+     - 147.6
+     - 250.6
+     - 310.2
+     - 50.8
+     - 38.8
+     - 28.0
+   * - Update outputs
+     - 167.4
+     - 260.0
+     - 313.1
+     - 113.2
+     - 73.5
+     - 48.7
+   * - Ring inputs
+     - 1,911.9
+     - 2,097.9
+     - 2,200.8
+     - 77.5
+     - 53.9
+     - 38.0
+   * - Ring outputs
+     - 1,933.3
+     - 2,110.5
+     - 2,209.0
+     - 264.1
+     - 181.3
+     - 129.7
+   * - Scan inputs (shift)
+     - 2,188.1
+     - 2,279.7
+     - 2,332.1
+     - 55.1
+     - 33.1
+     - 20.9
+   * - Scan outputs (shift)
+     - 2,171.8
+     - 2,262.6
+     - 2,314.1
+     - 157.8
+     - 111.8
+     - 82.2
+   * - Resets (833 ps bound)
+     - 363.7
+     - 491.3
+     - 563.2
+     -
+     -
+     -
+
+A neighbour sees each output change no earlier than the hold uncertainty plus
+the hold slack, and no later than the period less the setup uncertainty, the
+output delay and the setup slack, both counted from the mean clock arrival.
+An input may arrive as late as its budget plus the setup slack, and change as
+early as the hold slack before the mean arrival.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Outputs, from the mean arrival
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - Lookup outputs
+     - 152.3 to 266.3
+     - 109.4 to 193.5
+     - 82.0 to 152.8
+   * - Update outputs
+     - 121.2 to 340.9
+     - 81.5 to 248.3
+     - 56.7 to 195.2
+   * - Ring outputs
+     - 272.1 to 541.7
+     - 189.3 to 364.5
+     - 137.7 to 266.0
+
+Register ring and sensor codes
+------------------------------
+
+The ring passes through the block from ``ring_in_data`` and ``ring_in_frame``
+on the north edge to ``ring_out_data`` and ``ring_out_frame`` on the south
+edge, above and below the sensor's channel. The chip connects ``ring_out`` of
+each node to ``ring_in`` of the next. A word sampled at edge e of ``clk_ring``
+is driven out after edge e+1 and sampled by the next node at e+2. A frame is
+three words with the frame bit high, which are a header (type, hop count, tag
+and status), the register address and the data. A request is answered by
+the node that receives it with hop count 0, and every other node forwards it
+with the hop count lowered by one. The frame format and the register map are
+given in the HORNET-LPM interface, Register ring.
+
+A sensor code is read in three ring accesses, or more while the status is
+polled:
+
+#. Write ``SENSOR_CTRL`` (0x02) with the select in bits 2:1 and 1 in bit 0.
+   This starts a conversion with a start pulse of one ring cycle.
+#. Wait for the conversion, which takes 20 ring cycles (100 ns), or read
+   ``SENSOR_STATUS`` (0x03) until bit 15 (done) is set.
+#. Read ``SENSOR_STATUS``. Bits 9:0 hold the code, registered one ring cycle
+   after the sensor's pins.
+
+``SENSOR_STATUS`` is undefined after power-up until the first conversion
+started through ``SENSOR_CTRL`` has finished, and a ring reset does not stop a
+conversion. The meaning of the select values and the scale of the code are the
+sensor's own. Its behavioural model returns 0x05A + 0x100 x select, which the
+testbench checks.
+
+Scan
+----
+
+Every flop is on one of 16 chains, each within one clock domain, and the RAMs
+are not scanned. In the shift mode both clocks run at 200 MHz and
+``scan_en`` is high, which also holds every clock gate open. ``scan_en`` must
+be low in the func mode. The chain lengths below are those traced through the
+routed netlist (run 008, own scan check).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 16 20 14 32
+
+   * - Chains
+     - Clock
+     - Ports
+     - Flops
+     - Note
+   * - 0, 1, 4, 6, 7, 9, 10, 12, 13
+     - ``clk_core``
+     - ``scan_in[i]``, ``scan_out[i]``
+     - 740 each
+     -
+   * - 2, 3, 5, 8, 11, 14
+     - ``clk_core``
+     - ``scan_in[i]``, ``scan_out[i]``
+     - 741 each
+     - Inverting: ``scan_out[i]`` gives the complement of each bit shifted
+       in, 741 cycles later.
+   * - 15
+     - ``clk_ring``
+     - ``scan_in[15]``, ``scan_out[15]``
+     - 144
+     -
+
+The chains hold 11,250 flops in all. The longest chain sets the shift time,
+741 x 5 ns = 3.705 us for one load at 200 MHz. The own scan check shifted a
+pattern through all 16 chains at once for 869 cycles and saw it come out of
+every chain in order, with the polarity above (run 008).
+
+Sensor
+------
+
+The sensor ``u_sensor`` (cell ``hornet_sensor``, 14 x 12 um) is placed R0 with
+its lower-left corner at (100.332, 152.82) um, so its centre lies at
+(107.332, 158.82) um (run 008). That is 40.0% of the width from the west edge
+and 35.01% of the height from the south. The height is 0.06 um above the
+exact 35% because the corner sits on a row of 0.27 um.
+
+The keep-out spans x 95.332 to 119.332 um and y 147.82 to 169.82 um, the body
+with 5 um on every side. It is a placement blockage and a routing blockage on
+M1 to M5, and the block's rails and straps stop at its edge. It lies inside
+the second-level row (y 10.304 to 176.904 um) and inside the second channel
+(x 89.072 to 125.064 um), with 6.26 um to the west bank and 5.732 um to the
+east bank for pin access. The sensor's signal pins are on M6 and its supply
+pins on M7. The block's own buses cross the keep-out on M6 and M7. The chip
+has no wiring inside the outline, so it needs no keep-out of its own over the
+sensor.
+
+The sensor's pins are timed on ``clk_ring`` against its own figures (setup
+300 ps and hold 100 ps on ``start`` and ``sel``, 1.5 ns from the clock to
+``code`` and ``done``), with parasitics extracted from the routed layout
+(run 008, own sensor timing check). Both modes give the same figures, because
+the ring clock runs at 200 MHz in each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Corner
+     - Worst setup slack (ps)
+     - Worst hold slack (ps)
+     - Modes
+   * - SS
+     - 3,241.0 (``code`` into the ring node)
+     - 165.5 (``sel[1]``)
+     - func, shift
+   * - TT
+     - 3,266.0 (``code`` into the ring node)
+     - 79.1 (``sel[1]``)
+     - func, shift
+   * - FF
+     - 3,278.0 (``code`` into the ring node)
+     - 27.7 (``start``)
+     - func, shift
+
+Power
+-----
+
+VDD and VSS enter from the chip's bump array above the block, on M9. The
+block's analysis feeds each rail at the bump points below, and the abstract
+gives each point as a supply pin of 1.6 x 1.6 um on the strap under it. VDD
+and VSS alternate on a 40 um grid, offset from each other by 20 um in x and
+in y (run 008, feed points of the sign-off configuration).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 64 12
+
+   * - Net
+     - Bump points (um)
+     - Count
+   * - VDD
+     - x = 17.332 + 40i (i = 0 to 6), y = 20 + 40j (j = 0 to 10)
+     - 77
+   * - VSS
+     - x = 37.332 + 40i (i = 0 to 5), y = 40 + 40j (j = 0 to 9), except
+       (117.332, 160)
+     - 59
+   * - VDD_SNS
+     - (107.332, 157.22)
+     - 1
+
+The M9 straps of both nets between x 97.332 and 117.332 um are cut between
+y 151.82 and 165.82 um to leave room for the sensor's own strap, so the VSS
+site at (117.332, 160) has no bump. The chip's bumps must land on these
+points, because the drop figures below hold for these feed points only.
+
+Under the bumps, M9 carries straps of 1.6 um every 8 um over the whole height,
+34 for VDD at x = 1.332 + 8k um and 33 for VSS at x = 5.332 + 8k um. M8
+carries the same straps across the width (VDD at y = 4 + 8k um, VSS at
+y = 8 + 8k um). M7, M6 and M5 carry finer straps down to the rails on M1 and
+M2 and to the RAMs' M4 supply stripes (run 008, final DEF).
+
+``VDD_SNS`` has its own bump over the sensor, a strap of 1.6 x 7.2 um on M9
+(x 106.532 to 108.132 um, y 153.62 to 160.82 um), and two M8 straps down to
+the sensor's M7 pins. The sensor's ground joins the core VSS. The chip brings
+``VDD_SNS`` at core voltage from its own supply to this one bump.
+
+The sign-off analysis is static, at the nominal 0.7 V, with the power of the
+``workload`` bench run at the typical corner and ideal sources at the bump
+points (run 008). VSS carries the return current of both supplies.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 14 16 14 30
+
+   * - Rail
+     - Load (mW)
+     - Current (mA)
+     - Worst drop
+     - Limit
+     - Worst point
+   * - VDD
+     - 138.9
+     - 198.5
+     - 13.7 mV (1.95%)
+     - 3%
+     - ``u_allocator.u_owner_table.u_ram`` (188.569, 443.904) um
+   * - VSS
+     - 139.1
+     - 198.8
+     - 16.4 mV (2.35%)
+     - 3%
+     - ``u_allocator.u_free_list.u_ram`` (179.065, 443.904) um
+   * - VDD_SNS
+     - 0.2
+     - 0.29
+     - 0.474 mV (0.068%)
+     - 1% at the sensor
+     - ``u_sensor`` (106.108, 158.82) um
+
+The own check on the sensor's supply, fed at the same bump with the sensor's
+0.2 mW at the slow corner's 0.63 V, reads 1.007 mV (0.160%) at the sensor's
+``VDD_SNS`` pin (run 008). It uses other sheet and via resistances than the
+sign-off analysis and is the higher of the two.
+
+These drops are measured from ideal sources at the bump points. The chip's own
+drop from its supply to the bumps adds to them, so the limit is shared between
+the two levels. Where the chip holds the same limit from its supply to the
+block's cells, its own share at the bumps is what the block leaves: 1.05% on
+VDD (3% less 1.95%), 0.65% on VSS (3% less 2.35%) and 0.84% on ``VDD_SNS``
+(1% less the own check's 0.160%).
+
+Estimates
+---------
+
+These figures rest on views that give the typical corner only, or that were
+written from the requirements rather than characterized, and they are
+estimates:
+
+- The slow and fast timing of every path that starts or ends at a RAM, and the
+  clock tree's delay to the RAM clock pins. The kit's ``fakeram7_2048x39`` and
+  ``fakeram7_64x21`` views give the typical corner only, and the constraints
+  take them with a derate of 10% in place of 5%.
+- The sensor's pin timing at every corner. Its Liberty files state the
+  requirement's setup, hold and clock-to-output figures at each corner, and
+  take the same 10% derate.
+- The power and every static drop. Of the 138.9 mW on VDD, 117.8 mW is in the
+  16 banks and 7.3 mW in the two tables, from the RAM models' typical views,
+  and the sensor's 0.2 mW on ``VDD_SNS`` is the figure stated in its Liberty
+  (run 008).
+
+Sign-off status
+---------------
+
+The block is not signed off. The whole sign-off run in run 008 ended with
+this verdict and left no check unrun:
+
+.. code-block:: text
+
+   SIGNOFF FAIL hornet_lpm (not signed off): 27 passed; failed: drc; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The drc check failed on seven markers of rule V6.S.1-2-3, the 45 nm minimum
+spacing between V6 cuts, which stock blocks do not break. They lie at x 114.18
+to 114.27 um and y 157.97 to 159.81 um, on the router's M6 to M7 vias at the
+sensor's ``code`` pins on its east edge. The deck ran on 249
+of the die's 1,242 windows, so the count holds for those windows only. The
+167,660 markers in the 14 rules that stock blocks also break were not judged.
+The GDS holds every wire, via, pin and cell of the routed database. Frozen,
+antenna, rebuilt, levels and faults had nothing to judge, because the
+configuration freezes nothing, the kit has no antenna rules, and the block
+lists no rebuilt view, no hardened macro and no fault. Record wrote the run's
+18 figures to the run table without comparing them.
+
+The 27 checks that passed are lock, design, bench, coverage, mutants, gatesim,
+size, equiv, rtl, structure, crossings, placement, macros, grid, routing,
+power, ir, lvs, corners, parasitics, slack, clocks, electrical, sdc,
+constrained, exceptions and goals. Among them are the timing in both modes at
+the three corners, the port registers' skew, the static drop on every rail and
+the LVS of the routed layout, in which the RAMs and the sensor are black boxes
+taken as their LEF pins. Both comparisons of the routed netlist, with the
+synthesized netlist (equiv) and with the RTL (rtl), hold ``scan_en`` at 0 and
+leave the scan outputs out. In the one with the RTL, 2,054 of the 34,752
+compare points rest on 64 random runs of 20,000 cycles rather than on a
+proof.
+
+The project's own checks, which ``make signoff`` runs after the sign-off
+command, passed on the same layout (run 008): the four-state run after reset
+on the RTL and on the synthesized netlist, scan shift through all 16 chains,
+sensor pin timing in both modes at the three corners, the ``VDD_SNS`` drop at
+the sensor, the clock trees at the three corners, the utilization (52.27% in
+the final layout), the share of super-low-threshold cells (none of 56,603
+logic cells) and the match of the configuration's feed points with the
+layout's bumps. They do not stand in for the drc check, and only
+``SIGNOFF PASS`` of the whole sign-off run counts as sign-off.
