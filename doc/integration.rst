@@ -9,8 +9,8 @@ fed from its own supply ``VDD_SNS``. The block is clocked by ``clk_core`` at
 1.2 GHz and by the register ring's ``clk_ring`` at 200 MHz, which is
 asynchronous to it.
 
-The figures in this manual come from run 008, the ``make signoff`` run of
-commit f55b8c7 from a clean checkout. They are read from its routed database,
+The figures in this manual come from run 009, the ``make signoff`` run of
+commit b7c4bc5 from a clean checkout. They are read from its routed database,
 from the whole sign-off run on that database and from the project's own checks
 on it.
 The corners are SS (0.63 V, 100 C), TT (0.7 V, 25 C) and FF (0.77 V, 0 C).
@@ -59,7 +59,7 @@ Outline
 The block is a rectangle of 268.326 x 453.6 um (121,712.7 um2, height over
 width 1.69) with its origin at the lower-left corner. The core is the whole
 die, with 1,680 rows of 0.27 um and 4,969 sites of 0.054 um, so that the banks
-can sit flush with the west edge (run 008).
+can sit flush with the west edge (run 009).
 
 .. list-table::
    :header-rows: 1
@@ -107,7 +107,7 @@ Floorplan
 ~~~~~~~~~
 
 The block is built in five horizontal regions, with the sensor in the second
-channel of the second-level row (run 008, placed macros of the final DEF).
+channel of the second-level row (run 009, placed macros of the final DEF).
 
 .. list-table::
    :header-rows: 1
@@ -171,7 +171,7 @@ Pins
 ----
 
 Every signal pin is a shape 0.084 um deep and 0.024 um wide on the die edge,
-on M4 on the west edge and on M5 on the north and south edges (run 008). The
+on M4 on the west edge and on M5 on the north and south edges (run 009). The
 east edge has no pins. ``doc/pins.csv`` gives the coordinates of each pin, in
 the same order as this table.
 
@@ -248,7 +248,7 @@ between them is inside the block.
 
 The insertion delay below runs from the clock pin to the clock pins of the
 registers and RAMs, with parasitics extracted from the routed layout
-(run 008, own clock tree check). The skew is over all sinks of the clock,
+(run 009, own clock tree check). The skew is over all sinks of the clock,
 the RAM clock pins included, and the tree cells are the buffers, inverters
 and clock gates of the tree.
 
@@ -301,7 +301,7 @@ and clock gates of the tree.
 
 The port budgets count from the mean clock arrival at the block's registers,
 which the sign-off timing takes as the latency of the register nearest to the
-mean (run 008). A neighbour's registers meet the budgets when the chip's tree
+mean (run 009). A neighbour's registers meet the budgets when the chip's tree
 clocks them at the same time, so the chip balances each clock pin of the block
 as a sink with this insertion delay.
 
@@ -374,7 +374,7 @@ sensor cells). The port registers of ``lkp_`` and ``upd_`` must lie within 5%
 of the period (41.7 ps) of the mean arrival. The sign-off run's clocks check
 found the 156 port registers of ``clk_core`` within 18.5 ps of it at SS,
 13.8 ps at TT and 11.5 ps at FF, and the 44 of ``clk_ring`` within 2.6 ps
-(run 008).
+(run 009).
 
 .. list-table::
    :header-rows: 1
@@ -412,7 +412,7 @@ sign-off. The chip must let it settle before the first shift or capture edge.
 The constraints of the layout flow give its paths six core periods.
 
 The routed slacks below, in ps, are the worst at each corner over the endpoints
-whose worst path starts or ends at a port of the group (run 008, sign-off
+whose worst path starts or ends at a port of the group (run 009, sign-off
 timing with extracted parasitics, func mode, shift mode for the scan ports).
 
 .. list-table::
@@ -554,7 +554,7 @@ Every flop is on one of 16 chains, each within one clock domain, and the RAMs
 are not scanned. In the shift mode both clocks run at 200 MHz and
 ``scan_en`` is high, which also holds every clock gate open. ``scan_en`` must
 be low in the func mode. The chain lengths below are those traced through the
-routed netlist (run 008, own scan check).
+routed netlist (run 009, own scan check).
 
 .. list-table::
    :header-rows: 1
@@ -585,14 +585,14 @@ routed netlist (run 008, own scan check).
 The chains hold 11,250 flops in all. The longest chain sets the shift time,
 741 x 5 ns = 3.705 us for one load at 200 MHz. The own scan check shifted a
 pattern through all 16 chains at once for 869 cycles and saw it come out of
-every chain in order, with the polarity above (run 008).
+every chain in order, with the polarity above (run 009).
 
 Sensor
 ------
 
 The sensor ``u_sensor`` (cell ``hornet_sensor``, 14 x 12 um) is placed R0 with
 its lower-left corner at (100.332, 152.82) um, so its centre lies at
-(107.332, 158.82) um (run 008). That is 40.0% of the width from the west edge
+(107.332, 158.82) um (run 009). That is 40.0% of the width from the west edge
 and 35.01% of the height from the south. The height is 0.06 um above the
 exact 35% because the corner sits on a row of 0.27 um.
 
@@ -609,7 +609,7 @@ sensor.
 The sensor's pins are timed on ``clk_ring`` against its own figures (setup
 300 ps and hold 100 ps on ``start`` and ``sel``, 1.5 ns from the clock to
 ``code`` and ``done``), with parasitics extracted from the routed layout
-(run 008, own sensor timing check). Both modes give the same figures, because
+(run 009, own sensor timing check). Both modes give the same figures, because
 the ring clock runs at 200 MHz in each.
 
 .. list-table::
@@ -626,11 +626,11 @@ the ring clock runs at 200 MHz in each.
      - func, shift
    * - TT
      - 3,266.0 (``code`` into the ring node)
-     - 79.1 (``sel[1]``)
+     - 79.2 (``sel[1]``)
      - func, shift
    * - FF
      - 3,278.0 (``code`` into the ring node)
-     - 27.7 (``start``)
+     - 27.8 (``start``)
      - func, shift
 
 Power
@@ -640,7 +640,7 @@ VDD and VSS enter from the chip's bump array above the block, on M9. The
 block's analysis feeds each rail at the bump points below, and the abstract
 gives each point as a supply pin of 1.6 x 1.6 um on the strap under it. VDD
 and VSS alternate on a 40 um grid, offset from each other by 20 um in x and
-in y (run 008, feed points of the sign-off configuration).
+in y (run 009, feed points of the sign-off configuration).
 
 .. list-table::
    :header-rows: 1
@@ -669,7 +669,7 @@ Under the bumps, M9 carries straps of 1.6 um every 8 um over the whole height,
 34 for VDD at x = 1.332 + 8k um and 33 for VSS at x = 5.332 + 8k um. M8
 carries the same straps across the width (VDD at y = 4 + 8k um, VSS at
 y = 8 + 8k um). M7, M6 and M5 carry finer straps down to the rails on M1 and
-M2 and to the RAMs' M4 supply stripes (run 008, final DEF).
+M2 and to the RAMs' M4 supply stripes (run 009, final DEF).
 
 ``VDD_SNS`` has its own bump over the sensor, a strap of 1.6 x 7.2 um on M9
 (x 106.532 to 108.132 um, y 153.62 to 160.82 um), and two M8 straps down to
@@ -678,7 +678,7 @@ the sensor's M7 pins. The sensor's ground joins the core VSS. The chip brings
 
 The sign-off analysis is static, at the nominal 0.7 V, with the power of the
 ``workload`` bench run at the typical corner and ideal sources at the bump
-points (run 008). VSS carries the return current of both supplies.
+points (run 009). VSS carries the return current of both supplies.
 
 .. list-table::
    :header-rows: 1
@@ -711,7 +711,7 @@ points (run 008). VSS carries the return current of both supplies.
 
 The own check on the sensor's supply, fed at the same bump with the sensor's
 0.2 mW at the slow corner's 0.63 V, reads 1.007 mV (0.160%) at the sensor's
-``VDD_SNS`` pin (run 008). It uses other sheet and via resistances than the
+``VDD_SNS`` pin (run 009). It uses other sheet and via resistances than the
 sign-off analysis and is the higher of the two.
 
 These drops are measured from ideal sources at the bump points. The chip's own
@@ -738,33 +738,32 @@ estimates:
 - The power and every static drop. Of the 138.9 mW on VDD, 117.8 mW is in the
   16 banks and 7.3 mW in the two tables, from the RAM models' typical views,
   and the sensor's 0.2 mW on ``VDD_SNS`` is the figure stated in its Liberty
-  (run 008).
+  (run 009).
 
 Sign-off status
 ---------------
 
-The block is not signed off. The whole sign-off run in run 008 ended with
-this verdict and left no check unrun:
+The block is signed off. The whole sign-off run in run 009 ended with this
+verdict and left no check unrun:
 
 .. code-block:: text
 
-   SIGNOFF FAIL hornet_lpm (not signed off): 27 passed; failed: drc; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS hornet_lpm: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-The drc check failed on seven markers of rule V6.S.1-2-3, the 45 nm minimum
-spacing between V6 cuts, which stock blocks do not break. They lie at x 114.18
-to 114.27 um and y 157.97 to 159.81 um, on the router's M6 to M7 vias at the
-sensor's ``code`` pins on its east edge. The deck ran on 249
-of the die's 1,242 windows, so the count holds for those windows only. The
+The drc check ran 258 rules on 249 of the die's 1,242 windows, which the
+sign-off command draws, so the windows that it did not draw are unchecked. The
 167,660 markers in the 14 rules that stock blocks also break were not judged.
-The GDS holds every wire, via, pin and cell of the routed database. Frozen,
-antenna, rebuilt, levels and faults had nothing to judge, because the
+The earlier run 008 of the same layout flow had failed drc on seven V6 cut
+spacings at the sensor's ``code`` pins, and the router now keeps V6 cuts 45 nm
+apart. The GDS holds every wire, via, pin and cell of the routed database.
+Frozen, antenna, rebuilt, levels and faults had nothing to judge, because the
 configuration freezes nothing, the kit has no antenna rules, and the block
 lists no rebuilt view, no hardened macro and no fault. Record wrote the run's
 18 figures to the run table without comparing them.
 
-The 27 checks that passed are lock, design, bench, coverage, mutants, gatesim,
+The 28 checks that passed are lock, design, bench, coverage, mutants, gatesim,
 size, equiv, rtl, structure, crossings, placement, macros, grid, routing,
-power, ir, lvs, corners, parasitics, slack, clocks, electrical, sdc,
+power, ir, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc,
 constrained, exceptions and goals. Among them are the timing in both modes at
 the three corners, the port registers' skew, the static drop on every rail and
 the LVS of the routed layout, in which the RAMs and the sensor are black boxes
@@ -775,11 +774,12 @@ compare points rest on 64 random runs of 20,000 cycles rather than on a
 proof.
 
 The project's own checks, which ``make signoff`` runs after the sign-off
-command, passed on the same layout (run 008): the four-state run after reset
+command, passed on the same final DEF (run 009, run in the work tree on a DEF
+of equal SHA-256): the four-state run after reset
 on the RTL and on the synthesized netlist, scan shift through all 16 chains,
 sensor pin timing in both modes at the three corners, the ``VDD_SNS`` drop at
 the sensor, the clock trees at the three corners, the utilization (52.27% in
 the final layout), the share of super-low-threshold cells (none of 56,603
 logic cells) and the match of the configuration's feed points with the
-layout's bumps. They do not stand in for the drc check, and only
-``SIGNOFF PASS`` of the whole sign-off run counts as sign-off.
+layout's bumps. Only ``SIGNOFF PASS`` of the whole sign-off run counts as
+sign-off.
