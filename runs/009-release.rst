@@ -64,5 +64,6 @@ The sensor figures from the routed database are those of runs/008-release.rst, e
 slack is 79.2 ps at TT and 27.8 ps at FF (``start``), since the jogs at its pins moved. ``VDD_SNS`` drops
 1.007 mV (0.160%) to the sensor's pin, fed at (107.332, 157.22) um on M9.
 
-The clean checkout's own run of the checks after the sign-off run was still going when this record was
-written; the checks that had ended there (scan shift, threshold share, reset x-check) had passed.
+In the clean checkout itself, ``make signoff`` then ran the own checks to the end (100 minutes in all, 18 PASS
+lines, no FAIL, the same figures), and ``make handoff`` built the 18 views and read back all 10 (10 minutes),
+with the same read-back figures.

@@ -16,10 +16,10 @@ of the first full pass in `doc/design_review.rst`, and the notes for the chip te
 ## Release 1.0
 
 Release 1.0 is the design and flow of commit b7c4bc5, with the records and documents that follow it. Its figures come from run 009 (runs/009-release.rst): on a clean checkout of
-commit b7c4bc5 with an empty build folder, `make signoff SIGNOFF_CORES=6` built the netlist and the layout and ran
-the whole sign-off run with `--record`. The own checks' figures and the hand-off views come from the work tree's
-final DEF, which has the same SHA-256 as that of the clean checkout: `make -k checks` passed on it, and `make
-handoff` built every view and read each back. The sign-off run gave:
+commit b7c4bc5 with an empty build folder, `make signoff SIGNOFF_CORES=6` built the netlist and the layout, ran the
+whole sign-off run with `--record` and then the project's own checks, all of which passed, and `make handoff` built
+every hand-off view and read each back. The work tree's flow gave a final DEF of the same SHA-256. The sign-off run
+gave:
 
     SIGNOFF PASS hornet_lpm: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
