@@ -35,8 +35,9 @@ pin-list``).
      - Layout. The 18 RAMs and the sensor are references to cells that the
        file does not contain, and the chip's merge supplies them.
    * - ``hornet_lpm.lef``
-     - Abstract: outline, signal pins, supply pins at the bump points on M9,
-       and obstructions on M1 to M7 over the whole outline.
+     - Abstract: outline, signal pins, the M9 straps of ``VDD``, ``VSS`` and
+       ``VDD_SNS`` as supply pins, and obstructions on M1 to M8 over the
+       whole outline.
    * - ``hornet_lpm_ss.lib``, ``hornet_lpm_tt.lib``, ``hornet_lpm_ff.lib``
      - Timing models at the slow, typical and fast corners.
    * - ``hornet_lpm.v``, ``hornet_lpm_pg.v``
@@ -82,7 +83,7 @@ can sit flush with the west edge (run 009).
    * - Supply layers
      - Rails on M1 and M2, straps on M5 to M9 (bump points on M9)
    * - Obstructed in the abstract
-     - M1 to M7 over the whole outline
+     - M1 to M8 over the whole outline
 
 Instances are placed R0. The chip's thermal plan fixes the sensor at
 40% of the width from the west edge and 35% of the height from the south, so
@@ -97,11 +98,10 @@ An origin on it puts the block's rows on the chip's rows and every pin on a
 chip track. The west pins lie on M4 tracks and the north and south pins on M5
 tracks of the block's own grid.
 
-The chip routes no signal over the block. M1 to M7 are obstructed in the
-abstract. M8 and M9 hold the block's own mesh, with straps of 1.6 um every
-8 um for each net on both layers, and they are left open in the abstract only
-for the bump pins, so the chip keeps its own M8 and M9 wiring off the block
-and connects only at the bump points (see Power).
+The chip routes no signal over the block. M1 to M8 are obstructed in the
+abstract over the whole outline, and every M9 shape of the block is a supply
+pin of its net (see Supply mesh), so the chip's own M9 over the block is
+limited to straps and bump connections on those pins.
 
 Floorplan
 ~~~~~~~~~
@@ -637,8 +637,8 @@ Power
 -----
 
 VDD and VSS enter from the chip's bump array above the block, on M9. The
-block's analysis feeds each rail at the bump points below, and the abstract
-gives each point as a supply pin of 1.6 x 1.6 um on the strap under it. VDD
+block's analysis feeds each rail at the bump points below, and each point
+lies on an M9 strap of its net. VDD
 and VSS alternate on a 40 um grid, offset from each other by 20 um in x and
 in y (run 009, feed points of the sign-off configuration).
 
@@ -665,16 +665,8 @@ y 151.82 and 165.82 um to leave room for the sensor's own strap, so the VSS
 site at (117.332, 160) has no bump. The chip's bumps must land on these
 points, because the drop figures below hold for these feed points only.
 
-Under the bumps, M9 carries straps of 1.6 um every 8 um over the whole height,
-34 for VDD at x = 1.332 + 8k um and 33 for VSS at x = 5.332 + 8k um. M8
-carries the same straps across the width (VDD at y = 4 + 8k um, VSS at
-y = 8 + 8k um). M7, M6 and M5 carry finer straps down to the rails on M1 and
-M2 and to the RAMs' M4 supply stripes (run 009, final DEF).
-
-``VDD_SNS`` has its own bump over the sensor, a strap of 1.6 x 7.2 um on M9
-(x 106.532 to 108.132 um, y 153.62 to 160.82 um), and two M8 straps down to
-the sensor's M7 pins. The sensor's ground joins the core VSS. The chip brings
-``VDD_SNS`` at core voltage from its own supply to this one bump.
+M7, M6 and M5 carry finer straps under the M8 and M9 mesh, down to the rails
+on M1 and M2 and to the RAMs' M4 supply stripes (run 009, final DEF).
 
 The sign-off analysis is static, at the nominal 0.7 V, with the power of the
 ``workload`` bench run at the typical corner and ideal sources at the bump
@@ -720,6 +712,118 @@ the two levels. Where the chip holds the same limit from its supply to the
 block's cells, its own share at the bumps is what the block leaves: 1.05% on
 VDD (3% less 1.95%), 0.65% on VSS (3% less 2.35%) and 0.84% on ``VDD_SNS``
 (1% less the own check's 0.160%).
+
+Supply mesh
+~~~~~~~~~~~
+
+The block's mesh on M8 and M9 is its own, and the chip connects to it on M9
+only. In the abstract every M9 shape of ``VDD``, ``VSS`` and ``VDD_SNS`` is a
+pin of its net (75 shapes, 37 for ``VDD``, 37 for ``VSS`` and 1 for
+``VDD_SNS``), so a bump or a chip strap can land anywhere on them, and a wire
+of another net over them is a short that the chip's router and DRC see.
+
+M8 is an obstruction over the whole outline. The block feeds its M8 from its
+own M9 straps through the via arrays at their crossings, so the chip has no use
+for M8 over the block. The M8 straps also run to the east and west edges, and
+a connection there from the chip's M8 would feed the block from the side,
+which the drop figures do not cover. The obstruction keeps every chip wire and
+via off M8 inside the outline.
+
+The straps below are 1.6 um wide. Positions are the centre lines of the
+straps, measured from the block origin, so that for an instance placed R0 at
+(X, Y) the chip's coordinate is X or Y plus the figure (run 010, final DEF of run 009).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 8 12 10 22 36
+
+   * - Net
+     - Layer
+     - Direction
+     - Pitch (um)
+     - First strap (um)
+     - Extent
+   * - ``VDD``
+     - M9
+     - Vertical
+     - 8
+     - x = 1.332
+     - 34 straps (x = 1.332 + 8k), y -0.009 to 453.609 um
+   * - ``VSS``
+     - M9
+     - Vertical
+     - 8
+     - x = 5.332
+     - 33 straps (x = 5.332 + 8k), y -0.009 to 453.609 um
+   * - ``VDD``
+     - M8
+     - Horizontal
+     - 8
+     - y = 4
+     - 57 straps (y = 4 + 8k), x 0 to 268.326 um
+   * - ``VSS``
+     - M8
+     - Horizontal
+     - 8
+     - y = 8
+     - 56 straps (y = 8 + 8k), x 0 to 268.326 um
+   * - ``VDD_SNS``
+     - M9
+     - Vertical
+     - One strap
+     - x = 107.332
+     - y 153.62 to 160.82 um, under the sensor's bump
+   * - ``VDD_SNS``
+     - M8
+     - Horizontal
+     - 5.6
+     - y = 154.42
+     - 2 straps, x 102.764 to 109.452 um, down to the sensor's M7 pins
+   * - ``VSS``
+     - M8
+     - Horizontal
+     - 5.6
+     - y = 157.22
+     - 2 straps of the sensor's ground, x 101.316 to 112.012 um
+
+Over the sensor the core straps are cut to make room for its own. On M9 the
+``VDD`` straps at x = 97.332, 105.332 and 113.332 um and the ``VSS`` straps at
+x = 101.332, 109.332 and 117.332 um stop between y = 151.82 and 165.82 um. On
+M8 the ``VDD`` straps at y = 156 and 164 um are open between x = 90.132 and
+120.532 um, and the ``VSS`` straps at y = 152 and 160 um between x = 94.132
+and 122.06 um. A short ``VSS`` strap on M9 (x 101.316 to 102.916 um, y 156.42
+to 163.62 um) joins the two ground straps of the sensor and is a ``VSS`` pin
+as well. The M9 straps end 0.009 um outside the outline at the north and south
+edges, and their pins do the same.
+
+The chip's grid must match these straps wherever it meets them:
+
+- Every ``VDD`` and ``VSS`` bump lands on an M9 strap of its own net. The drop
+  figures hold for the feed points in the table above only, which lie where an
+  M9 and an M8 strap of the net cross, so the chip's bump array must put its
+  ``VDD`` sites at (X + 17.332 + 40i, Y + 20 + 40j) and its ``VSS`` sites
+  20 um further in x and in y. The ``VDD_SNS`` bump lands on its strap, at
+  (X + 107.332, Y + 157.22) for the figures given.
+- A chip strap on M9 over the block lies on a block strap of the same net, no
+  wider than it (x = X + 1.332 + 8k for ``VDD``, x = X + 5.332 + 8k for
+  ``VSS``) and stops at the cuts over the sensor. Run through a cut, it would
+  pass 0.4 um from the ``VDD_SNS`` strap, where M9 needs 1.0 um between wide
+  straps. Straps on the pad layer above are free and connect only onto pins of
+  their own net.
+- The origin is placed on the placement grid (0.432 um in x, 2.16 um in y).
+  On that grid the origin meets a given 40 um bump array exactly at most once
+  in every 1,080 um in x and in y, and a given 8 um M9 strap grid at most once
+  in every 216 um in x. Instances placed closer than this need bump sites of their own, or a drop
+  analysis at the bump positions they get.
+
+The sensor's ground joins the core ``VSS``. The chip brings ``VDD_SNS`` at core
+voltage from its own supply to its one bump.
+
+The hand-off read-back checks the abstract against the final DEF. All 10,758
+M8 and M9 shapes of the DEF (straps, and the M8 and M9 layers of the vias)
+lie on a pin of their net or under the M8 obstruction, every pin shape is
+metal of its net, every feed point lies on a pin of its net, and the DEF has
+no regular wiring on M8 or M9 (run 010).
 
 Estimates
 ---------

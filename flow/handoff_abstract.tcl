@@ -1,9 +1,9 @@
 source [file join [file dirname [info script]] settings.tcl]
 set final $::env(HANDOFF_FINAL)
 set handoff_dir $::env(HANDOFF_OUT)
-set sources $::env(HANDOFF_SOURCES)
 set supply_layer M9
-set obstruction_layers {M1 M2 M3 M4 M5 M6 M7}
+set mesh_layers {M8 M9}
+set obstruction_layers {M1 M2 M3 M4 M5 M6 M7 M8}
 
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
@@ -15,43 +15,82 @@ set tech [ord::get_db_tech]
 set dbu [$block getDefUnits]
 set layer [$tech findLayer $supply_layer]
 
-# bump points: the feed points of the sign-off configuration
-set file [open $sources]
-set text [read $file]
-close $file
-set bumps [dict create]
-foreach {line net points} [regexp -all -inline -line {^\s*sources\.(\w+)\s*=\s*(\[.*\])\s*$} $text] {
-  foreach {point name x y} [regexp -all -inline {\[\s*"(\w+)"\s*,\s*([-0-9.]+)\s*,\s*([-0-9.]+)\s*\]} $points] {
-    if {$name ne $supply_layer} {
-      error "$sources: a $net feed point on $name, not on $supply_layer"
-    }
-    dict lappend bumps $net [list $x $y]
-  }
-}
-foreach net {VDD VSS VDD_SNS} {
-  if {![dict exists $bumps $net]} {
-    error "$sources gives no feed point for $net"
-  }
-}
-
-# the net's own strap under each bump, which sets the pin's width; a point off every strap means the feed points
-# belong to another layout
-proc strap_under {net x y} {
+# mesh figures from the block origin: direction, width and the lines on the most common pitch, then each shape
+# that is off that pitch or shorter than the die
+proc mesh_summary {net layer_name} {
+  set die [$::block getDieArea]
+  set vertical [expr {[[$::tech findLayer $layer_name] getDirection] eq "VERTICAL"}]
+  set shapes {}
   foreach wire [$net getSWires] {
-    foreach shape [$wire getWires] {
-      if {[$shape isVia] || [$shape getTechLayer] ne $::layer} {
+    foreach box [$wire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne $layer_name} {
         continue
       }
-      if {$x >= [$shape xMin] && $x <= [$shape xMax] && $y >= [$shape yMin] && $y <= [$shape yMax]} {
-        return $shape
-      }
+      set x1 [expr {[$box xMin] - [$die xMin]}]
+      set x2 [expr {[$box xMax] - [$die xMin]}]
+      set y1 [expr {[$box yMin] - [$die yMin]}]
+      set y2 [expr {[$box yMax] - [$die yMin]}]
+      lappend shapes [expr {$vertical ? [list $x1 $x2 $y1 $y2] : [list $y1 $y2 $x1 $x2]}]
     }
   }
-  return ""
+  set shapes [lsort -integer -index 0 [lsort -integer -index 2 [lsort -unique $shapes]]]
+  if {[llength $shapes] == 0} {
+    return
+  }
+  lassign [expr {$vertical ? {x y} : {y x}}] across along
+  set length [expr {$vertical ? [$die dy] : [$die dx]}]
+  set widths [lsort -unique -integer [lmap shape $shapes {expr {[lindex $shape 1] - [lindex $shape 0]}}]]
+  set centers [lsort -unique -integer [lmap shape $shapes {expr {([lindex $shape 0] + [lindex $shape 1]) / 2}}]]
+
+  set steps [dict create]
+  foreach low [lrange $centers 0 end-1] high [lrange $centers 1 end] {
+    dict incr steps [expr {$high - $low}]
+  }
+  set pitch 0
+  set most 0
+  dict for {step count} $steps {
+    if {$count > $most} {
+      set pitch $step
+      set most $count
+    }
+  }
+  set first [lindex $centers 0]
+  set grid [list $first]
+  if {$pitch > 0} {
+    foreach center $centers {
+      if {[expr {$center + $pitch}] in $centers} {
+        set first $center
+        break
+      }
+    }
+    set grid [lmap center $centers {expr {$center >= $first && ($center - $first) % $pitch == 0 ? $center : [continue]}}]
+  }
+
+  set lines [format "%s = %g" $across [expr {double($first) / $::dbu}]]
+  if {[llength $grid] > 1} {
+    append lines [format " + %gk" [expr {double($pitch) / $::dbu}]]
+  }
+  append lines " um"
+  if {[llength $grid] > 1} {
+    append lines [format " (k = 0 to %d)" [expr {([lindex $grid end] - $first) / $pitch}]]
+  }
+  puts [format "mesh: %s %s %s, %d shapes %s um wide, %d lines at %s" [$net getName] $layer_name \
+    [expr {$vertical ? "vertical" : "horizontal"}] [llength $shapes] \
+    [join [lmap width $widths {expr {double($width) / $::dbu}}] /] [llength $grid] $lines]
+  foreach shape $shapes {
+    lassign $shape low high start end
+    if {(($low + $high) / 2) in $grid && $start <= 0 && $end >= $length} {
+      continue
+    }
+    puts [format "mesh: %s %s   %s %g to %g, %s %g to %g um" [$net getName] $layer_name \
+      $across [expr {double($low) / $::dbu}] [expr {double($high) / $::dbu}] \
+      $along [expr {double($start) / $::dbu}] [expr {double($end) / $::dbu}]]
+  }
 }
 
-# supply pins at the bumps in place of the whole mesh
-dict for {name points} $bumps {
+# supply pins: every M9 shape of the supply nets' own wiring, so that the chip sees the whole strap under a
+# bump or a strap of its own
+foreach name {VDD VSS VDD_SNS} {
   set net [$block findNet $name]
   if {$net eq "NULL"} {
     error "no supply net $name"
@@ -65,29 +104,34 @@ dict for {name points} $bumps {
   if {$term eq ""} {
     set term [odb::dbBTerm_create $net $name]
   }
+  $term setSigType [$net getSigType]
   $term setIoType INOUT
-  foreach point $points {
-    lassign $point x y
-    set x [expr {round($x * $dbu)}]
-    set y [expr {round($y * $dbu)}]
-    set strap [strap_under $net $x $y]
-    if {$strap eq ""} {
-      error "the $name feed point at ([expr {double($x) / $dbu}], [expr {double($y) / $dbu}]) lies on no $supply_layer strap of $name"
+  set count 0
+  foreach wire [$net getSWires] {
+    foreach box [$wire getWires] {
+      if {[$box isVia] || [$box getTechLayer] ne $layer} {
+        continue
+      }
+      set pin [odb::dbBPin_create $term]
+      odb::dbBox_create $pin $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+      $pin setPlacementStatus FIRM
+      incr count
     }
-    set half [expr {min([$strap xMax] - [$strap xMin], [$strap yMax] - [$strap yMin]) / 2}]
-    set pin [odb::dbBPin_create $term]
-    odb::dbBox_create $pin $layer [expr {max($x - $half, [$strap xMin])}] [expr {max($y - $half, [$strap yMin])}] \
-      [expr {min($x + $half, [$strap xMax])}] [expr {min($y + $half, [$strap yMax])}]
-    $pin setPlacementStatus FIRM
   }
-  puts "abstract: $name [llength $points] pins on $supply_layer"
+  if {$count == 0} {
+    error "$name has no $supply_layer wiring"
+  }
+  puts "abstract: $name $count pin shapes on $supply_layer"
+  foreach layer_name $mesh_layers {
+    mesh_summary $net $layer_name
+  }
 }
 
 set abstract $handoff_dir/work/${top}_bloated.lef
 write_abstract_lef -bloat_occupied_layers $abstract
 
-# obstructions: the die on each signal layer; M8 and M9 stay open for the bump pins although the block's own mesh
-# fills them, so the top must keep its wiring on those layers off the block
+# obstructions: the die on each signal layer and on M8. The block feeds its M8 from its own M9 straps and the chip
+# has no use for it, so M8 is closed to the chip's wiring; M9 stays open around the pins.
 set file [open $abstract]
 set text [read $file]
 close $file
