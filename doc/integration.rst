@@ -38,8 +38,11 @@ pin-list``).
      - Abstract: outline, signal pins, the M9 straps of ``VDD``, ``VSS`` and
        ``VDD_SNS`` as supply pins, and obstructions on M1 to M8 over the
        whole outline.
-   * - ``hornet_lpm_ss.lib``, ``hornet_lpm_tt.lib``, ``hornet_lpm_ff.lib``
-     - Timing models at the slow, typical and fast corners.
+   * - ``hornet_lpm_func_ss.lib``, ``hornet_lpm_func_tt.lib``,
+       ``hornet_lpm_func_ff.lib``, ``hornet_lpm_shift_ss.lib``,
+       ``hornet_lpm_shift_tt.lib``, ``hornet_lpm_shift_ff.lib``
+     - Timing models of the functional and the scan shift mode at the slow,
+       typical and fast corners (see Timing models).
    * - ``hornet_lpm.v``, ``hornet_lpm_pg.v``
      - Routed netlist, without and with supply pins.
    * - ``hornet_lpm_ss.spef``, ``hornet_lpm_tt.spef``, ``hornet_lpm_ff.spef``
@@ -408,7 +411,7 @@ found the 156 port registers of ``clk_core`` within 18.5 ps of it at SS,
 
 Every minimum input and output delay is 0. ``scan_en`` is held at 0 in the
 func mode and at 1 in the shift mode, so its own paths are not timed at
-sign-off. The chip must let it settle before the first shift or capture edge.
+sign-off. The shift-mode timing models carry its checks (see Timing models). The chip must let it settle before the first shift or capture edge.
 The constraints of the layout flow give its paths six core periods.
 
 The routed slacks below, in ps, are the worst at each corner over the endpoints
@@ -516,6 +519,68 @@ early as the hold slack before the mean arrival.
      - 272.1 to 541.7
      - 189.3 to 364.5
      - 137.7 to 266.0
+
+Timing models
+-------------
+
+Each mode has a timing model at each corner, ``hornet_lpm_<mode>_<corner>.lib``
+with the library of the same name and the cell ``hornet_lpm``. The timer
+writes each one from the routed database with that corner's extracted
+parasitics, one corner to a session, under the mode's constraints without
+their driving cells. The func models hold ``scan_en`` at 0 and have no arc on
+it. The shift models leave ``scan_en`` free, so that they carry its setup and
+hold against both clocks at the 5 ns shift period, beside every other port.
+
+A model's checks and clock-to-output delays count from the block's clock pins
+and contain the block's clock insertion delay. The chip times an instance with
+its own clock arriving at those pins, so the port budgets above, which count
+from the mean register arrival, do not apply to a model. The capacitance of a
+pin includes the block's wire from the pin to its first cell. The
+clock-to-output delays are written without derate, and the chip derates them
+as the block's constraints do (5% on cell delays). The checks at the inputs
+already contain the derate.
+
+The hand-off times every port of each model and of the routed block (the
+netlist with the corner's SPEF) under the same constraints. These are the
+mode's hand-off SDC with the port budgets counted from the clock pins, since a
+model has no register to refer to, and in shift mode with ``scan_en`` free.
+Where the model as written showed a larger slack than the block, the
+difference is added to the model's check or clock-to-output delay at that pin,
+so the released models are not optimistic against the block under these
+constraints. The largest margins have these causes (run 010):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 24 30
+
+   * - Cause
+     - Ports
+     - Margin at SS, TT, FF (ps)
+   * - The reset bound of 833 ps ignores clock latency, while the model
+       counts its setup from the clock pin
+     - ``rst_core_n``, ``rst_ring_n``
+     - 241.6, 181.7, 146.6
+   * - The crossing bound from ``clk_core`` to ``clk_ring`` ignores clock
+       latency, in shift mode only
+     - ``scan_en``
+     - 184.0, 142.2, 120.9
+   * - The driving ``BUFx4`` sees the pin's whole capacitance (up to 12 fF)
+       in the model, but the shielded wire in the block, so the model's
+       input arrives late
+     - ``upd_cmd_data``, ``scan_in`` (hold)
+     - 3.9, 3.7, 3.5
+   * - The same on the clock pin of ``clk_ring`` (10.7 fF), so the model's
+       ring clock arrives late
+     - ``ring_out_*``, ``scan_out[15]`` (hold), ``ring_in_*`` (setup)
+     - 1.5, 1.3, 1.4
+
+The margins hold for the constraints' ``BUFx4`` driver. A stronger driver at
+the chip sees less of the wire's shielding and may need a larger hold margin
+on the long pin wires of ``upd_cmd_data`` and ``scan_in``. A margin is added
+to every check of its kind at the pin, so ``scan_en`` also carries it against
+``clk_core``, where it is 184 ps pessimistic at SS. The same causes leave the
+model's setup at the inputs up to 4.1 ps tighter than the block's, which is
+left as it is.
 
 Register ring and sensor codes
 ------------------------------

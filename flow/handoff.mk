@@ -21,7 +21,8 @@ handoff_gds = $(HANDOFF_OUT)/$(DESIGN_TOP).gds
 handoff_lef = $(HANDOFF_OUT)/$(DESIGN_TOP).lef
 handoff_netlists = $(HANDOFF_OUT)/$(DESIGN_TOP).v $(HANDOFF_OUT)/$(DESIGN_TOP)_pg.v
 handoff_spefs = $(foreach corner,$(handoff_corners),$(HANDOFF_OUT)/$(DESIGN_TOP)_$(corner).spef)
-handoff_libs = $(foreach corner,$(handoff_corners),$(HANDOFF_OUT)/$(DESIGN_TOP)_$(corner).lib)
+handoff_views_timed = $(foreach mode,$(handoff_modes),$(foreach corner,$(handoff_corners),$(mode)_$(corner)))
+handoff_libs = $(foreach view,$(handoff_views_timed),$(HANDOFF_OUT)/$(DESIGN_TOP)_$(view).lib)
 handoff_sdcs = $(foreach mode,$(handoff_modes),$(HANDOFF_OUT)/$(DESIGN_TOP)_$(mode).sdc)
 handoff_sensor = $(addprefix $(HANDOFF_OUT)/,hornet_sensor.lef hornet_sensor_ss.lib hornet_sensor_tt.lib \
   hornet_sensor_ff.lib hornet_sensor.cdl)
@@ -32,7 +33,7 @@ handoff_views = $(handoff_gds) $(handoff_lef) $(handoff_netlists) $(handoff_spef
 # mode at every corner, the model at each corner and the netlist with supply pins
 handoff_timing_reads = $(foreach corner,$(handoff_corners),$(foreach mode,$(handoff_modes),timing_$(mode)_$(corner))) \
   timing_supply_tt
-handoff_reads = $(addprefix $(handoff_checked)/,$(addsuffix .ok,lef gds cdl $(handoff_timing_reads)))
+handoff_reads = $(addprefix $(handoff_checked)/,$(addsuffix .ok,lef gds cdl $(handoff_timing_reads) compare))
 
 # one step of the hand-off, with its log and run time: name, command
 define handoff_step
@@ -96,8 +97,40 @@ $(handoff_sdcs) &: $(handoff_final)/6_final.odb $(handoff_spefs) $(SDC) flow/han
 	$(call handoff_step,sdc,$(handoff_env) HANDOFF_SLOW_LIBS="$(SLOW_LIBS)" HANDOFF_TYPICAL_LIBS="$(TYPICAL_LIBS)" \
 	  HANDOFF_FAST_LIBS="$(FAST_LIBS)" $(PNR) flow/handoff_sdc.tcl)
 
-$(HANDOFF_OUT)/$(DESIGN_TOP)_%.lib: $(handoff_final)/6_final.odb $(HANDOFF_OUT)/$(DESIGN_TOP)_%.spef $(SDC) flow/handoff_model.tcl
-	$(call handoff_step,lib_$*,$(handoff_env) HANDOFF_CORNER=$* HANDOFF_LIBS="$(handoff_libs_$*)" $(PNR) flow/handoff_model.tcl)
+# models: as the timer writes them, then with the margins by which they were optimistic against the routed block
+handoff_work = $(HANDOFF_OUT)/work
+handoff_corner_of = $(call handoff_word,2,$(1))
+handoff_slack_env = $(handoff_env) HANDOFF_MODE=$(call handoff_word,1,$(1)) HANDOFF_CORNER=$(call handoff_corner_of,$(1)) \
+  HANDOFF_LIBS="$(call handoff_read_libs,$(call handoff_corner_of,$(1)))"
+handoff_slack_inputs = $(handoff_netlists) $(handoff_spefs) $(handoff_sdcs) $(handoff_lef) $(handoff_sensor) \
+  flow/handoff_port_slack.tcl
+
+define handoff_written_rule
+$(handoff_work)/$(DESIGN_TOP)_%_$(1)_written.lib: $(handoff_final)/6_final.odb $(HANDOFF_OUT)/$(DESIGN_TOP)_$(1).spef $(SDC) \
+  flow/handoff_model.tcl
+	$$(call handoff_step,lib_$$*_$(1),$(handoff_env) HANDOFF_MODE=$$* HANDOFF_CORNER=$(1) HANDOFF_LIBS="$(handoff_libs_$(1))" \
+	  $(PNR) flow/handoff_model.tcl)
+endef
+$(foreach corner,$(handoff_corners),$(eval $(call handoff_written_rule,$(corner))))
+
+$(handoff_work)/port_slack_%_block.csv: $(handoff_slack_inputs)
+	$(call handoff_step,slack_$*_block,$(call handoff_slack_env,$*) HANDOFF_SIDE=block HANDOFF_SLACKS=$@ \
+	  $(STA) flow/handoff_port_slack.tcl)
+
+$(handoff_work)/port_slack_%_written.csv: $(handoff_work)/$(DESIGN_TOP)_%_written.lib $(handoff_slack_inputs)
+	$(call handoff_step,slack_$*_written,$(call handoff_slack_env,$*) HANDOFF_SIDE=model HANDOFF_MODEL=$< HANDOFF_SLACKS=$@ \
+	  $(STA) flow/handoff_port_slack.tcl)
+
+$(HANDOFF_OUT)/$(DESIGN_TOP)_%.lib: $(handoff_work)/$(DESIGN_TOP)_%_written.lib $(handoff_work)/port_slack_%_block.csv \
+  $(handoff_work)/port_slack_%_written.csv $(handoff_sdcs) flow/handoff_model_margin.py
+	$(call handoff_step,margin_$*,$(PYTHON_EXE) flow/handoff_model_margin.py --model $< --block $(word 2,$^) \
+	  --timed $(word 3,$^) --sdc $(HANDOFF_OUT)/$(DESIGN_TOP)_$(call handoff_word,1,$*).sdc --out $@ \
+	  --log $(handoff_work)/margin_$*.txt)
+.SECONDARY: $(foreach view,$(handoff_views_timed),$(handoff_work)/$(DESIGN_TOP)_$(view)_written.lib)
+
+$(handoff_work)/port_slack_%_model.csv: $(HANDOFF_OUT)/$(DESIGN_TOP)_%.lib $(handoff_slack_inputs)
+	$(call handoff_step,slack_$*_model,$(call handoff_slack_env,$*) HANDOFF_SIDE=model HANDOFF_MODEL=$< HANDOFF_SLACKS=$@ \
+	  $(STA) flow/handoff_port_slack.tcl)
 
 $(handoff_sensor): $(HANDOFF_OUT)/%: $(SENSOR_VIEWS)/%
 	@mkdir -p $(@D)
@@ -120,6 +153,15 @@ $(handoff_checked)/gds.ok: $(handoff_gds) flow/handoff_read_gds.py
 $(handoff_checked)/cdl.ok: $(HANDOFF_OUT)/hornet_sensor.cdl
 	$(call handoff_read,cdl,{ printf 'readnet spice %s\nports "%s hornet_sensor"\nquit\n' $< $< | $(NETGEN) \
 	  | sed -E -n 's/^(Cell hornet_sensor contains [0-9]+ ports)\.$$/readback cdl: \1\nPASS handoff cdl/p'; })
+
+# the models against the routed block, as written and with their margins; only the latter must hold
+$(handoff_checked)/compare.ok: $(foreach view,$(handoff_views_timed),$(addprefix $(handoff_work)/port_slack_$(view)_,\
+  block.csv written.csv model.csv)) flow/handoff_compare.py
+	@$(PYTHON_EXE) flow/handoff_compare.py --work $(handoff_work) --views $(handoff_views_timed) --model written \
+	  --report-only --out $(HANDOFF_OUT)/model_compare_written.rst > $(handoff_checked)/compare_written.log 2>&1 \
+	  || { cat $(handoff_checked)/compare_written.log; exit 1; }
+	$(call handoff_read,compare,$(PYTHON_EXE) flow/handoff_compare.py --work $(handoff_work) --views $(handoff_views_timed) \
+	  --model model --out $(HANDOFF_OUT)/model_compare.rst)
 
 $(handoff_checked)/timing_%.ok: $(handoff_netlists) $(handoff_spefs) $(handoff_sdcs) $(handoff_libs) \
   $(filter %.lib,$(handoff_sensor)) flow/handoff_read_timing.tcl

@@ -2,6 +2,7 @@ source [file join [file dirname [info script]] settings.tcl]
 set final $::env(HANDOFF_FINAL)
 set handoff_dir $::env(HANDOFF_OUT)
 set corner $::env(HANDOFF_CORNER)
+set mode $::env(HANDOFF_MODE)
 
 # one corner a session: with several loaded, the fast view takes the slow clock-to-output delays
 read_lef $tech_lef
@@ -18,12 +19,12 @@ read_spef $handoff_dir/${top}_$corner.spef
 set file [open $sdc]
 set lines [split [read $file] "\n"]
 close $file
-set model_sdc $handoff_dir/work/${top}_model.sdc
+set model_sdc $handoff_dir/work/${top}_model_${mode}_$corner.sdc
 set file [open $model_sdc w]
 puts $file [join [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\s}] "\n"]
 close $file
 
-set ::sdc_mode func
+set ::sdc_mode $mode
 set ::clock_tree_built 1
 sta::redirect_string_begin
 set failed [catch {read_sdc $model_sdc} message]
@@ -36,6 +37,11 @@ if {[string match -nocase *warning* $text]} {
   error "warnings while reading $model_sdc"
 }
 
+# in shift mode scan_en is left free, so that the model carries its checks at the shift clocks
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+}
+
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
-write_timing_model -library_name ${top}_$corner -cell_name $top $handoff_dir/${top}_$corner.lib
+write_timing_model -library_name ${top}_${mode}_$corner -cell_name $top $handoff_dir/work/${top}_${mode}_${corner}_written.lib

@@ -116,8 +116,8 @@ puts "readback timing $view: $top.v linked ($instances instances); ${top}_$corne
 setup WNS $setup TNS $setup_total, hold WNS $hold TNS $hold_total ps"
 
 # ports and arcs of a corner's model: {port direction} and {"to role" froms}
-proc model_views {corner} {
-  set library ${::top}_$corner
+proc model_views {mode corner} {
+  set library ${::top}_${mode}_$corner
   quietly [list read_liberty $::handoff_dir/$library.lib]
   set model [get_lib_cells -quiet $library/$::top]
   if {$model eq ""} {
@@ -140,8 +140,8 @@ proc model_views {corner} {
 
 # the model: the netlist's ports, a check at each timed input and an arc to each timed output; the search for timed
 # ports is slow, so the typical and fast models are held to the slow one's arcs instead
-if {$mode eq "func"} {
-  lassign [model_views $corner] model_ports arcs
+if {$mode in {func shift}} {
+  lassign [model_views $mode $corner] model_ports arcs
   foreach port [get_ports *] {
     set name [get_full_name $port]
     set direction [get_property $port direction]
@@ -174,8 +174,8 @@ if {$mode eq "func"} {
       }
     }
   } else {
-    set held "arcs of ${top}_ss.lib"
-    lassign [model_views ss] slow_ports slow_arcs
+    set held "arcs of ${top}_${mode}_ss.lib"
+    lassign [model_views $mode ss] slow_ports slow_arcs
     set checked [dict size $slow_arcs]
     dict for {key froms} $slow_arcs {
       if {![dict exists $arcs $key] || [lsort [dict get $arcs $key]] ne [lsort $froms]} {
@@ -197,7 +197,7 @@ if {$mode eq "func"} {
     dict incr counts [lrange $key 1 end] [llength $froms]
   }
   set summary [lmap {role count} $counts {string cat "$count " [string map {{Reg Clk to Q} clock-to-output} $role]}]
-  puts "readback timing $view: ${top}_$corner.lib cell $top, [dict size $model_ports] ports, arcs [join $summary {, }];\
+  puts "readback timing $view: ${top}_${mode}_$corner.lib cell $top, [dict size $model_ports] ports, arcs [join $summary {, }];\
 held to $checked $held, [llength $missing] missing"
 }
 
