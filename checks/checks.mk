@@ -147,25 +147,32 @@ power-sources:
 check-power-sources: power-sources
 	python3 checks/power_sources_match.py $(CHECKS_OUT)/power_sources.toml $(SIGNOFF_CONFIG)
 
-# insertion delay and skew of each clock at every corner
-define clock_tree
-	@mkdir -p $(CHECKS_OUT)/clock_tree_$(3)
+# insertion delay and skew of each clock at every corner, against the bounds of the stage
+CHECK_CLOCK_BOUNDS ?= checks/clock_bounds.txt
+
+define clock_report
+	@mkdir -p $(CHECKS_OUT)/$(4)_$(3)
 	@status=0; \
 	for corner in $(CHECK_CORNERS); do \
-	  log=$(CHECKS_OUT)/clock_tree_$(3)/$${corner}.log; \
-	  CHECK_DEF=$(1) CHECK_CORNER=$$corner CHECK_PARASITICS=$(2) CHECK_OUT=$(CHECKS_OUT)/clock_tree_$(3) \
-	    $(STA) checks/clock_tree.tcl > $$log 2>&1 || status=1; \
+	  log=$(CHECKS_OUT)/$(4)_$(3)/$${corner}.log; \
+	  CHECK_DEF=$(1) CHECK_STAGE=$(3) CHECK_CORNER=$$corner CHECK_PARASITICS=$(2) \
+	    CHECK_CLOCK_BOUNDS=$(CHECK_CLOCK_BOUNDS) CHECK_OUT=$(CHECKS_OUT)/$(4)_$(3) \
+	    $(STA) checks/$(4).tcl > $$log 2>&1 || status=1; \
 	  grep -v -E '^\[(INFO|WARNING) ' $$log || true; \
 	done; \
 	exit $$status
 endef
 
-.PHONY: check-clock-tree check-clock-tree-cts
+.PHONY: check-clock-tree check-clock-tree-cts clock-spread
 check-clock-tree:
-	$(call clock_tree,$(CHECK_FINAL_DEF),$(CHECK_FINAL_PARASITICS),final)
+	$(call clock_report,$(CHECK_FINAL_DEF),$(CHECK_FINAL_PARASITICS),final,clock_tree)
 
 check-clock-tree-cts:
-	$(call clock_tree,$(CHECK_CTS_DEF),placement,cts)
+	$(call clock_report,$(CHECK_CTS_DEF),placement,cts,clock_tree)
+
+# clock arrival by sink class and region, a report without bounds
+clock-spread:
+	$(call clock_report,$(CHECK_FINAL_DEF),$(CHECK_FINAL_PARASITICS),final,clock_spread)
 
 # pin order of the placed layout and of the committed pin list against the specification's pin table
 .PHONY: check-pin-table

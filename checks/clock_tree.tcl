@@ -1,4 +1,3 @@
-# insertion delay and skew are reported; only a missing clock or tree fails
 set clocks {clk_core clk_ring}
 
 proc fail {message} {
@@ -49,13 +48,42 @@ proc latency {clock} {
   return [list $early $late $skew $early_pin $late_pin]
 }
 
+# {clock {skew min max}} of one stage and corner from the bounds table
+proc read_bounds {path stage corner} {
+  set file [open $path]
+  set lines [split [read $file] "\n"]
+  close $file
+  set bounds {}
+  set number 0
+  foreach line $lines {
+    incr number
+    if {[regexp {^\s*(#|$)} $line]} {
+      continue
+    }
+    if {[llength $line] != 6 || ![string is double -strict [lindex $line 3]]
+        || ![string is double -strict [lindex $line 4]] || ![string is double -strict [lindex $line 5]]} {
+      error "cannot read line $number of $path: $line"
+    }
+    lassign $line row_stage clock row_corner skew early late
+    if {$row_stage == $stage && $row_corner == $corner} {
+      if {[dict exists $bounds $clock]} {
+        error "$clock has two rows for $stage $corner in $path"
+      }
+      dict set bounds $clock [list $skew $early $late]
+    }
+  }
+  return $bounds
+}
+
 if {[catch {
-  foreach name {CHECK_OUT CHECK_DEF CHECK_CORNER CHECK_PARASITICS TECH_LEF CELL_LEFS MACRO_LEFS SDC_FILE PLATFORM_DIR} {
+  foreach name {CHECK_OUT CHECK_DEF CHECK_STAGE CHECK_CORNER CHECK_PARASITICS CHECK_CLOCK_BOUNDS TECH_LEF CELL_LEFS
+                MACRO_LEFS SDC_FILE PLATFORM_DIR} {
     if {![info exists ::env($name)]} {
       error "$name is not set"
     }
   }
   set corner $::env(CHECK_CORNER)
+  set bounds [read_bounds $::env(CHECK_CLOCK_BOUNDS) $::env(CHECK_STAGE) $corner]
   set parasitics $::env(CHECK_PARASITICS)
   set libraries [dict get {slow SLOW_LIBS typical TYPICAL_LIBS fast FAST_LIBS} $corner]
 
@@ -123,6 +151,23 @@ if {[catch {
     if {$direct > 0 || $cells == 0} {
       lappend failures "$clock has no tree: $direct registers on its port's net, $cells tree cells"
     }
+
+    # bounds of this stage and corner
+    if {![dict exists $bounds $clock]} {
+      lappend failures "no bounds for $clock at the $::env(CHECK_STAGE) $corner corner in $::env(CHECK_CLOCK_BOUNDS)"
+      continue
+    }
+    lassign [dict get $bounds $clock] skew_bound early_bound late_bound
+    puts [format "%-9s bounds: insertion %.1f to %.1f ps, skew %.1f ps" $clock $early_bound $late_bound $skew_bound]
+    if {$skew > $skew_bound} {
+      lappend failures [format "%s skew %.1f ps over %.1f ps" $clock $skew $skew_bound]
+    }
+    if {$early < $early_bound} {
+      lappend failures [format "%s insertion %.1f ps under %.1f ps" $clock $early $early_bound]
+    }
+    if {$late > $late_bound} {
+      lappend failures [format "%s insertion %.1f ps over %.1f ps" $clock $late $late_bound]
+    }
   }
 } message]} {
   fail "cannot run: $message"
@@ -132,4 +177,4 @@ if {[llength $failures] > 0} {
   puts "FAIL clock tree ($corner): [join $failures {; }]"
   exit 1
 }
-puts "PASS clock tree ($corner): [llength $clocks] clocks with built trees"
+puts "PASS clock tree ($corner): [llength $clocks] clocks with built trees, within their skew and insertion bounds"

@@ -1,8 +1,8 @@
 set target 52.0
 
 # the outline is sized from the placed layout to the target, so that layout must lie close to it; the clock
-# tree and hold repair add cells later, so the final layout is reported against the target only
-set placed_tolerance 1.0
+# tree and hold repair add cells later, and the final layout is held to the same tolerance
+set tolerance [dict create placed 1.0 final 1.0]
 
 proc fail {message} {
   puts "FAIL utilization: $message"
@@ -76,8 +76,8 @@ puts [format "cells %d with %d taps, %.1f um2; macros %d, %.1f um2; fill and dec
   $cell_count $tap_count $cell_area $macro_count $macro_area $left_out \
   [expr {double([$core dx]) / $dbu}] [expr {double([$core dy]) / $dbu}] $core_area]
 set summary [format "%.2f%% in the %s layout %s" $utilization $stage [file tail $::env(CHECK_DEF)]]
-if {$stage == "placed" && abs($utilization - $target) > $placed_tolerance} {
-  puts [format "FAIL utilization: %s, outside %.0f%% +- %.1f points" $summary $target $placed_tolerance]
+if {abs($utilization - $target) > [dict get $tolerance $stage]} {
+  puts [format "FAIL utilization: %s, outside %.0f%% +- %.1f points" $summary $target [dict get $tolerance $stage]]
   exit 1
 }
-puts [format "PASS utilization: %s (target %.0f%% at the placed layout)" $summary $target]
+puts [format "PASS utilization: %s, within %.0f%% +- %.1f points" $summary $target [dict get $tolerance $stage]]

@@ -253,7 +253,12 @@ The insertion delay below runs from the clock pin to the clock pins of the
 registers and RAMs, with parasitics extracted from the routed layout
 (run 009, own clock tree check). The skew is over all sinks of the clock,
 the RAM clock pins included, and the tree cells are the buffers, inverters
-and clock gates of the tree.
+and clock gates of the tree. The skew pairs the earliest early arrival with
+the latest late arrival, both derated, so it is not the tree's balance. Without
+derates the sinks of ``clk_core`` arrive within 23.1 ps at SS and those of
+``clk_ring`` within 5.8 ps. The specification gives the split by sink class
+and the bounds that the clock tree check holds (HORNET-LPM specification,
+Clocking and test).
 
 .. list-table::
    :header-rows: 1

@@ -905,13 +905,18 @@ integrated gate ``ICGx1_ASAP7_75t_R``.
 The clock trees follow the floorplan. ``clk_core`` enters on the west edge at
 the height of the lookup band, where most registers sit, and its tree reaches
 up and down the channels to the bank clock pins at the channels' far ends and
-to the two tables in the north strip. The port registers of ``lkp_`` and
-``upd_`` must lie within 5% of the period (42 ps) of the mean arrival, so the
-tree is built with a skew bound of 30 ps, which leaves a reserve for routing.
-Its buffers are low-threshold, with a ``BUFx24`` root at the port and no other
-buffer between the port and the root. ``clk_ring`` enters on the north edge
-above the sensor's channel and serves the ring node and the sensor. Both trees
-are routed on M4 to M7.
+to the two tables in the north strip. Its buffers are low-threshold, with a
+``BUFx24`` root at the port and no other buffer between the port and the root.
+``clk_ring`` enters on the north edge above the sensor's channel and serves the
+ring node and the sensor. Both trees are routed on M4 to M7.
+
+The port registers of ``lkp_`` and ``upd_`` must lie within 5% of the period
+(42 ps) of the mean arrival, so the tree is built with a skew bound of 30 ps,
+which leaves a reserve for routing. The bound applies to the nominal arrival
+at the register sinks, that is the flops and the clock pins of the 18 RAMs.
+The RAM views carry no insertion delay of their own, so their clock pins are
+balanced with the flops. A clock gate sits above its registers and is not a
+sink of the tree.
 
 The crossings are the synchronizer of ``rst_core_n`` into the ring domain, the
 request and acknowledge synchronizers of the core access, and the held address,
@@ -931,6 +936,232 @@ to 14 are on ``clk_core`` and chain 15 on ``clk_ring``, from ``scan_in[i]`` to
 global placement, and the RTL ties ``scan_out`` low. In the ``shift`` mode both
 clocks run at 200 MHz. The test enable of every clock gate is ``scan_en``, so
 the gates are open while the chains shift.
+
+Clock tree figures
+~~~~~~~~~~~~~~~~~~
+
+The figures below are from the routed layout of run 009 with extracted
+parasitics, in the ``func`` mode (``make check-clock-tree`` and ``make
+clock-spread``). Insertion delay and skew are those of the timer's clock
+latency report, which the clock tree check bounds (``make check-clock-tree``).
+They pair the earliest early arrival with the latest late arrival over all
+register sinks. Both include the 5% derates, and the late arrival also takes
+the high end of each cell's input capacitance range where the early one takes
+the low end. The report takes no credit for the part of the two clock paths
+that is common, which the timing checks do take. The nominal arrival is timed
+without derates on the early side, and its spread is the tree's own balance.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 10 22 12 20 12
+
+   * - Clock
+     - Corner
+     - Sinks
+     - Insertion delay (ps)
+     - Skew (ps)
+     - Nominal arrival (ps)
+     - Nominal spread (ps)
+   * - ``clk_core``
+     - SS
+     - 11,124
+     - 290.5 to 365.2
+     - 74.6
+     - 305.8 to 328.9
+     - 23.1
+   * - ``clk_core``
+     - TT
+     - 11,124
+     - 220.6 to 275.8
+     - 55.2
+     - 232.2 to 251.0
+     - 18.7
+   * - ``clk_core``
+     - FF
+     - 11,124
+     - 180.9 to 228.1
+     - 47.2
+     - 190.5 to 208.3
+     - 17.9
+   * - ``clk_ring``
+     - SS
+     - 145
+     - 256.4 to 303.5
+     - 47.2
+     - 269.8 to 275.7
+     - 5.8
+   * - ``clk_ring``
+     - TT
+     - 145
+     - 189.4 to 222.9
+     - 33.4
+     - 199.4 to 206.0
+     - 6.7
+   * - ``clk_ring``
+     - FF
+     - 145
+     - 151.5 to 178.5
+     - 27.0
+     - 159.4 to 165.5
+     - 6.1
+
+The skew of the latency report splits into three parts. The first is the
+difference between the nominal arrivals of the two sinks that set it. The
+second is the capacitance range at the late sink, and the third is the
+derates on both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 14 16 16 14
+
+   * - Clock
+     - Corner
+     - Skew (ps)
+     - Sinks (ps)
+     - Capacitance ranges (ps)
+     - Derates (ps)
+   * - ``clk_core``
+     - SS
+     - 74.6
+     - 20.8
+     - 21.1
+     - 32.7
+   * - ``clk_core``
+     - FF
+     - 47.2
+     - 17.9
+     - 8.9
+     - 20.4
+   * - ``clk_ring``
+     - SS
+     - 47.2
+     - 4.2
+     - 15.1
+     - 27.9
+   * - ``clk_ring``
+     - FF
+     - 27.0
+     - 6.1
+     - 4.5
+     - 16.5
+
+The nominal arrival of ``clk_core`` by class of sink is given below. The
+south strip holds no flops of either clock, and the first channel of the
+first-level row holds none of ``clk_core``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 24 24
+
+   * - Sinks
+     - Count
+     - SS (ps)
+     - FF (ps)
+   * - Flops in the band
+     - 8,761
+     - 313.2 to 328.9
+     - 191.0 to 208.3
+   * - Flops in the first-level channels
+     - 1,399
+     - 315.3 to 328.6
+     - 193.4 to 206.9
+   * - Flops in the second-level channels
+     - 942
+     - 314.9 to 323.7
+     - 192.5 to 204.2
+   * - Flops in the north strip
+     - 4
+     - 305.8 to 306.4
+     - 190.5 to 190.8
+   * - First-level bank clock pins
+     - 8
+     - 312.4 to 320.2
+     - 193.4 to 199.1
+   * - Second-level bank clock pins
+     - 8
+     - 317.0 to 323.9
+     - 199.3 to 204.5
+   * - Table RAM clock pins
+     - 2
+     - 320.1 to 320.2
+     - 199.0 to 199.0
+   * - Clock gate clock pins (not sinks)
+     - 152
+     - 222.1 to 260.9
+     - 141.3 to 167.2
+
+The earliest sinks at every corner are the four registers of
+``upd_cpl_data[3:0]``, which are placed in the north strip, by the north edge
+that holds their pins. They arrive 15 ps before the mean at SS and 10 ps
+before it at FF. The latest at SS are registers of the gated last-read copies
+of banks 4 and 6, and at FF registers of lane 6, all in the band or a
+first-level channel. Distance from the root adds little, because the flops of
+every channel lie within the band's range. The bank and table clock pins lie
+inside the flops' range, so the RAMs add no spread of their own. Of the 11,106
+flops, 6,453 are behind one of the 152 clock gates of ``clk_core``. In each
+region their range overlaps that of the ungated flops, and the ends of the two
+ranges differ by at most 6.2 ps, so the gated branches are balanced with the
+rest. The gates' own clock pins arrive before every register sink and are
+outside the latency report. All 144 flops of ``clk_ring`` are in the band,
+with the sensor's clock pin at 272.5 ps at SS, inside their range.
+
+The routed tree keeps the 30 ps bound on its nominal arrivals at every corner.
+Over all sinks of ``clk_core`` the spread is 23.1 ps at SS, and within one
+class of flops it is at most 15.7 ps. Timed with the high end of the
+capacitance ranges, the spread at SS is 31.0 ps, 1.0 ps over the bound. The
+four completion registers in the north strip set this, and without them it is
+25.7 ps. At the clock tree stage, before routing, the tree's own skew was 14.5
+ps on estimated parasitics.
+
+The clock tree check fails when a clock's skew or insertion delay leaves the
+bounds below. Each bound is the measured figure with a margin of 10%,
+rounded outward to 5 ps. The bounds hold the tree to its measured figures and
+catch a tree whose delay or balance has grown by more than a tenth. They are
+not timing limits, which the setup, hold and port-register checks set. The
+check also runs at the clock tree stage, on parasitics estimated from
+placement, which give the tree far more delay (``clk_core`` 403.3 to 552.7 ps
+at SS, skew 149.4 ps). There it holds the tree to the same margin over that
+stage's own figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 22 22 22
+
+   * - Clock
+     - Corner
+     - Skew at most (ps)
+     - Insertion at least (ps)
+     - Insertion at most (ps)
+   * - ``clk_core``
+     - SS
+     - 85
+     - 260
+     - 405
+   * - ``clk_core``
+     - TT
+     - 65
+     - 195
+     - 305
+   * - ``clk_core``
+     - FF
+     - 55
+     - 160
+     - 255
+   * - ``clk_ring``
+     - SS
+     - 55
+     - 230
+     - 335
+   * - ``clk_ring``
+     - TT
+     - 40
+     - 170
+     - 250
+   * - ``clk_ring``
+     - FF
+     - 30
+     - 135
+     - 200
 
 Power
 -----
