@@ -12,7 +12,9 @@ asynchronous to it.
 The figures in this manual come from run 009, the ``make signoff`` run of
 commit b7c4bc5 from a clean checkout. They are read from its routed database,
 from the whole sign-off run on that database and from the project's own checks
-on it.
+on it. Run 010 (release 1.0.1, commit 7e67025) rebuilt the same layout, whose
+final DEF has the same SHA-256, and gave the same sign-off figures. The figures
+of the abstract's mesh and of the timing models come from its hand-off.
 The corners are SS (0.63 V, 100 C), TT (0.7 V, 25 C) and FF (0.77 V, 0 C).
 The behaviour at the ports is specified in the HORNET-LPM interface and the
 design behind it in the HORNET-LPM specification.
@@ -918,7 +920,8 @@ Sign-off status
 ---------------
 
 The block is signed off. The whole sign-off run in run 009 ended with this
-verdict and left no check unrun:
+verdict and left no check unrun, and so did that of run 010 on the same
+layout:
 
 .. code-block:: text
 

@@ -13,15 +13,32 @@ at 1.2 GHz and the register ring on `clk_ring` at 200 MHz.
 The specification is in `doc/spec.rst`, the ports and registers in `doc/interface.rst`, the review of the plan and
 of the first full pass in `doc/design_review.rst`, and the notes for the chip team in `doc/integration.rst`.
 
-## Release 1.0
+## Release 1.0.1
 
-Release 1.0 is the design and flow of commit b7c4bc5, with the records and documents that follow it. Its figures come from run 009 (runs/009-release.rst): on a clean checkout of
-commit b7c4bc5 with an empty build folder, `make signoff SIGNOFF_CORES=6` built the netlist and the layout, ran the
-whole sign-off run with `--record` and then the project's own checks, all of which passed, and `make handoff` built
-every hand-off view and read each back. The work tree's flow gave a final DEF of the same SHA-256. The sign-off run
-gave:
+Release 1.0.1 is the design, constraints and layout of release 1.0 with hand-off views that the chip can use as
+they are. The flow of commit 7e67025 was run from a clean checkout with an empty build folder (run 010,
+runs/010-release.rst): `make signoff SIGNOFF_CORES=6` rebuilt the layout, whose final DEF has the SHA-256 of
+release 1.0 (68bbf7f6...), ran the whole sign-off run and every own check, and `make handoff` built and read back
+every view. The sign-off run gave:
 
     SIGNOFF PASS hornet_lpm: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+What changed in the views, and why:
+
+- The abstract LEF carries the block's mesh: every M9 strap of `VDD`, `VSS` and `VDD_SNS` is a supply pin, and M8
+  is obstructed over the outline with M1 to M7, so a chip router or DRC run on the abstract sees the straps. Its
+  read-back fails when an M8 or M9 shape of the final DEF is neither on a pin of its net nor obstructed.
+- Liberty models exist for the shift mode as well as the functional one, at each corner, named
+  `hornet_lpm_<mode>_<corner>.lib`. The shift models carry `scan_en`'s checks against both clocks.
+- Each model is timed against the routed block with its SPEF under the same constraints. The models as written
+  were optimistic at the reset pins and `scan_en` (up to 241.6 ps, bounds that ignore clock latency) and by up to
+  3.9 ps on hold at long pin wires (the driving cell on a lumped load). Those differences are added to the models
+  as margins, and the comparison fails on any model optimistic by more than 1 ps.
+- The specification gives what the clock trees deliver by sink class, and the clock tree check bounds skew and
+  insertion delay per clock and corner. The final utilization is bounded like the placed one.
+
+Every figure in the table was measured again in run 010 and equals that of run 009, so the Run column names the
+run that first gave it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -35,11 +52,11 @@ gave:
 | Static IR drop per rail, at the plan's bumps | at most 3% | VDD 1.95% (13.7 mV), VSS 2.35% (16.4 mV), VDD_SNS 0.07% | run 009 |
 | VDD_SNS drop at the sensor | at most 1% | 0.160% (1.007 mV at 0.63 V), fed at (107.332, 157.22) um on M9 | `make check-sensor-drop`, run 009 |
 | Sensor pin timing, both modes, SS, TT and FF | setup 300 ps, hold 100 ps, clock to output 1.5 ns | worst input hold slack 27.8 ps (FF), worst setup slack 3,241 ps (SS), clock to output 1,650 ps | `make check-sensor-timing`, run 009 |
-| Clock trees | one `clk_core` tree over flops and the 18 RAM clock pins | clk_core 11,124 sinks, 290.5 to 365.2 ps at SS (skew 74.6 ps), 180.9 to 228.1 ps at FF (47.2 ps); clk_ring 145 sinks, 256.4 to 303.5 ps at SS | `make check-clock-tree`, run 009 |
+| Clock trees | one `clk_core` tree over flops and the 18 RAM clock pins, built to a 30 ps skew bound; insertion and skew within the specification's bounds | clk_core 11,124 sinks, 290.5 to 365.2 ps at SS (reported skew 74.6 ps, sinks within 23.1 ps without derates), 180.9 to 228.1 ps at FF (47.2 ps); clk_ring 145 sinks, 256.4 to 303.5 ps at SS | `make check-clock-tree`, `make clock-spread`, run 010 |
 | Scan | every flop, 16 chains in one domain each | 16 chains, 11,250 flops shifted through (740 or 741 a core chain, 144 on clk_ring) | `make check-scan`, run 009 |
 | Control outputs after reset | never unknown | none unknown, RTL and netlist | `make check-xstate check-xstate-netlist`, run 009 |
 | SLVT share | at most 28% | 0% | `make check-threshold`, run 009 |
-| Utilization (cells with taps and macros over the core) | 52% | 51.8% placed, 52.27% final | `make check-floorplan`, `make check-utilization`, run 009 |
+| Utilization (cells with taps and macros over the core) | 52%, held to 1 point placed and final | 51.8% placed, 52.27% final | `make check-floorplan`, `make check-utilization`, run 009 |
 | Routing | M1 to M7 signals, no marker | 0 markers, 0 violations | run 009 |
 | Coverage | 90% of lines and branches | 99.22% of lines, 97.39% of branches (12 bench runs) | run 009 |
 | Mutants | 85% overall, 70% in control | 96.7% (29 of 30, one proved equivalent), 100% in control (20 of 20) | run 009 |
@@ -50,11 +67,11 @@ figures that rest on their models, are estimates.
 
 ### Closed and open
 
-Closed: the layout at the fixed outline with the north strip sized to its macros and the band given the height
-(runs/007-outline.rst); setup and hold above the first full pass through the ECO's setup repair; the V6 cut
-spacing that failed drc in run 008, through a run-time copy of the technology LEF; design review findings V1 to
-V4 (doc/design_review.rst); counter saturation and three surviving mutants by new bench cases, three more by the
-removal of the unreachable redo, and mutant 30 of run 008 by a case in `ecc`; the hand-off views, the pin list and
+Closed in 1.0.1: the abstract's M8 and M9 mesh, the shift-mode models, the comparison of every model with the
+routed block and the margins it found, the clock trees' figures in the specification and their bounds in the
+check, and the bound on the final utilization. Closed in 1.0: the layout at the fixed outline
+(runs/007-outline.rst), setup and hold through the ECO's setup repair, the V6 cut spacing of run 008, design
+review findings V1 to V4, the mutants and counter cases of runs 008 and 009, the hand-off views, the pin list and
 the integration notes.
 
 Open, each with its cause:
@@ -64,25 +81,38 @@ Open, each with its cause:
   copy within the half cycle that it loads early (runs/008-release.rst).
 - Coverage misses, among others, a copy dropped by a write that carries an injected error
   (`lpm_bank_port.sv`, line 252), two branches of the ring node and one of the ring registers.
-- The sign-off command's drc runs on a sample of the die's windows (249 of 1,242 in run 008), so the windows it
-  did not draw are unchecked.
-- The Liberty models cover the functional mode, are written without a driving cell, and leave out path
-  exceptions with `-through` or `-to`, so they may be tight. The LEF abstract has no obstruction on M8 and M9,
-  which the block's own mesh fills, so the chip must keep its wiring off them over the block. One SPEF serves all
-  three corners, since the kit has one set of extraction rules.
-- The clock tree check reports skew and insertion delay but bounds neither, and the final utilization is reported,
-  not bounded.
+- The sign-off command's drc runs on a sample of the die's windows (249 of 1,242), so the windows it did not draw
+  are unchecked.
+- The model margins hold for the constraints' `BUFx4` driver; a stronger chip driver sees less of a long pin
+  wire's shielding and may need more hold margin at `upd_cmd_data` and `scan_in`. A margin covers every check of
+  its kind at the pin, so `scan_en` is 184 ps pessimistic against `clk_core` at SS. The models leave out path
+  exceptions with `-through` or `-to`. One SPEF serves all three corners, since the kit has one set of
+  extraction rules.
+- The M9 straps and their pins end 0.009 um outside the outline at the north and south edges, as the power grid
+  step draws them. On the chip's placement grid a block origin meets a given 40 um bump array exactly at most
+  once every 1,080 um, so instances placed closer need bump sites of their own or a drop analysis of their own.
+- The reported clock skew (74.6 ps for `clk_core` at SS) counts derates and capacitance ranges; the clock tree
+  check's bounds hold the tree to its measured figures with 10% and are not timing limits.
 - The lane job codes are defined twice (design review V4). The router warns (PDN-0257) that the rails beside the
   banks' upper and lower edges have one via up over two strap pitches; IR passes with them.
 
-### Hand-off
+## Release 1.0
+
+Release 1.0 is the design and flow of commit b7c4bc5. On a clean checkout with an empty build folder (run 009,
+runs/009-release.rst), `make signoff SIGNOFF_CORES=6` built the netlist and the layout, ran the whole sign-off run
+with `--record` (SIGNOFF PASS, 28 checks passed) and then the project's own checks, all of which passed, and `make
+handoff` built every hand-off view and read each back.
+
+## Hand-off
 
 `make handoff` writes the views of the final layout into `build/handoff/` and reads each back: the GDS (with the
-RAMs and the sensor as black boxes, since the platform has no layout for them), an abstract LEF with the supply pins
-at the bumps, Liberty models at SS, TT and FF, the netlists with and without supply pins, a SPEF per corner, the SDC
-of each mode, and the sensor's LEF, Liberty and CDL views. The pin list for the neighbours is `doc/pins.csv`
-(`make pin-list`), and the floorplan check holds it and the placed pins to the specification's pin table. The notes
-for the chip team are `doc/integration.rst`.
+RAMs and the sensor as black boxes, since the platform has no layout for them), an abstract LEF whose supply pins
+are the block's M9 straps, with M1 to M8 obstructed, Liberty models of the func and shift modes at SS, TT and FF,
+the netlists with and without supply pins, a SPEF per corner, the SDC of each mode, and the sensor's LEF, Liberty
+and CDL views. Each model is timed against the routed block under the same constraints, and the margins by which
+it was optimistic are added to it (`build/handoff/model_compare.rst`). The pin list for the neighbours is
+`doc/pins.csv` (`make pin-list`), and the floorplan check holds it and the placed pins to the specification's pin
+table. The notes for the chip team are `doc/integration.rst`.
 
 ## RTL freeze
 
@@ -110,10 +140,11 @@ equivalence tools and the step that each runs are listed, and the sign-off comma
 | `make power-sources` | the bump feed points for the IR analysis, from the final DEF |
 | `make picture-final` | the routed layout picture |
 | `make check-floorplan`, `make checks` | the project's own checks |
+| `make clock-spread` | clock arrival by sink class and region, from the routed database |
 | `make early`, `make equivalence` | early sign-off and equivalence of the placed design |
 | `make model` | the two protocol models of the update path (outside CI) |
 | `make signoff` | everything to GDS, then the whole sign-off run (with `--record`) and the project's checks |
-| `make handoff` | the hand-off views of the final layout, each read back |
+| `make handoff` | the hand-off views of the final layout, each read back, and the models against the block |
 | `make pin-list` | `doc/pins.csv` from the final DEF |
 
 CI runs `.ci/run`: the test command with coverage and mutants, synthesis and placement, the floorplan check, the sensor view check, the early
