@@ -581,9 +581,12 @@ constraints. The largest margins have these causes (run 010):
      - ``ring_out_*``, ``scan_out[15]`` (hold), ``ring_in_*`` (setup)
      - 1.5, 1.3, 1.4
 
-The margins hold for the constraints' ``BUFx4`` driver. A stronger driver at
-the chip sees less of the wire's shielding and may need a larger hold margin
-on the long pin wires of ``upd_cmd_data`` and ``scan_in``. A margin is added
+The margins hold for the constraints' ``BUFx4`` driver. With a ``BUFx16f`` in
+its place, the func model at SS is at most 0.2 ps optimistic. With a
+``BUFx2`` it is 6.2 ps optimistic at the setup of ``rst_ring_n`` and 0.6 ps
+at the hold of ``upd_cmd_data`` (run 010's views, the comparison run again
+with the driver changed). A chip that drives these pins with cells weaker
+than ``BUFx4`` must add that margin itself. A margin is added
 to every check of its kind at the pin, so ``scan_en`` also carries it against
 ``clk_core``, where it is 184 ps pessimistic at SS. The same causes leave the
 model's setup at the inputs up to 4.1 ps tighter than the block's, which is

@@ -181,7 +181,11 @@ a block table with two ports.
 Not run or not checked
 ----------------------
 
-The sign-off command's drc drew a sample of the die's windows, as in run 009. The model comparison uses the
-constraints' ``BUFx4`` driver and load only, and the margins it sets are not checked against other drivers. The
+The sign-off command's drc drew a sample of the die's windows, as in run 009. The model comparison of the
+hand-off uses the constraints' ``BUFx4`` driver and 10 fF load only. Run once more by hand on the func SS views
+with the driver changed in the constraints, the released model was at most 0.2 ps optimistic with a
+``BUFx16f``, but 6.2 ps optimistic at the setup of ``rst_ring_n`` and 0.6 ps at the hold of ``upd_cmd_data``
+with a ``BUFx2``. The margins are therefore the constraints' driver's, and a weaker chip driver is a listed
+weakness, not a checked case. Other loads were not tried. The
 shift-mode comparison leaves ``scan_en`` free, which the sign-off's shift mode does not, so its ``scan_en`` slacks
 are no sign-off figure.

@@ -83,8 +83,9 @@ Open, each with its cause:
   (`lpm_bank_port.sv`, line 252), two branches of the ring node and one of the ring registers.
 - The sign-off command's drc runs on a sample of the die's windows (249 of 1,242), so the windows it did not draw
   are unchecked.
-- The model margins hold for the constraints' `BUFx4` driver; a stronger chip driver sees less of a long pin
-  wire's shielding and may need more hold margin at `upd_cmd_data` and `scan_in`. A margin covers every check of
+- The model margins hold for the constraints' `BUFx4` driver. Timed with a `BUFx2` in its place, the func model at
+  SS is 6.2 ps optimistic at the setup of `rst_ring_n` and 0.6 ps at the hold of `upd_cmd_data`; with a `BUFx16f`
+  it is at most 0.2 ps optimistic (run 010). A margin covers every check of
   its kind at the pin, so `scan_en` is 184 ps pessimistic against `clk_core` at SS. The models leave out path
   exceptions with `-through` or `-to`. One SPEF serves all three corners, since the kit has one set of
   extraction rules.
