@@ -78,6 +78,9 @@ include flow/route.mk
 endif
 include flow/handoff.mk
 
+# release 1.1 as an ECO on release 1.0.1
+include eco/eco.mk
+
 # the project's own checks: sensor views, scan shift, four-state reset, thresholds, sensor timing and drop
 include checks/sensor_views.mk
 include checks/checks.mk

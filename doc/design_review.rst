@@ -215,3 +215,69 @@ and the run that shows it.
        side coded differently would write the wrong entries. They are listed
        as a weakness of the source.
      - Every bench run
+
+ECO 1: the first uncorrectable entry in DBE_INDEX
+-------------------------------------------------
+
+Before the patch of release 1.1 was applied, the requirements, the interface
+specification and the patch alone were read to break the change, with each case
+worked cycle by cycle through the patched register block. No fault was found in
+the RTL change. The faults were in the text, and each row gives the case, the
+change to the interface specification and the test that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 36 22
+
+   * - Case
+     - Finding
+     - Change
+     - Covered by
+   * - E1
+     - A second UNCORRECTABLE command, with no write to ``DBE_INDEX`` after
+       the first, completes with the status that says its entry "is recorded
+       in ``DBE_INDEX``", but the register keeps the first entry.
+     - The UNCORRECTABLE and PARTIAL rows say that the entry is offered to
+       ``DBE_INDEX``, which keeps it only while its valid bit is low.
+     - Bench run ``ecc``: three UNCORRECTABLE commands and a PARTIAL range
+       keep the first entry
+   * - E2
+     - Of two commands in flight together, which entry is first depends on
+       lookups and lane waits, and the text gave no bound on when a command's
+       entry reaches the register.
+     - The order among commands in flight together is free at the ports. A
+       command's entry is offered no later than the edge at which its
+       completion is sampled.
+     - Bench run ``ecc``: the clear sweep, which needs the first entry once
+       its command follows done
+   * - E3
+     - ``DBE_INDEX`` said that ``DBE_COUNT`` counts every entry, while
+       ``DBE_COUNT`` counts words with a double-bit error in bank reads.
+     - ``DBE_COUNT`` counts the words of dropped entries as before, and the
+       sequencer's reads go through the lanes, whose reads it counts.
+     - Bench run ``ecc``: ``DBE_COUNT`` counts the dropped entries' words
+   * - E4
+     - A core access taken at A1 or A2 of a core reset is acknowledged at A2
+       or A3, and the ring side can see that acknowledge before the reset, so
+       the access can end with done and no error. The text said every
+       overlapped access ends with error. This is release 1.0's behavior.
+     - The text gives both outcomes for an access taken at A1 or A2. The RTL
+       is unchanged.
+     - Text only. The unit bench puts a core reset at each edge of an
+       access; the ring side's outcome is not swept at the ports
+   * - E5
+     - The same-cycle rules (an entry against the clearing write, a read
+       against a new entry) are stated in core cycles that the ports cannot
+       place, since the ring crosses through synchronizers.
+     - The cycle rules stay and are tested at the register block's ports. At
+       the chip's ports, an entry met while a clearing write is in progress
+       may be lost or kept, and one met after done is kept.
+     - Unit bench (``make eco-unit-bench``), arrival offsets -3 to +2 around
+       the clearing write; bench run ``ecc``, 32 offsets at the ports
+   * - E6
+     - After a scan shift that leaves the valid bit high, the register must
+       reset, since in 1.1 no entry overwrites a stale valid bit.
+     - None. The register group's clock gate opens during the core reset, so
+       the reset clears it.
+     - Gate-level bench runs from all ones and from random states;
+       ``make checks-eco`` (scan shift and four-state runs)

@@ -292,11 +292,11 @@ every write of that command.
      - UNCORRECTABLE
      - A double-bit error on the first-level entry that a second-level command
        or a repair of length 24 reads at classification. Nothing changed,
-       and the entry is recorded in ``DBE_INDEX``.
+       and the entry is offered to ``DBE_INDEX``.
    * - 6
      - PARTIAL
      - A double-bit error on an entry of the range. That entry was skipped and
-       every other entry was applied. The entry is recorded in ``DBE_INDEX``.
+       every other entry was applied. The entry is offered to ``DBE_INDEX``.
 
 BAD_COMMAND and BAD_REPLACEMENT are decided from the fields before anything is
 read, and BAD_COMMAND comes first when both apply. A second-level command then
@@ -524,9 +524,10 @@ its reset value.
      - rw
      - 15 valid, 14 level, 13:0 index
      - 0x0000
-     - The last uncorrectable entry met by a command. Level 0 is the first
-       level (index ``key[21:8]``), level 1 the second (index
-       ``{block, key[7:0]}``). Any write clears it.
+     - The first uncorrectable entry met by a command since the core reset or
+       the last write to ``DBE_INDEX``. Level 0 is the first level (index
+       ``key[21:8]``), level 1 the second (index ``{block, key[7:0]}``). Any
+       write clears it.
    * - 0x05
      - ``LANE_WAIT``
      - rw
@@ -552,6 +553,30 @@ its reset value.
 
 A write to ``INJECT`` replaces any pending injection, and a write with bit 15
 low disarms it.
+
+``DBE_INDEX`` takes an entry that is offered to it only while its valid bit is
+low, so the entry that it shows is the first one met after the core reset or
+after the write that cleared it. Entries offered while the valid bit is high are
+dropped, and ``DBE_COUNT`` counts their words as before. Software reads
+``DBE_INDEX``, repairs that entry, writes ``DBE_INDEX`` to clear it and compares
+``DBE_COUNT`` with the entries that it has repaired. Release 1.0 loaded the
+register with every entry, so it showed the last entry met, and the first one
+was lost in a burst.
+
+A command's entry is offered no later than the edge at which its completion is
+sampled, so a read of ``DBE_INDEX`` started after that completion sees either
+that entry or one offered before it.
+
+Entries met in one core cycle count as one entry, chosen as in release 1.0. A
+first-level entry that the sequencer reads for a command itself, at
+classification (which gives UNCORRECTABLE) or at the flip of an insert that
+fills a block, is taken over any entry that a writer lane skipped in a range
+(which gives PARTIAL). Only one command is classified in a cycle. Should a
+classification and a flip meet such entries in one cycle, the entry of the
+command in the higher-numbered of the sequencer's 8 command slots is taken. Of
+several lane entries, the one of the highest-numbered writer lane is taken, so
+a second-level entry is taken over a first-level one, and with 16 lanes the
+entry of the highest-numbered bank (banks as numbered for ``INJECT``).
 
 Sensor
 ------
@@ -692,8 +717,12 @@ A ring access against a core reset
    A core access that a core reset overlaps, or that is started while the core
    is in reset, ends with error set in ``CORE_STATUS`` and ``CORE_RDATA`` at 0.
    A write in such an access may or may not have been made before the reset
-   cleared the core registers. The ring frames themselves are answered with OK
-   and forwarding goes on.
+   cleared the core registers. The core takes no access after edge A2 of its
+   reset, and one taken at A1 or A2 is acknowledged at A2 or A3. If that
+   acknowledge reaches the ring side before the reset does, the access ends
+   with done and no error, with the write made or with the read data of before
+   the reset. The ring frames themselves are answered with OK and forwarding
+   goes on.
 
 A ring reset against a core access in progress
    The access is made once or not at all, and its result is not reported.
@@ -710,3 +739,23 @@ Injection against writes
 Counters against clearing writes
    An event in the same core cycle as a write that clears its counter may or
    may not be counted.
+
+``DBE_INDEX`` against a clearing write
+   An uncorrectable entry that reaches ``DBE_INDEX`` in the same core cycle as
+   the write that clears it is lost. The write clears the register in that
+   cycle, and the register takes the first entry of a later cycle. ``DBE_COUNT``
+   counts the lost entry. Release 1.0 also lost it.
+
+A read of ``DBE_INDEX`` against a new entry
+   A read in the core cycle in which the register takes an entry returns the
+   value from before it, with valid low, and the next read returns the entry.
+   The read never returns a mix of the two.
+
+Commands that meet uncorrectable entries together
+   Of entries offered by commands in flight together, ``DBE_INDEX`` keeps the
+   one offered first, and which command that is depends on lookups and lane
+   waits, so the order is free at the ports. The entry of a command transferred
+   after the completion of every earlier command is kept when the register is
+   empty. An entry met by a command in flight while a clearing write is in
+   progress (between the write to ``CORE_CTRL`` and done in ``CORE_STATUS``) may
+   be lost or kept, and an entry met after done is kept.
