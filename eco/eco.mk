@@ -135,13 +135,23 @@ eco_check_vars = CHECKS_OUT=$(ECO_OUT)/checks CHECK_FINAL_DEF=$(ECO_FLOW)/6_fina
 checks-eco: $(ECO_FLOW)/6_final.odb $(ECO_NETLIST)
 	$(MAKE) -k checks $(eco_check_vars)
 
+# masks that the ECO may change: the cell layers where the two cells replace a decap, M1 to M4 and V1 to V3 of
+# the four rerouted nets, and M9 of the trimmed straps, with the pin and label layers of these
+ECO_GDS_LAYERS = 1/251 3/251 10/0 11/0 16/0 17/0 18/0 19/0 19/251 20/0 21/0 25/0 30/0 35/0 40/0 88/0 90/0 90/251
+
+.PHONY: eco-gds-layers
+eco-gds-layers: $(ECO_FLOW)/6_final.gds
+	@mkdir -p $(ECO_OUT)
+	$(PYTHON_EXE) checks/gds_layers.py $(FLOW_OUT)/6_final.gds $(ECO_FLOW)/6_final.gds --threads $(FLOW_THREADS) \
+	  --expect $(ECO_GDS_LAYERS) | tee $(ECO_OUT)/gds_layers.txt
+
 # the sign-off command on the ECO, then the own checks
 .PHONY: signoff-eco
 signoff-eco: eco $(ECO_SRC)/.patched
 	mkdir -p $(SIGNOFF_RUNS)
 	$(call eco_signoff_run,signoff-eco) --record && echo 0 > $(SIGNOFF_RUNS)/signoff-eco.status \
 	  || echo 1 > $(SIGNOFF_RUNS)/signoff-eco.status
-	$(MAKE) -k checks-eco eco-equivalence
+	$(MAKE) -k checks-eco eco-equivalence eco-gds-layers eco-unit-bench eco-unit-bench-released eco-bench-released
 	exit $$(cat $(SIGNOFF_RUNS)/signoff-eco.status)
 
 # hand-off views of the ECO database, read back as release 1.0.1's are, and its abstract held inside the outline
