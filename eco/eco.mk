@@ -126,6 +126,17 @@ eco-bench-released: $(ECO_SRC)/.patched
 	  || { echo "FAIL the patched bench passes on release 1.0's RTL"; exit 1; }
 	@echo "PASS the patched bench fails on release 1.0's RTL"
 
+# the patched bench must fail on release 1.0's synthesized and final netlists
+.PHONY: eco-gatesim-released
+eco-gatesim-released: $(ECO_SRC)/.patched
+	@mkdir -p $(ECO_OUT)
+	signoff run $(ECO_CONFIG) -D design=$(ECO_DESIGN) -D synth=$(NETLIST) -D final=$(FLOW_OUT)/6_final \
+	  -j $(SIGNOFF_CORES) --out $(SIGNOFF_RUNS)/eco-gatesim-released --only gatesim > $(ECO_OUT)/gatesim_released.log 2>&1 || true
+	@grep -E '^(PASS|FAIL|ERROR) |^SIGNOFF' $(ECO_OUT)/gatesim_released.log
+	@grep -q '^FAIL  gatesim' $(ECO_OUT)/gatesim_released.log \
+	  || { echo "FAIL the patched bench passes on release 1.0's netlists"; exit 1; }
+	@echo "PASS the patched bench fails on release 1.0's netlists"
+
 # every own check on the ECO database, with the patched RTL and the ECO netlist
 eco_check_vars = CHECKS_OUT=$(ECO_OUT)/checks CHECK_FINAL_DEF=$(ECO_FLOW)/6_final.def \
   CHECK_FINAL_NETLIST=$(ECO_FLOW)/6_final.v CHECK_SYNTH_NETLIST=$(ECO_NETLIST) RTL_FILES="$(ECO_RTL_FILES)" \
