@@ -8,3 +8,4 @@ run,record,stage reached,setup WNS (ns),setup TNS (ns),hold WNS (ns),overflow,DR
 008,008-release.rst,whole sign-off (drc failed: 7 V6 markers),0.0495,0.000,0.0124,0,7,8710,46140,0.0
 009,009-release.rst,whole sign-off (pass),0.0495,0.000,0.0124,0,0,8710,46140,0.0
 010,010-release.rst,whole sign-off (pass) and hand-off,0.0495,0.000,0.0124,0,0,8710,46140,0.0
+011,011-eco.rst,ECO on release 1.0.1: whole sign-off (pass) and hand-off,0.0495,0.000,0.0124,0,0,8710,46082,0.0

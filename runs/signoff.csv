@@ -17,3 +17,21 @@ hornet_lpm,synth_cells,46140
 hornet_lpm,timed_endpoints,47194
 hornet_lpm,update_interval_lanes,220.8
 hornet_lpm,wire_length_um,544195
+hornet_lpm_eco1,bench_clear_cycles,2055
+hornet_lpm_eco1,bench_lookup_latency_cycles,9
+hornet_lpm_eco1,bench_update_interval_cycles,13.8
+hornet_lpm_eco1,bench_writer_lanes,16
+hornet_lpm_eco1,cell_area_um2,8709.92
+hornet_lpm_eco1,core_area_um2,121713
+hornet_lpm_eco1,die_area_um2,121713
+hornet_lpm_eco1,excepted_endpoints,152
+hornet_lpm_eco1,exceptions,8
+hornet_lpm_eco1,hold_slack_ns,0.012365
+hornet_lpm_eco1,max_delays_ns,0.833
+hornet_lpm_eco1,period_ns,0.83333
+hornet_lpm_eco1,power_mw,139.136
+hornet_lpm_eco1,setup_slack_ns,0.049488
+hornet_lpm_eco1,synth_cells,46082
+hornet_lpm_eco1,timed_endpoints,47194
+hornet_lpm_eco1,update_interval_lanes,220.8
+hornet_lpm_eco1,wire_length_um,544198
