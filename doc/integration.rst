@@ -15,6 +15,11 @@ from the whole sign-off run on that database and from the project's own checks
 on it. Run 010 (release 1.0.1, commit 7e67025) rebuilt the same layout, whose
 final DEF has the same SHA-256, and gave the same sign-off figures. The figures
 of the abstract's mesh and of the timing models come from its hand-off.
+Release 1.1 (run 011) is an ECO on that database: two cells beside the
+``DBE_INDEX`` clock gate, four nets routed again and the M9 supply straps
+trimmed to the outline. Its hand-off views are built the same way, with
+``make handoff-eco`` into ``build/eco/handoff/``. Its figures are those below,
+except the few that Sign-off status gives for release 1.1.
 The corners are SS (0.63 V, 100 C), TT (0.7 V, 25 C) and FF (0.77 V, 0 C).
 The behaviour at the ports is specified in the HORNET-LPM interface and the
 design behind it in the HORNET-LPM specification.
@@ -806,7 +811,8 @@ via off M8 inside the outline.
 
 The straps below are 1.6 um wide. Positions are the centre lines of the
 straps, measured from the block origin, so that for an instance placed R0 at
-(X, Y) the chip's coordinate is X or Y plus the figure (run 010, final DEF of run 009).
+(X, Y) the chip's coordinate is X or Y plus the figure (run 011, final DEF of
+release 1.1; release 1.0.1 differs in the M9 extent only).
 
 .. list-table::
    :header-rows: 1
@@ -823,13 +829,13 @@ straps, measured from the block origin, so that for an instance placed R0 at
      - Vertical
      - 8
      - x = 1.332
-     - 34 straps (x = 1.332 + 8k), y -0.009 to 453.609 um
+     - 34 straps (x = 1.332 + 8k), y 0 to 453.6 um
    * - ``VSS``
      - M9
      - Vertical
      - 8
      - x = 5.332
-     - 33 straps (x = 5.332 + 8k), y -0.009 to 453.609 um
+     - 33 straps (x = 5.332 + 8k), y 0 to 453.6 um
    * - ``VDD``
      - M8
      - Horizontal
@@ -868,8 +874,14 @@ M8 the ``VDD`` straps at y = 156 and 164 um are open between x = 90.132 and
 120.532 um, and the ``VSS`` straps at y = 152 and 160 um between x = 94.132
 and 122.06 um. A short ``VSS`` strap on M9 (x 101.316 to 102.916 um, y 156.42
 to 163.62 um) joins the two ground straps of the sensor and is a ``VSS`` pin
-as well. The M9 straps end 0.009 um outside the outline at the north and south
-edges, and their pins do the same.
+as well. From release 1.1 the M9 straps and their pins end at the north and
+south edges. In release 1.0.1 they ended 0.009 um outside the outline, as the
+power grid step drew them, and the ECO of release 1.1 trimmed them. Below M8
+some ground shapes still end just outside the north and south edges: the M1 and
+M2 rails of the first and last rows by 0.009 um (the cells' own rails do the
+same), M3 fill at the rails' vias by 0.017 um and the ends of 40 M5 straps by
+0.023 um. The abstract obstructs M1 to M8 over the outline only, so a chip
+router does not see them, and chip DRC at the block's edge meets them.
 
 The chip's grid must match these straps wherever it meets them:
 
@@ -929,6 +941,19 @@ layout:
 .. code-block:: text
 
    SIGNOFF PASS hornet_lpm: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Release 1.1 is signed off in its own configuration, whose frozen check holds
+the ports, placement, pins, pin order, outline and clock tree to release
+1.0.1's final DEF (run 011):
+
+.. code-block:: text
+
+   SIGNOFF PASS hornet_lpm_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Its figures equal release 1.0.1's but for these: setup slack at FF 239.7 ps
+(240.5), the static drop 1.90% on VDD (13.3 mV) and 2.32% on VSS (16.2 mV, at
+``u_allocator.u_owner_table.u_ram``), 56,605 placed cells and 8,709.9 um2 of
+cell area.
 
 The drc check ran 258 rules on 249 of the die's 1,242 windows, which the
 sign-off command draws, so the windows that it did not draw are unchecked. The

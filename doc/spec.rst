@@ -457,7 +457,7 @@ a second-level command or of a repair of length 24, read at classification.
 A double-bit error on F at the flip does not end the command. The holds have
 kept every other command away from F since classification, so the fill is
 right and the flip writes the pointer over the damaged word, which mends it.
-The error is counted and recorded in ``DBE_INDEX``, and the command completes
+The error is counted and offered to ``DBE_INDEX``, and the command completes
 with OK. Ending it instead would return its block after a later insert had
 been refused for want of one, which breaks block availability in command order.
 
@@ -465,7 +465,9 @@ A double-bit error on an entry of a range makes the lane skip that entry and
 apply every other entry. The command ends with PARTIAL. A skipped first-level
 entry may be a pointer, so its block is not visited. The entry's level and
 index are sent to the ring node on ``dbe_index`` for the register
-``DBE_INDEX``. When a command meets several such entries, the last one is kept.
+``DBE_INDEX``. The register keeps the first entry offered after the core reset
+or after the write that cleared it, and drops later ones (the HORNET-LPM
+interface, Core registers). Release 1.0 kept the last one.
 Such an entry reads as a miss until a repair, or the clear after a core reset,
 rewrites it.
 
@@ -1218,7 +1220,11 @@ and ``FIGURE lookup_latency_cycles``. It has these runs:
        entries of that bank in the next cycles (a /11 range in each
        first-level bank, a new block in each second-level bank). Only the
        first entry written reads back as uncorrectable, and ``DBE_COUNT``
-       rises by one.
+       rises by one. From release 1.1 it also holds the directed cases of
+       ``DBE_INDEX``: a burst keeps the first entry, the next entry after a
+       clearing write or a core reset is taken, the choice among entries of
+       one cycle in both levels, and sweeps of entries around a clearing write
+       and of reads across an entry's arrival.
    * - ``epoch``
      - More than 1,024 commands, with repeated next-hop changes of one prefix.
    * - ``core_reset``

@@ -8,10 +8,82 @@ hold the free-block list and the block owners, and the analog team's thermal and
 inside the block on its own supply `VDD_SNS`. The block is one flat level, `hornet_lpm`, in ASAP7, with `clk_core`
 at 1.2 GHz and the register ring on `clk_ring` at 200 MHz.
 
-<img src="runs/layout_routed.png" width="240" alt="routed layout, M3 to M7: two rows of eight banks, the lookup band between them, the tables in the north strip and the sensor in the second channel of the lower row">
+<img src="runs/layout_eco1.png" width="240" alt="routed layout of release 1.1, M3 to M7: two rows of eight banks, the lookup band between them, the tables in the north strip and the sensor in the second channel of the lower row">
 
 The specification is in `doc/spec.rst`, the ports and registers in `doc/interface.rst`, the review of the plan and
 of the first full pass in `doc/design_review.rst`, and the notes for the chip team in `doc/integration.rst`.
+
+## Release 1.1
+
+Release 1.1 changes `DBE_INDEX` to keep the first uncorrectable entry met since the core reset or the last write
+to it. Release 1.0 kept the last, so in a burst of errors from a failing bank the first entry, usually the cause,
+was lost. `DBE_COUNT` still counts every word, and the sequencer's choice among entries of one cycle is unchanged
+(the HORNET-LPM interface, Core registers and Concurrent requests). The M9 supply straps and their pins now end at
+the outline, where in 1.0.1 they ended 0.009 um past the north and south edges.
+
+Both changes are an ECO on release 1.0.1's routed database, built from commit aa820da (run 011, runs/011-eco.rst; the commits after it change documents and add the target `eco-gatesim-released`). The
+frozen sources and scripts are unchanged, and `make signoff` from a clean checkout still rebuilt release 1.0.1,
+with its final DEF SHA-256 (68bbf7f6...) and SIGNOFF PASS. The RTL, model and bench changes are patches in
+`eco/` that make applies to a copy in `build/eco/src`. `make eco` synthesizes the patched RTL, compares the
+released netlist with it register by register (only the `DBE_INDEX` clock gate's enable differs), and runs
+`eco/eco1.tcl` on the released final database: an INVx2 and a NAND2x1 in the site of a decap beside the enable's
+NAND2, one input of that NAND2 moved, four nets routed again, the straps trimmed, and no other cell or wire
+moved. `make signoff-eco` signs the ECO off in `signoff/hornet_lpm_eco1.toml`, which includes the same locked
+limits, freezes ports, placement, pins, pin order, outline and clock tree against the released final DEF, and
+holds the goals of the patch plan. From the same checkout it gave:
+
+    SIGNOFF PASS hornet_lpm_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+| Target | Specification or goal | Measured | Run |
+|---|---|---|---|
+| ECO cells | at most what the patch needs: 2 added, 0 removed, resized or moved | 2 added (INVx2, NAND2x1 in a DECAPx4's sites), 0 removed, resized or moved | run 011 |
+| Nets rerouted | 4 signal nets and the trimmed VDD and VSS | 6 (only the nets on changed pins, and VDD, VSS) | run 011 |
+| Frozen against release 1.0.1 | ports, placement, pins, pin order, outline, clock tree unchanged | 0 changes each | run 011 |
+| Die area | 121,700 to 121,725 um2 | 121,712.7 um2 (268.326 x 453.6 um, ratio 1.69) | run 011 |
+| Lookup latency | at most 9 cycles | 9 cycles | bench run `workload`, run 011 |
+| Update interval x writer lanes | at most 1,024 | 220.8 (13.8 x 16, mixed /17 to /24) | bench runs `workload`, `single_flow`, run 011 |
+| Setup, every mode and corner, 5% OCV | slack >= 0 | func +49.5 ps at SS (+239.7 at FF, 0.8 ps below 1.0.1); shift +363.7 ps at SS | run 011 |
+| Hold, every mode and corner | slack >= 0 | +12.4 ps at FF, func and shift | run 011 |
+| Patched clock gate enable | slack >= 0 | setup +233.9 ps at SS, hold +85.8 ps at FF | `make eco`, run 011 |
+| Port registers from the mean arrival | at most 5% of the period (41.7 ps) | 18.5 ps at SS | run 011 |
+| Static IR drop per rail, at the plan's bumps | at most 3% | VDD 1.90% (13.3 mV), VSS 2.32% (16.2 mV), VDD_SNS 0.07% | run 011 |
+| VDD_SNS drop at the sensor | at most 1% | 0.160% (1.007 mV at 0.63 V) | `make checks-eco`, run 011 |
+| Sensor pin timing, both modes, SS, TT and FF | setup 300 ps, hold 100 ps, clock to output 1.5 ns | worst input hold slack 27.8 ps (FF), worst setup slack 3,241 ps (SS) | `make checks-eco`, run 011 |
+| Clock trees | within the bounds of the clock tree check | both clocks within their bounds at SS, TT and FF, unchanged from release 1.0.1 | `make checks-eco`, run 011 |
+| Scan | every flop, 16 chains | 16 chains, 11,250 flops shifted through on the ECO netlist | `make checks-eco`, run 011 |
+| Control outputs after reset | never unknown | none unknown, patched RTL and netlist | `make checks-eco`, run 011 |
+| Utilization | 52%, held to 1 point | 52.27% final | run 011 |
+| Routing and DRC | no marker, no violation | 0 markers, 0 violations, GDS equal to the database | run 011 |
+| Supply shapes on M8 and M9, abstract pins | inside the outline | 73 M9 wires and 73 pin shapes trimmed; abstract check PASS (275 pin shapes) | `make eco`, `make handoff-eco`, run 011 |
+| Masks changed | the new cells' layers, M1 to M4, V1 to V3 and M9 only | as expected: 18 of 47 GDS layers differ | `make eco-gds-layers`, run 011 |
+| Patched bench | passes on 1.1, fails on 1.0 | passes on the patched RTL and both 1.1 netlists; fails in run `ecc` on 1.0's RTL and both netlists; unit bench 1,841 checks pass, 10 fail on 1.0 | run 011 |
+| Coverage | 90% of lines and branches | 99.22% of lines, 97.39% of branches | run 011 |
+| Mutants | 85% overall, 70% in control | 96.7% (29 of 30, one proved equivalent), 100% in control | run 011 |
+| Power, workload at TT | none | 139.1 mW | run 011 |
+| Hand-off | every view built and read back, models within 1 ps | 21 views, 11 read-backs PASS, most optimistic +0.00 ps | `make handoff-eco`, run 011 |
+
+### Closed and open
+
+Closed in 1.1: the first-entry rule of `DBE_INDEX` with its same-cycle outcomes in the interface specification,
+design review findings E1 to E6 (doc/design_review.rst), the straps and supply pins inside the outline, and the
+abstract's read-back against the outline.
+
+Open, each with its cause:
+
+- Ground shapes below M8 still end past the north and south edges: the M1 and M2 rails by 0.009 um (the cells' own
+  rails too), M3 fill at the rails' vias by 0.017 um and 40 M5 strap ends by 0.023 um. The change covered M8 and
+  M9, and shortening the M5 straps would take the enclosure of their end vias.
+- The comparison that found the changed logic is random simulation on 4,096 vectors. The equivalence checker gave
+  no answer on the released netlist against the patched RTL within 900 s; the proofs are on the ECO netlist.
+- The model and bench assume that the lanes of one range read their first entries in the same cycle, which the
+  interface does not state. The sequencer's own read taken over a lane entry, and the higher slot when a
+  classification and a flip meet, are not tested at the ports. The exact loss in a clearing write's cycle is
+  tested by the unit bench only, and the ring side's outcome of an access taken at A1 or A2 of a core reset
+  (design review E4) is not swept.
+- The drop reads 0.05 points lower on VDD and 0.03 on VSS after the trim, and the cause was not traced.
+- Mutant 10 survives as in release 1.0, and coverage misses line 107 of `lpm_ring_core_registers.sv`, which only
+  the unit bench reaches.
+- Every item still open in release 1.0.1 below stays open, except the straps past the outline.
 
 ## Release 1.0.1
 
@@ -147,6 +219,11 @@ equivalence tools and the step that each runs are listed, and the sign-off comma
 | `make signoff` | everything to GDS, then the whole sign-off run (with `--record`) and the project's checks |
 | `make handoff` | the hand-off views of the final layout, each read back, and the models against the block |
 | `make pin-list` | `doc/pins.csv` from the final DEF |
+| `make eco` | release 1.1: the patched copy, its synthesis, the netlist comparison and the ECO on the final database (`build/eco/`) |
+| `make eco-bench` | the patched bench on the patched RTL: `signoff run signoff/hornet_lpm_eco1.toml --only lock,design,bench` |
+| `make eco-unit-bench`, `make eco-unit-bench-released`, `make eco-bench-released`, `make eco-gatesim-released` | the unit bench of the core registers, and the unit and patched benches on release 1.0's RTL and netlists, where they must fail |
+| `make signoff-eco` | the whole sign-off run of the ECO (with `--record`), then the own checks on the ECO database, its equivalence with the patched RTL, the GDS layer comparison and the benches on 1.0 |
+| `make handoff-eco` | the hand-off views of the ECO database in `build/eco/handoff/`, read back, with the abstract held inside the outline |
 
-CI runs `.ci/run`: the test command with coverage and mutants, synthesis and placement, the floorplan check, the sensor view check, the early
+CI runs `.ci/run`: the test command with coverage and mutants, the patched bench and the unit bench of release 1.1, synthesis and placement, the floorplan check, the sensor view check, the early
 sign-off on the placed DEF and the equivalence of the placed netlist with the RTL.
