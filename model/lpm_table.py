@@ -111,7 +111,10 @@ class Table:
     hardware's block number until the first block is given back; after that (exact_blocks false) the order in
     which write-backs finish decides, and block numbers are taken as abstract. Error flags mark stored words
     with one (1) or two (2) flipped bits. The bank ports' last-read copies are modelled for lookups issued one
-    at a time."""
+    at a time. The uncorrectable entries that a command meets are gathered with the round in which a lane reads
+    them (its first, second, ... entry of the range, all lanes in step), and the entries of one round count as one:
+    the sequencer's own read first, then the highest bank. Entries behind a pointer of a first-level range are
+    ordered as met, since no round is modelled for them."""
 
     def __init__(self):
         self.clear()
@@ -128,6 +131,7 @@ class Table:
         self.sbe_count = 0
         self.dbe_count = 0
         self.dbe_index = 0
+        self.met = None
         self.completions = 0
 
     def free_blocks(self):
@@ -161,26 +165,41 @@ class Table:
             if copy[0] == address:
                 copy[1] = entry
 
-    def _lane_read(self, level, index):
+    def _lane_read(self, level, index, round_number=None, sequencer=False):
         error = self.errors.get((level, index), 0)
         if error == 1:
             self.sbe_count = min(self.sbe_count + 1, 0xFFFF)
         if error == 2:
             self.dbe_count = min(self.dbe_count + 1, 0xFFFF)
             if level == 0:
-                self.dbe_index = 0x8000 | index
+                code = 0x8000 | index
             else:
                 block, offset = index
-                self.dbe_index = 0x8000 | 0x4000 | ((block & 0x3F) << 8) | offset
+                code = 0x8000 | 0x4000 | ((block & 0x3F) << 8) | offset
+            if round_number is None:
+                round_number = len(self.met) + 1000 if self.met is not None else 0
+            bank = self._place(level, index)[0]
+            if self.met is None:
+                self._take_index([(round_number, sequencer, bank, code)])
+            else:
+                self.met.append((round_number, sequencer, bank, code))
             return None
         return self._stored(level, index)
+
+    # first entry since the reset or the clearing write; one round gives one entry
+    def _take_index(self, met):
+        if not met or self.dbe_index & 0x8000:
+            return
+        first = min(entry[0] for entry in met)
+        chosen = max(entry for entry in met if entry[0] == first)
+        self.dbe_index = chosen[3]
 
     def arm(self, bank, two_bits):
         self.armed = (bank, 2 if two_bits else 1)
 
     # entry rule
-    def _rule(self, command, level, index, partial):
-        entry = self._lane_read(level, index)
+    def _rule(self, command, level, index, partial, round_number=None):
+        entry = self._lane_read(level, index, round_number)
         if entry is None:
             partial[0] = True
             return
@@ -193,7 +212,10 @@ class Table:
             self._write(level, index, command.replacement())
 
     def apply(self, command):
+        self.met = []
         status = self._apply(command)
+        met, self.met = self.met, None
+        self._take_index(met)
         self.completions = (self.completions + 1) & 0xFFFF
         return status
 
@@ -213,8 +235,9 @@ class Table:
             return OK
         if p <= 16:
             partial = [False]
-            for index in first_range(prefix, p):
-                entry = self._lane_read(0, index)
+            indices = first_range(prefix, p)
+            for index in indices:
+                entry = self._lane_read(0, index, (index - indices.start) >> 3)
                 if entry is None:
                     partial[0] = True
                     continue
@@ -225,7 +248,7 @@ class Table:
                     self._rule_known(command, index, entry)
             return PARTIAL if partial[0] else OK
         index = prefix >> 8
-        entry = self._lane_read(0, index)
+        entry = self._lane_read(0, index, 0, sequencer=True)
         if entry is None:
             return UNCORRECTABLE
         if entry[0] != POINTER:
@@ -255,8 +278,9 @@ class Table:
             self._write(1, (block, prefix & 0xFF), command.replacement())
             return OK
         partial = [False]
-        for offset in second_range(prefix, p):
-            self._rule(command, 1, (block, offset), partial)
+        offsets = second_range(prefix, p)
+        for offset in offsets:
+            self._rule(command, 1, (block, offset), partial, (offset - offsets.start) >> 3)
         if op == DELETE_LAST:
             self._write(0, index, command.replacement())
             del self.owner[index]

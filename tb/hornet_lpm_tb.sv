@@ -11,6 +11,7 @@ module hornet_lpm_tb;
   localparam int RACE_HOLD_CYCLES = 48;
   localparam int RACE_SETTLE_CYCLES = 5;
   localparam int RACE_TRAIL_CYCLES = 40;
+  localparam int STATUS_POLLS = 40;
 
   real period_ns;
   string test;
@@ -219,6 +220,173 @@ module hornet_lpm_tb;
     core.set_background(saved_mode, saved_percent);
   endtask
 
+  // case files of the tree that holds this bench, so a patched copy reads its own
+  function automatic string case_folder();
+    string source;
+    int slashes;
+    source = `__FILE__;
+    slashes = 0;
+    for (int position = source.len() - 1; position >= 0; position--)
+      if (source[position] == "/") begin
+        slashes++;
+        if (slashes == 2)
+          return {source.substr(0, position), "tests/cases/"};
+      end
+    return "tests/cases/";
+  endfunction
+
+  // one core access to the address already in CORE_ADDR, and the core edge at which done was read
+  task automatic index_access(input bit write_access, output bit [15:0] value, output longint done_edge);
+    bit [15:0] status;
+    int polls;
+    ring.write_ok(RING_CORE_CTRL, {14'd0, write_access, 1'b1});
+    polls = 0;
+    do begin
+      ring.read_ok(RING_CORE_STATUS, status);
+      polls++;
+    end while (status[0] && polls < STATUS_POLLS);
+    done_edge = core_edge();
+    if (status != 16'h0002)
+      fail($sformatf("CORE_STATUS %04h after a core access to DBE_INDEX, done expected", status));
+    value = '0;
+    if (!write_access)
+      ring.read_ok(RING_CORE_RDATA, value);
+  endtask
+
+  // a command refused at classification, offered from the given core edge
+  task automatic refused_at(bit [21:0] lookup_key, longint offer_edge, output command_record record);
+    record = core.push_command(make_command(INSERT, lookup_key, 5'd24, 16'h5EE0, 0, 0), 1, UNCORRECTABLE);
+    record.offer_edge = offer_edge;
+  endtask
+
+  task automatic check_offered(command_record record);
+    if (record.accept_edge != record.offer_edge)
+      fail($sformatf("bench: %s accepted at edge %0d, offered from %0d", record.text(), record.accept_edge,
+                     record.offer_edge));
+  endtask
+
+  // entries around a clearing write of DBE_INDEX. The write clears the register somewhere between the start of
+  // its frame and the read of done, so each outcome is 0, the first entry or the second, and only the first
+  // once its command comes after done. The two pairs take turns, so the entry left by the step before is never
+  // one that the step can give.
+  task automatic clear_sweep(bit [127:0] pair_line, bit [127:0] line);
+    bit [21:0] keys[2][2];
+    bit [15:0] entries[2][2];
+    int offsets;
+    int gap;
+    int late;
+    int pick;
+    int offset;
+    longint base;
+    longint done_edge;
+    bit [15:0] value;
+    bit [15:0] ignored;
+    command_record first;
+    command_record second;
+    bit seen[3];
+    string outcomes;
+    keys[0] = '{pair_line[21:0], pair_line[45:24]};
+    entries[0] = '{pair_line[63:48], pair_line[79:64]};
+    keys[1] = '{line[21:0], line[45:24]};
+    entries[1] = '{line[63:48], line[79:64]};
+    offsets = int'(line[87:80]);
+    gap = int'(line[95:88]);
+    late = int'(line[111:96]);
+    seen = '{0, 0, 0};
+    outcomes = "";
+    core.wait_quiet(0);
+    ring.write_ok(RING_CORE_ADDR, {8'h00, CORE_DBE_INDEX});
+    for (int step = 0; step <= offsets; step++) begin
+      pick = step % 2;
+      offset = step < offsets ? step : late;
+      @(negedge clk_ring);
+      #(1.0);
+      base = core_edge();
+      refused_at(keys[pick][0], base + 1 + offset, first);
+      refused_at(keys[pick][1], base + 1 + offset + gap, second);
+      index_access(1, ignored, done_edge);
+      core.wait_quiet(0);
+      index_access(0, value, ignored);
+      check_offered(first);
+      check_offered(second);
+      if (first.complete_edge >= second.accept_edge)
+        fail($sformatf("bench: %s completed at edge %0d, not before the next command", first.text(),
+                       first.complete_edge));
+      if (value == 16'h0000 && second.accept_edge <= done_edge) begin
+        seen[0] = 1;
+        outcomes = {outcomes, "0"};
+      end
+      else if (value == entries[pick][1] && first.accept_edge <= done_edge) begin
+        seen[1] = 1;
+        outcomes = {outcomes, "2"};
+      end
+      else if (value == entries[pick][0]) begin
+        seen[2] = 1;
+        outcomes = {outcomes, "1"};
+      end
+      else begin
+        outcomes = {outcomes, "x"};
+        fail($sformatf("DBE_INDEX %04h after a clearing write done at edge %0d, entries %04h accepted at edge %0d and %04h at %0d",
+                       value, done_edge, entries[pick][0], first.accept_edge, entries[pick][1], second.accept_edge));
+      end
+    end
+    $display("clear sweep: %0d offsets and one at %0d cycles, outcomes %0s (0 none, 1 first, 2 second)", offsets,
+             late, outcomes);
+    if (!seen[0] || !seen[1] || !seen[2])
+      fail("bench: the clear sweep did not give each of its three outcomes");
+  endtask
+
+  // reads of DBE_INDEX across the arrival of one entry into the cleared register: 0 or the entry, never a mix,
+  // and the read after it gives the entry
+  task automatic read_sweep(bit [127:0] line);
+    bit [21:0] lookup_key;
+    bit [15:0] entry;
+    int offsets;
+    longint base;
+    longint done_edge;
+    bit [15:0] value;
+    bit [15:0] ignored;
+    command_record record;
+    bit seen[2];
+    string outcomes;
+    lookup_key = line[21:0];
+    entry = line[63:48];
+    offsets = int'(line[87:80]);
+    seen = '{0, 0};
+    outcomes = "";
+    core.wait_quiet(0);
+    ring.write_ok(RING_CORE_ADDR, {8'h00, CORE_DBE_INDEX});
+    for (int offset = 0; offset < offsets; offset++) begin
+      index_access(1, ignored, done_edge);
+      @(negedge clk_ring);
+      #(1.0);
+      base = core_edge();
+      refused_at(lookup_key, base + 1 + offset, record);
+      index_access(0, value, done_edge);
+      core.wait_quiet(0);
+      check_offered(record);
+      if (value == 16'h0000) begin
+        seen[0] = 1;
+        outcomes = {outcomes, "0"};
+      end
+      else if (value == entry && record.accept_edge <= done_edge) begin
+        seen[1] = 1;
+        outcomes = {outcomes, "1"};
+      end
+      else begin
+        outcomes = {outcomes, "x"};
+        fail($sformatf("DBE_INDEX read %04h, done at edge %0d, with entry %04h accepted at edge %0d", value,
+                       done_edge, entry, record.accept_edge));
+      end
+      index_access(0, value, ignored);
+      if (value != entry)
+        fail($sformatf("DBE_INDEX read %04h after the read across its entry, %04h expected", value, entry));
+    end
+    $display("read sweep: %0d offsets, outcomes %0s (0 before the entry, 1 the entry)", offsets, outcomes);
+    if (!seen[0] || !seen[1])
+      fail("bench: the read sweep did not cross the arrival of its entry");
+  endtask
+
   // case files from the reference model
   task automatic run_case(string name);
     logic [127:0] lines [CASE_LINES];
@@ -233,6 +401,7 @@ module hornet_lpm_tb;
     bit [21:0] race_target;
     bit [21:0] race_blockers[4];
     bit [67:0] recent[$];
+    bit [127:0] sweep_pair;
     int group;
     int keys;
     int extra;
@@ -240,7 +409,7 @@ module hornet_lpm_tb;
     longint reference;
     foreach (lines[position])
       lines[position] = '1;
-    path = {"tests/cases/", name, ".hex"};
+    path = {case_folder(), name, ".hex"};
     $readmemh(path, lines);
     if (lines[0] === '1 || $isunknown(lines[0]))
       fail_now($sformatf("case file %0s is missing or empty", path));
@@ -358,6 +527,26 @@ module hornet_lpm_tb;
               void'(core.push_command(recent[slot][63:0], 1, recent[slot][67:64]));
             end
           commands += group * count;
+        end
+
+        // a core reset with nothing in flight, then the clear
+        CASE_CORE_RESET: begin
+          core.wait_quiet(0);
+          core.reset_assert();
+          core.wait_cycles(int'(line[15:0]));
+          core.reset_release();
+          core.wait_clear();
+          core.wait_quiet(0);
+        end
+        CASE_SWEEP_PAIR:
+          sweep_pair = line;
+        CASE_CLEAR_SWEEP: begin
+          clear_sweep(sweep_pair, line);
+          commands += 2 * (int'(line[87:80]) + 1);
+        end
+        CASE_READ_SWEEP: begin
+          read_sweep(line);
+          commands += int'(line[87:80]);
         end
         default:
           fail_now($sformatf("case file %0s line %0d has unknown operation %02h", path, position, operation));

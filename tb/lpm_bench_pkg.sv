@@ -59,6 +59,10 @@ package lpm_bench_pkg;
   localparam bit [7:0] CASE_ROTATE = 8'h0C;
   localparam bit [7:0] CASE_REPEAT = 8'h0D;
   localparam bit [7:0] CASE_SPAN = 8'h0E;
+  localparam bit [7:0] CASE_CORE_RESET = 8'h0F;
+  localparam bit [7:0] CASE_SWEEP_PAIR = 8'h10;
+  localparam bit [7:0] CASE_CLEAR_SWEEP = 8'h11;
+  localparam bit [7:0] CASE_READ_SWEEP = 8'h12;
 
   typedef struct packed {
     bit [1:0] kind;
@@ -114,6 +118,7 @@ package lpm_bench_pkg;
     bit [3:0] status;
     longint accept_edge;
     longint complete_edge;
+    longint offer_edge;
     bit inject;
     bit inject_two;
     bit [3:0] inject_bank;
@@ -125,6 +130,7 @@ package lpm_bench_pkg;
       inject = 0;
       accept_edge = -1;
       complete_edge = -1;
+      offer_edge = 0;
     endfunction
 
     function bit [2:0] opcode();

@@ -170,7 +170,8 @@ module lpm_core_agent (
       current_valid = 0;
       current_taken = 0;
     end
-    if (!current_valid && edge_count + 1 >= command_from_edge && send_queue.size() > 0) begin
+    if (!current_valid && edge_count + 1 >= command_from_edge && send_queue.size() > 0 &&
+        edge_count + 1 >= send_queue[0].offer_edge) begin
       current = send_queue.pop_front();
       current_valid = 1;
     end
