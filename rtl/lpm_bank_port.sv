@@ -254,9 +254,11 @@ module lpm_bank_port #(
       end
     end
 
+    // the gate opens on any lookup read, since whether the word enters depends on its check bits, which come
+    // too late in the cycle for the gate's enable; the registers hold when it does not
     lpm_clock_gate u_copy_gate (
       .clk(clk),
-      .enable(insert_here[copy] | lane_update[copy] | !rst_n),
+      .enable(read_by_lookup | lane_update[copy] | !rst_n),
       .test_enable(test_enable),
       .gated_clk(copy_clk)
     );
@@ -265,7 +267,7 @@ module lpm_bank_port #(
       if (insert_here[copy]) begin
         address <= held_address;
         data <= word_next;
-      end else begin
+      end else if (lane_update[copy]) begin
         data <= lane_req_data;
       end
     end
