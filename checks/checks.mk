@@ -3,6 +3,7 @@ CHECK_PLACED_DEF ?= build/flow/3_place.def
 CHECK_PLACED_NETLIST ?= build/flow/3_place.v
 CHECK_CTS_DEF ?= build/flow/4_cts.def
 CHECK_FINAL_DEF ?= build/flow/6_final.def
+CHECK_FINAL_GDS ?= build/flow/6_final.gds
 CHECK_FINAL_NETLIST ?= build/flow/6_final.v
 CHECK_SYNTH_NETLIST ?= $(NETLIST)
 
@@ -183,10 +184,16 @@ check-pin-table: $(FLOW_OUT)/3_place.odb
 
 floorplan_check: check-pin-table
 
+# supply shapes of the final DEF, the cells' rails among them, and every shape of the GDS inside the outline
+.PHONY: check-supply-outline
+check-supply-outline: $(TECH_LEF)
+	$(PYTHON_EXE) checks/supply_outline.py --def $(CHECK_FINAL_DEF) --gds $(CHECK_FINAL_GDS) \
+	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
+
 # every check on the placed layout, and every check on the finished one (make -k runs all of them)
 .PHONY: checks-placed checks
 checks-placed: check-xstate check-scan-placed check-threshold-placed check-utilization-placed \
   check-sensor-timing-placed check-sensor-drop-placed
 
 checks: check-xstate check-xstate-netlist check-scan check-threshold check-utilization check-sensor-timing \
-  check-sensor-drop check-clock-tree check-power-sources
+  check-sensor-drop check-clock-tree check-power-sources check-supply-outline

@@ -186,6 +186,19 @@ tapcell -distance $tap_distance \
   -halo_width_x $macro_halo \
   -halo_width_y $macro_halo
 
+# edge rows
+# The rows along the north and south edges stay empty, because their outer rails would end past the outline.
+# tapcell ignores placement blockages, so its taps there are removed.
+set edge_y [list 0 [expr {[um $die_height] - $row_height}]]
+foreach y $edge_y {
+  odb::dbBlockage_create $block 0 $y $die_right [expr {$y + $row_height}]
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] == $tap_cell && [lindex [$inst getLocation] 1] in $edge_y} {
+    odb::dbInst_destroy $inst
+  }
+}
+
 # pins by edge and order
 proc expand_ports {names} {
   set ports {}

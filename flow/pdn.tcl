@@ -156,6 +156,67 @@ set sensor_pin [odb::dbBPin_create $sensor_term]
 odb::dbBox_create $sensor_pin [$bump getTechLayer] [$bump xMin] [$bump yMin] [$bump xMax] [$bump yMax]
 $sensor_pin setPlacementStatus FIRM
 
+# supply shapes inside the outline
+# Shapes centred on or past an edge are removed, since the edge rails with their via stacks and fill serve only the
+# empty edge rows. Straps and pins that run past an edge are cut back to it, which keeps every via's enclosure.
+set die [$block getDieArea]
+
+proc past_outline {box} {
+  expr {[$box xMin] < [$::die xMin] || [$box yMin] < [$::die yMin] || [$box xMax] > [$::die xMax]
+    || [$box yMax] > [$::die yMax]}
+}
+
+proc on_edge {box} {
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  expr {$x <= [$::die xMin] || $y <= [$::die yMin] || $x >= [$::die xMax] || $y >= [$::die yMax]}
+}
+
+proc clip {box} {
+  list [expr {max([$box xMin], [$::die xMin])}] [expr {max([$box yMin], [$::die yMin])}] \
+    [expr {min([$box xMax], [$::die xMax])}] [expr {min([$box yMax], [$::die yMax])}]
+}
+
+set removed 0
+set trimmed 0
+foreach net [list VDD VSS $sensor_supply] {
+  set net_db [$block findNet $net]
+  foreach wire [$net_db getSWires] {
+    foreach box [$wire getWires] {
+      if {![past_outline $box]} {
+        continue
+      }
+      if {[on_edge $box]} {
+        odb::dbSBox_destroy $box
+        incr removed
+      } elseif {[$box isVia]} {
+        error "a $net via at ([$box xMin] [$box yMin]) ([$box xMax] [$box yMax]) ends past the outline"
+      } else {
+        odb::dbSBox_create $wire [$box getTechLayer] {*}[clip $box] [$box getWireShapeType]
+        odb::dbSBox_destroy $box
+        incr trimmed
+      }
+    }
+  }
+  foreach term [$net_db getBTerms] {
+    foreach pin [$term getBPins] {
+      foreach box [$pin getBoxes] {
+        if {![past_outline $box]} {
+          continue
+        }
+        if {![on_edge $box]} {
+          odb::dbBox_create $pin [$box getTechLayer] {*}[clip $box]
+          incr trimmed
+        } else {
+          incr removed
+        }
+        odb::dbBox_destroy $box
+      }
+    }
+  }
+}
+puts "supply shapes past the outline: $removed removed, $trimmed trimmed"
+
 foreach net [list VDD VSS $sensor_supply] {
   if {![check_power_grid -net $net]} {
     error "$net has parts cut off from its grid"
