@@ -96,6 +96,9 @@ if {[catch {
   }
   read_def $::env(CHECK_DEF)
   set ::sdc_mode func
+  if {[info exists ::env(GRADE)]} {
+    set ::core_grade $::env(GRADE)
+  }
   set ::clock_tree_built 1
   read_sdc $::env(SDC_FILE)
   source $::env(PLATFORM_DIR)/setRC.tcl
@@ -118,7 +121,7 @@ if {[catch {
   fail "cannot run: $message"
 }
 
-puts "clock trees in $::env(CHECK_DEF), $corner corner, func mode, $source"
+puts "clock trees in $::env(CHECK_DEF), $corner corner, func mode, $::core_grade GHz grade, $source"
 set failures {}
 if {[catch {
   foreach clock $clocks {

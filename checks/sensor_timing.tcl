@@ -122,6 +122,9 @@ if {[catch {
     error "no clock setting $clocks"
   }
   set ::sdc_mode $mode
+  if {[info exists ::env(GRADE)]} {
+    set ::core_grade $::env(GRADE)
+  }
   if {$clocks == "propagated"} {
     set ::clock_tree_built 1
   }
@@ -144,7 +147,7 @@ if {[catch {
     set source "parasitics from [file tail $parasitics], $clocks clocks"
   }
 
-  puts "sensor pin timing in $::env(CHECK_DEF), $mode mode, $corner corner, $source"
+  puts "sensor pin timing in $::env(CHECK_DEF), $mode mode, $corner corner, $::core_grade GHz grade, $source"
   set failures {}
   array set worst {setup 1e9 hold 1e9}
   foreach pin $inputs {

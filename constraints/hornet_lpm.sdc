@@ -7,8 +7,18 @@ if {$::sdc_mode ni {flow func shift}} {
     error "sdc_mode $::sdc_mode is none of flow, func or shift"
 }
 
+# speed grade of the core clock: 1.4 GHz, or the 1.2 GHz grade of the same layout; the flow times the faster one
+if {![info exists ::core_grade]} {
+    set ::core_grade 1.4
+}
+set grade_periods {1.4 714.29 1.2 833.33}
+if {![dict exists $grade_periods $::core_grade]} {
+    error "core_grade $::core_grade is neither 1.4 nor 1.2"
+}
+
 # clocks
-set core_period 833.33
+set grade_period [dict get $grade_periods $::core_grade]
+set core_period $grade_period
 if {$::sdc_mode eq "shift"} {
     set core_period 5000.0
 }
@@ -58,11 +68,16 @@ set ring_clock [at_mean_arrival clk_ring]
 set core_half [expr {0.5 * $core_period}]
 set ring_half [expr {0.5 * $ring_period}]
 
+# core port delays are shares of the grade's period, rounded up to 0.1 ps
+proc period_share {percent period} {
+    return [expr {ceil($percent * $period / 10.0) / 10.0}]
+}
+
 # lookup interface
 set lookup_inputs [get_ports {lkp_req_valid lkp_req_key[*]}]
 set lookup_outputs [get_ports {lkp_rsp_valid lkp_rsp_hit lkp_rsp_next_hop[*] lkp_rsp_length[*]}]
-set lookup_in 375
-set lookup_out 415
+set lookup_in [period_share 45.0 $grade_period]
+set lookup_out [period_share 49.8 $grade_period]
 if {$::sdc_mode eq "shift"} {
     set lookup_in $core_half
     set lookup_out $core_half
@@ -75,8 +90,8 @@ set_output_delay {*}$core_clock -min 0 $lookup_outputs
 # update interface
 set update_inputs [get_ports {upd_cmd_valid upd_cmd_data[*]}]
 set update_outputs [get_ports {upd_cmd_ready upd_cpl_valid upd_cpl_data[*]}]
-set update_in 300
-set update_out 300
+set update_in [period_share 36.0 $grade_period]
+set update_out [period_share 36.0 $grade_period]
 if {$::sdc_mode eq "shift"} {
     set update_in $core_half
     set update_out $core_half
@@ -106,8 +121,8 @@ set_input_delay {*}$ring_clock -min 0 [get_ports {scan_in[15]}]
 set_output_delay {*}$ring_clock -max $ring_half [get_ports {scan_out[15]}]
 set_output_delay {*}$ring_clock -min 0 [get_ports {scan_out[15]}]
 
-# crossings between the two clocks
-set crossing_bound 833
+# crossings between the two clocks, bounded by one period of the faster clock
+set crossing_bound $grade_period
 
 # core to ring: handshake acknowledge, read data held while it is high, and the core reset seen by the ring node
 set_max_delay -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_ring] $crossing_bound

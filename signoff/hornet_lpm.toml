@@ -6,16 +6,17 @@ synth = "build/synth/hornet_lpm.v"
 def = "build/flow/6_final.def"
 gds = "build/flow/6_final.gds"
 
-# modes: one constraint file, held by its mode variable
+# modes: one constraint file, held by its mode and speed grade variables; this is the 1.2 GHz grade of the layout
+# that the 1.4 GHz grade signs off in signoff/hornet_lpm_fast.toml
 [[mode]]
 name = "func"
 sdc = ["constraints/hornet_lpm.sdc"]
-vars = { sdc_mode = "func" }
+vars = { sdc_mode = "func", core_grade = "1.2" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/hornet_lpm.sdc"]
-vars = { sdc_mode = "shift" }
+vars = { sdc_mode = "shift", core_grade = "1.2" }
 
 # macros
 [[macro]]
