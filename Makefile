@@ -18,10 +18,10 @@ SDC_FILE = constraints/hornet_lpm.sdc
 SDC = $(SDC_FILE)
 export RTL_FILES SDC_FILE SDC
 
-# kit: ASAP7 cells of the regular and low thresholds, the macros' views last
+# kit: ASAP7 cells of the regular, low and super-low thresholds, the macros' views last
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 KIT_LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
-THRESHOLDS ?= RVT LVT
+THRESHOLDS ?= RVT LVT SLVT
 SENSOR_VIEWS ?= views
 kit_libs = $(foreach vt,$(THRESHOLDS),\
   $(KIT_LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
@@ -40,9 +40,10 @@ CELL_LEFS = $(foreach vt,$(THRESHOLDS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(call
 MACRO_LEFS = $(PLATFORM_DIR)/lef/fakeram7_2048x39.lef $(PLATFORM_DIR)/lef/fakeram7_64x21.lef $(SENSOR_VIEWS)/hornet_sensor.lef
 export PLATFORM_DIR THRESHOLDS SLOW_LIBS TYPICAL_LIBS FAST_LIBS TECH_LEF CELL_LEFS MACRO_LEFS
 
-# barred cells: the platform's weakest drives, scan flops (swapped in by the layout), inferred clock gates, and flops
-# and latches that have no scan twin
-DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHLx* DLLx*
+# barred cells: the platform's weakest drives, scan flops (swapped in by the layout), inferred clock gates, flops
+# and latches that have no scan twin, and the full adder, whose sum output took 220 ps into 8.5 fF at SS on the
+# ECC check bits of the lanes' write data
+DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHLx* DLLx* FAx1_ASAP7*
 export DONT_USE_CELLS
 
 include tools/tools.mk
@@ -78,8 +79,8 @@ include flow/route.mk
 endif
 include flow/handoff.mk
 
-# release 1.1 as an ECO on release 1.0.1
-include eco/eco.mk
+# releases 1.0.1 and 1.1, rebuilt from their own commits
+include releases.mk
 
 # the project's own checks: sensor views, scan shift, four-state reset, thresholds, sensor timing and drop
 include checks/sensor_views.mk
@@ -95,15 +96,42 @@ model:
 	@false
 endif
 
-# sign-off command
-SIGNOFF_CONFIG = signoff/$(DESIGN_TOP).toml
+# sign-off command: one layout, signed off at the 1.4 GHz grade and at the 1.2 GHz grade
+GRADE ?= 1.4
+grade_config_1.4 = signoff/$(DESIGN_TOP)_fast.toml
+grade_config_1.2 = signoff/$(DESIGN_TOP).toml
+SIGNOFF_CONFIG = $(grade_config_$(GRADE))
+ifeq ($(SIGNOFF_CONFIG),)
+$(error GRADE is $(GRADE), and only 1.4 and 1.2 have a sign-off configuration)
+endif
+export SIGNOFF_CONFIG GRADE
 SIGNOFF_RUNS = build/signoff-runs
-signoff_run = signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_RUNS)/$(1)
+signoff_run = signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_RUNS)/$(1)-$(GRADE)
 BENCH_CHECKS ?= lock,design,bench
 
-.PHONY: bench
+.PHONY: bench unit-bench test
 bench:
 	$(call signoff_run,bench) --only $(BENCH_CHECKS)
+
+# unit bench of the core registers of the ring node; the bench comes first in the file list, so that its timescale
+# covers the RTL
+UNIT_BENCH_OUT = build/unit_bench
+UNIT_BENCH_FILES = tb/lpm_ring_core_registers_tb.sv \
+  $(addprefix rtl/,lpm_sync.sv lpm_clock_gate.sv lpm_ring_gated_register.sv lpm_ring_event_counter.sv \
+  lpm_ring_core_registers.sv) sim/ICGx1_ASAP7_75t_R.v
+
+unit-bench:
+	@mkdir -p $(UNIT_BENCH_OUT)
+	@printf '%s\n' $(UNIT_BENCH_FILES) > $(UNIT_BENCH_OUT)/files.f
+	$(CHECK_SIMULATE) lpm_ring_core_registers_tb $(UNIT_BENCH_OUT)/files.f $(UNIT_BENCH_OUT)/run.log > /dev/null || true
+	@grep -E '^(edge [0-9]+:|PASS|FAIL) ' $(UNIT_BENCH_OUT)/run.log || true
+	@tail -n 1 $(UNIT_BENCH_OUT)/run.log | grep -q '^PASS '
+
+# the test command: the bench with coverage and mutants at 1.4 GHz, the bench at 1.2 GHz, and the unit bench
+test:
+	$(MAKE) bench GRADE=1.4 BENCH_CHECKS=lock,design,bench,coverage,mutants
+	$(MAKE) bench GRADE=1.2 BENCH_CHECKS=lock,design,bench
+	$(MAKE) unit-bench
 
 # equivalence of the placed netlist with the RTL
 PLACED_DEF = $(FLOW_OUT)/3_place.def
@@ -116,11 +144,16 @@ equivalence: place
 equivalence-synth: $(NETLIST)
 	$(EQUIVALENCE) $(NETLIST) build/equivalence-synth
 
-# constraints and taps before routing, on the placed design
+# constraints and taps before routing, on the placed design, at both grades
 .PHONY: early early-synth
 early: place
-	$(call signoff_run,early) --early $(PLACED_DEF)
+	$(MAKE) early-grade GRADE=1.4
+	$(MAKE) early-grade GRADE=1.2
 	tclsh checks/threshold_share.tcl $(PLACED_DEF)
+
+.PHONY: early-grade
+early-grade:
+	$(call signoff_run,early) --early $(PLACED_DEF)
 
 early-synth: $(NETLIST)
 	$(call signoff_run,early-synth) --early $(NETLIST)
@@ -129,18 +162,28 @@ early-synth: $(NETLIST)
 .PHONY: check-floorplan
 check-floorplan: floorplan_check
 
-# every check on the finished layout: the sign-off command, then the project's own checks
-.PHONY: signoff
+# every check on the finished layout: the sign-off command at each grade, one run at a time, then the project's own
+# checks at each grade
+.PHONY: signoff signoff-grade
 signoff: final gds
 	mkdir -p $(SIGNOFF_RUNS)
-	$(call signoff_run,signoff) --record && echo 0 > $(SIGNOFF_RUNS)/signoff.status || echo 1 > $(SIGNOFF_RUNS)/signoff.status
-	$(MAKE) -k checks
-	exit $$(cat $(SIGNOFF_RUNS)/signoff.status)
+	status=0; \
+	for grade in 1.4 1.2; do \
+	  $(MAKE) signoff-grade GRADE=$$grade || status=1; \
+	done; \
+	exit $$status
+
+signoff-grade:
+	mkdir -p $(SIGNOFF_RUNS)
+	$(call signoff_run,signoff) --record && echo 0 > $(SIGNOFF_RUNS)/signoff-$(GRADE).status \
+	  || echo 1 > $(SIGNOFF_RUNS)/signoff-$(GRADE).status
+	$(MAKE) -k checks CHECKS_OUT=build/checks-$(GRADE)
+	exit $$(cat $(SIGNOFF_RUNS)/signoff-$(GRADE).status)
 
 # what CI runs at each landing
 .PHONY: ci
 ci:
-	$(MAKE) bench BENCH_CHECKS=lock,design,bench,coverage,mutants
+	$(MAKE) test
 	$(MAKE) place
 	$(MAKE) check-floorplan
 	$(MAKE) sensor-views
