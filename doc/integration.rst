@@ -5,9 +5,11 @@ HORNET-LPM integration
 instance for each of its 64 slices, four to each 800G pipeline. Every instance
 contains the 16 table banks (``fakeram7_2048x39``), the two allocator tables
 (``fakeram7_64x21``) and the thermal and droop sensor ``u_sensor``, which is
-fed from its own supply ``VDD_SNS``. The block is clocked by ``clk_core`` at
-1.2 GHz and by the register ring's ``clk_ring`` at 200 MHz, which is
-asynchronous to it.
+fed from its own supply ``VDD_SNS``. The block is clocked by ``clk_core`` and
+by the register ring's ``clk_ring`` at 200 MHz, which is asynchronous to it.
+One layout serves two speed grades of ``clk_core``, 1.4 GHz and 1.2 GHz, and
+only the constraints and the timing models differ between them (see Speed
+grades).
 
 The figures in this manual come from run 009, the ``make signoff`` run of
 commit b7c4bc5 from a clean checkout. They are read from its routed database,
@@ -19,7 +21,8 @@ Release 1.1 (run 011) is an ECO on that database: two cells beside the
 ``DBE_INDEX`` clock gate, four nets routed again and the M9 supply straps
 trimmed to the outline. Its hand-off views are built the same way, with
 ``make handoff-eco`` into ``build/eco/handoff/``. Its figures are those below,
-except the few that Sign-off status gives for release 1.1.
+except the few that Sign-off status gives for release 1.1. Every timing,
+power and drop figure was measured at the 1.2 GHz grade.
 The corners are SS (0.63 V, 100 C), TT (0.7 V, 25 C) and FF (0.77 V, 0 C).
 The behaviour at the ports is specified in the HORNET-LPM interface and the
 design behind it in the HORNET-LPM specification.
@@ -45,17 +48,18 @@ pin-list``).
      - Abstract: outline, signal pins, the M9 straps of ``VDD``, ``VSS`` and
        ``VDD_SNS`` as supply pins, and obstructions on M1 to M8 over the
        whole outline.
-   * - ``hornet_lpm_func_ss.lib``, ``hornet_lpm_func_tt.lib``,
-       ``hornet_lpm_func_ff.lib``, ``hornet_lpm_shift_ss.lib``,
-       ``hornet_lpm_shift_tt.lib``, ``hornet_lpm_shift_ff.lib``
-     - Timing models of the functional and the scan shift mode at the slow,
-       typical and fast corners (see Timing models).
+   * - ``hornet_lpm_1p4_<mode>_<corner>.lib``,
+       ``hornet_lpm_1p2_<mode>_<corner>.lib``
+     - Timing models of each grade in the functional (``func``) and the scan
+       shift (``shift``) mode at the slow, typical and fast corners (``ss``,
+       ``tt``, ``ff``), 12 files in all (see Timing models).
    * - ``hornet_lpm.v``, ``hornet_lpm_pg.v``
      - Routed netlist, without and with supply pins.
    * - ``hornet_lpm_ss.spef``, ``hornet_lpm_tt.spef``, ``hornet_lpm_ff.spef``
      - Parasitics of the routed layout at each corner.
-   * - ``hornet_lpm_func.sdc``, ``hornet_lpm_shift.sdc``
-     - Constraints of the functional and the scan shift mode.
+   * - ``hornet_lpm_1p4_func.sdc``, ``hornet_lpm_1p4_shift.sdc``,
+       ``hornet_lpm_1p2_func.sdc``, ``hornet_lpm_1p2_shift.sdc``
+     - Constraints of each grade in the functional and the scan shift mode.
    * - ``hornet_sensor.lef``, ``hornet_sensor_ss.lib``,
        ``hornet_sensor_tt.lib``, ``hornet_sensor_ff.lib``,
        ``hornet_sensor.cdl``
@@ -63,6 +67,44 @@ pin-list``).
    * - ``pins.csv``
      - Every signal pin with its direction, edge, order, layer, coordinates
        and neighbour.
+
+Speed grades
+------------
+
+The chip runs each instance at one of two grades of ``clk_core``. The GDS,
+the abstract, the netlists, the parasitics, the sensor views and the pin list
+are the same for both. The constraints and the timing models are written for
+each grade, and ``1p4`` or ``1p2`` in a file name gives the grade.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 34 40
+
+   * - Grade
+     - Period
+     - Constraints
+     - Timing models
+   * - 1.4 GHz
+     - 714.29 ps
+     - ``hornet_lpm_1p4_func.sdc``, ``hornet_lpm_1p4_shift.sdc``
+     - ``hornet_lpm_1p4_func_<corner>.lib``,
+       ``hornet_lpm_1p4_shift_<corner>.lib``
+   * - 1.2 GHz
+     - 833.33 ps
+     - ``hornet_lpm_1p2_func.sdc``, ``hornet_lpm_1p2_shift.sdc``
+     - ``hornet_lpm_1p2_func_<corner>.lib``,
+       ``hornet_lpm_1p2_shift_<corner>.lib``
+
+The lookup and update budgets are shares of the grade's period (see Port
+timing), and the crossings between the two clocks and the reset inputs are
+bounded by one period of the grade. The ring budgets, the driving cell, the
+load, the uncertainties and the derates are the same in both grades. The
+shift mode runs both clocks at 200 MHz in either grade, but its crossing and
+reset bounds still follow the grade, so the shift constraints differ between
+the grades as well. Each grade's models are written and compared with the
+routed block under that grade's constraints. The hand-off's read-back holds
+each constraints file to its grade, by the period of ``clk_core`` in the func
+mode and by every crossing and reset bound in both modes.
 
 Outline
 -------
@@ -243,7 +285,7 @@ Clocks
      - Entry
      - Sinks
    * - ``clk_core``
-     - 833.33 ps (func), 5 ns (shift)
+     - 714.29 ps (1.4 GHz) or 833.33 ps (1.2 GHz) in func, 5 ns in shift
      - West edge, y 221.532 um
      - Every core register and the clock pins of the 18 RAMs
    * - ``clk_ring``
@@ -360,7 +402,8 @@ is given in the HORNET-LPM interface, Reset timing.
        The core outputs close from the cycle after the second edge of the
        reset, and commands and lookups in flight are lost. After release the
        table is
-       cleared, which takes 2,048 core cycles (1.71 us) with 16 writer lanes.
+       cleared, which takes 2,048 core cycles with 16 writer lanes (1.46 us
+       at 1.4 GHz, 1.71 us at 1.2 GHz).
        ``upd_cmd_ready`` stays low and every lookup result is a miss until the
        clear is done.
      - The ring forwards frames. A core register access that overlaps the
@@ -373,9 +416,9 @@ is given in the HORNET-LPM interface, Reset timing.
        or not at all. A sensor conversion in progress goes on.
 
 The reset inputs have no timing relation to either clock. The constraints
-bound each one from its pin to the first synchronizer stage within 833 ps and
-check no hold on it. The routed slack of that bound is given under Port
-timing.
+bound each one from its pin to the first synchronizer stage within one core
+period of the grade (714.29 ps at 1.4 GHz, 833.33 ps at 1.2 GHz) and check no
+hold on it. The routed slack of that bound is given under Port timing.
 
 Port timing
 -----------
@@ -386,40 +429,60 @@ must see for the budget to hold. The inputs are driven by a ``BUFx4`` of the
 kit and the outputs carry 10 fF. The setup uncertainty is 25 ps and the hold
 uncertainty 8 ps, with a derate of 5% on cells and nets (10% on the RAM and
 sensor cells). The port registers of ``lkp_`` and ``upd_`` must lie within 5%
-of the period (41.7 ps) of the mean arrival. The sign-off run's clocks check
+of the grade's period (35.7 ps at 1.4 GHz, 41.7 ps at 1.2 GHz) of the mean
+arrival. The sign-off run's clocks check
 found the 156 port registers of ``clk_core`` within 18.5 ps of it at SS,
 13.8 ps at TT and 11.5 ps at FF, and the 44 of ``clk_ring`` within 2.6 ps
 (run 009).
 
+The lookup budgets are 45% of the grade's period for the inputs and 49.8% for
+the outputs, and the update budgets are 36% each way, rounded up to 0.1 ps.
+The budgets below are those of the hand-off constraints of each grade.
+
 .. list-table::
    :header-rows: 1
-   :widths: 22 14 16 16 32
+   :widths: 22 14 12 10 10 10 10 12
 
    * - Ports
      - Clock
-     - Input delay (ps)
-     - Output delay (ps)
      - Mode
+     - Input 1.4 GHz (ps)
+     - Output 1.4 GHz (ps)
+     - Input 1.2 GHz (ps)
+     - Output 1.2 GHz (ps)
+     - Share of the period
    * - ``lkp_req_*``, ``lkp_rsp_*``
      - ``clk_core``
-     - 375
-     - 415
      - func
+     - 321.5
+     - 355.8
+     - 375.0
+     - 415.0
+     - 45% in, 49.8% out
    * - ``upd_cmd_valid``, ``upd_cmd_data``, ``upd_cmd_ready``, ``upd_cpl_*``
      - ``clk_core``
-     - 300
-     - 300
      - func
+     - 257.2
+     - 257.2
+     - 300.0
+     - 300.0
+     - 36%
    * - ``ring_in_*``, ``ring_out_*``
      - ``clk_ring``
-     - 2,500
-     - 2,500
      - func and shift
+     - 2,500
+     - 2,500
+     - 2,500
+     - 2,500
+     -
    * - ``lkp_*``, ``upd_*``, ``scan_in``, ``scan_out``
      - ``clk_core``, a scan port on its chain's clock
+     - shift
      - 2,500
      - 2,500
-     - shift (half the 5 ns period)
+     - 2,500
+     - 2,500
+     - half the 5 ns period
 
 Every minimum input and output delay is 0. ``scan_en`` is held at 0 in the
 func mode and at 1 in the shift mode, so its own paths are not timed at
@@ -429,6 +492,8 @@ The constraints of the layout flow give its paths six core periods.
 The routed slacks below, in ps, are the worst at each corner over the endpoints
 whose worst path starts or ends at a port of the group (run 009, sign-off
 timing with extracted parasitics, func mode, shift mode for the scan ports).
+They are slacks of the 1.2 GHz grade, whose constraints in run 009 bounded the
+resets at 833 ps.
 
 .. list-table::
    :header-rows: 1
@@ -535,13 +600,15 @@ early as the hold slack before the mean arrival.
 Timing models
 -------------
 
-Each mode has a timing model at each corner, ``hornet_lpm_<mode>_<corner>.lib``
-with the library of the same name and the cell ``hornet_lpm``. The timer
-writes each one from the routed database with that corner's extracted
-parasitics, one corner to a session, under the mode's constraints without
-their driving cells. The func models hold ``scan_en`` at 0 and have no arc on
-it. The shift models leave ``scan_en`` free, so that they carry its setup and
-hold against both clocks at the 5 ns shift period, beside every other port.
+Each grade has a timing model of each mode at each corner,
+``hornet_lpm_<grade>_<mode>_<corner>.lib`` with the library of the same name
+and the cell ``hornet_lpm``. The chip reads the models of the grade that it
+runs. The timer writes each one from the routed database with that corner's
+extracted parasitics, one corner to a session, under the grade's and the
+mode's constraints without their driving cells. The func models hold
+``scan_en`` at 0 and have no arc on it. The shift models leave ``scan_en``
+free, so that they carry its setup and hold against both clocks at the 5 ns
+shift period, beside every other port.
 
 A model's checks and clock-to-output delays count from the block's clock pins
 and contain the block's clock insertion delay. The chip times an instance with
@@ -554,12 +621,16 @@ already contain the derate.
 
 The hand-off times every port of each model and of the routed block (the
 netlist with the corner's SPEF) under the same constraints. These are the
-mode's hand-off SDC with the port budgets counted from the clock pins, since a
-model has no register to refer to, and in shift mode with ``scan_en`` free.
+grade's and mode's hand-off SDC with the port budgets counted from the clock
+pins, since a model has no register to refer to, and in shift mode with
+``scan_en`` free.
 Where the model as written showed a larger slack than the block, the
 difference is added to the model's check or clock-to-output delay at that pin,
 so the released models are not optimistic against the block under these
-constraints. The largest margins have these causes (run 010):
+constraints, and the comparison fails on any model that is more than 1 ps
+optimistic at a port. Each grade's models are compared under that grade's
+constraints. The largest margins have these causes (run 010, 1.2 GHz grade
+with the reset and crossing bounds at 833 ps):
 
 .. list-table::
    :header-rows: 1
@@ -568,8 +639,8 @@ constraints. The largest margins have these causes (run 010):
    * - Cause
      - Ports
      - Margin at SS, TT, FF (ps)
-   * - The reset bound of 833 ps ignores clock latency, while the model
-       counts its setup from the clock pin
+   * - The reset bound of one core period ignores clock latency, while the
+       model counts its setup from the clock pin
      - ``rst_core_n``, ``rst_ring_n``
      - 241.6, 181.7, 146.6
    * - The crossing bound from ``clk_core`` to ``clk_ring`` ignores clock
@@ -934,9 +1005,9 @@ estimates:
 Sign-off status
 ---------------
 
-The block is signed off. The whole sign-off run in run 009 ended with this
-verdict and left no check unrun, and so did that of run 010 on the same
-layout:
+The block is signed off at the 1.2 GHz grade. The whole sign-off run in run
+009 ended with this verdict and left no check unrun, and so did that of run
+010 on the same layout:
 
 .. code-block:: text
 

@@ -8,6 +8,8 @@ PYTHON_EXE ?= python3
 
 handoff_corners = ss tt ff
 handoff_modes = func shift
+# speed grades of the core clock, named as in the file names: 1p4 is core_grade 1.4 of the constraints
+handoff_grades = 1p4 1p2
 handoff_libs_ss = $(SLOW_LIBS)
 handoff_libs_tt = $(TYPICAL_LIBS)
 handoff_libs_ff = $(FAST_LIBS)
@@ -21,18 +23,19 @@ handoff_gds = $(HANDOFF_OUT)/$(DESIGN_TOP).gds
 handoff_lef = $(HANDOFF_OUT)/$(DESIGN_TOP).lef
 handoff_netlists = $(HANDOFF_OUT)/$(DESIGN_TOP).v $(HANDOFF_OUT)/$(DESIGN_TOP)_pg.v
 handoff_spefs = $(foreach corner,$(handoff_corners),$(HANDOFF_OUT)/$(DESIGN_TOP)_$(corner).spef)
-handoff_views_timed = $(foreach mode,$(handoff_modes),$(foreach corner,$(handoff_corners),$(mode)_$(corner)))
+handoff_views_timed = $(foreach grade,$(handoff_grades),$(foreach mode,$(handoff_modes),\
+  $(foreach corner,$(handoff_corners),$(grade)_$(mode)_$(corner))))
 handoff_libs = $(foreach view,$(handoff_views_timed),$(HANDOFF_OUT)/$(DESIGN_TOP)_$(view).lib)
-handoff_sdcs = $(foreach mode,$(handoff_modes),$(HANDOFF_OUT)/$(DESIGN_TOP)_$(mode).sdc)
+handoff_grade_sdcs = $(foreach mode,$(handoff_modes),$(HANDOFF_OUT)/$(DESIGN_TOP)_$(1)_$(mode).sdc)
+handoff_sdcs = $(foreach grade,$(handoff_grades),$(call handoff_grade_sdcs,$(grade)))
 handoff_sensor = $(addprefix $(HANDOFF_OUT)/,hornet_sensor.lef hornet_sensor_ss.lib hornet_sensor_tt.lib \
   hornet_sensor_ff.lib hornet_sensor.cdl)
 handoff_views = $(handoff_gds) $(handoff_lef) $(handoff_netlists) $(handoff_spefs) $(handoff_libs) $(handoff_sdcs) \
   $(handoff_sensor) $(HANDOFF_OUT)/pins.csv
 
 # read-back: the router reads the LEF, KLayout the GDS, the LVS reader the sensor's circuit, and the timer every
-# mode at every corner, the model at each corner and the netlist with supply pins
-handoff_timing_reads = $(foreach corner,$(handoff_corners),$(foreach mode,$(handoff_modes),timing_$(mode)_$(corner))) \
-  timing_supply_tt
+# grade and mode at every corner, the model of each and the netlist with supply pins
+handoff_timing_reads = $(addprefix timing_,$(handoff_views_timed)) timing_supply_tt
 handoff_reads = $(addprefix $(handoff_checked)/,$(addsuffix .ok,lef gds cdl $(handoff_timing_reads) compare))
 
 # one step of the hand-off, with its log and run time: name, command
@@ -62,7 +65,9 @@ endef
 handoff: $(handoff_views) $(handoff_reads)
 	@echo "handoff: $(words $(handoff_views)) views in $(HANDOFF_OUT), $(words $(handoff_reads)) read back"
 
-# copy of the final layout; the flow's own targets stay out of this, so that the hand-off never starts a layout run
+# copy of the final layout; the flow's own targets stay out of this, so that the hand-off never starts a layout run.
+# a rerun of the final stage with unchanged inputs rewrites the DEF but not the GDS, so the GDS is matched to the
+# stage by the hash record that it was merged under, not by date
 $(handoff_final)/6_final.odb $(handoff_final)/6_final.def $(handoff_gds) &: $(FLOW_OUT)/6_final.def
 	@mkdir -p $(handoff_final); \
 	if cmp -s $(FLOW_OUT)/6_final.def $(handoff_final)/6_final.def && cmp -s $(FLOW_OUT)/6_final.odb $(handoff_final)/6_final.odb \
@@ -73,7 +78,8 @@ $(handoff_final)/6_final.odb $(handoff_final)/6_final.def $(handoff_gds) &: $(FL
 	    test -f $$file || { echo "$$file is missing: make final gds builds it"; exit 1; }; \
 	  done; \
 	  test ! $(FLOW_OUT)/6_final.odb -nt $(FLOW_OUT)/6_final.def || { echo "$(FLOW_OUT)/6_final.odb is newer than its DEF"; exit 1; }; \
-	  test ! $(FLOW_OUT)/6_final.def -nt $(FLOW_OUT)/6_final.gds || { echo "$(FLOW_OUT)/6_final.gds is older than the final DEF: make gds"; exit 1; }; \
+	  grep -q "^$$(sha256sum < $(FLOW_OUT)/6_final.hash | cut -d ' ' -f 1) " $(FLOW_OUT)/6_final.gds.hash \
+	    || { echo "$(FLOW_OUT)/6_final.gds is not merged from the final stage: make gds"; exit 1; }; \
 	  before=$$(stat -c '%Y %s' $(FLOW_OUT)/6_final.odb $(FLOW_OUT)/6_final.def $(FLOW_OUT)/6_final.gds); \
 	  cp $(FLOW_OUT)/6_final.odb $(FLOW_OUT)/6_final.def $(handoff_final)/; \
 	  cp $(FLOW_OUT)/6_final.gds $(handoff_gds); \
@@ -93,22 +99,28 @@ $(handoff_netlists) &: $(handoff_final)/6_final.odb flow/handoff_netlist.tcl
 $(handoff_lef): $(handoff_final)/6_final.odb $(HANDOFF_SOURCES) flow/handoff_abstract.tcl flow/settings.tcl
 	$(call handoff_step,lef,$(handoff_env) $(PNR) flow/handoff_abstract.tcl)
 
-$(handoff_sdcs) &: $(handoff_final)/6_final.odb $(handoff_spefs) $(SDC) flow/handoff_sdc.tcl
-	$(call handoff_step,sdc,$(handoff_env) HANDOFF_SLOW_LIBS="$(SLOW_LIBS)" HANDOFF_TYPICAL_LIBS="$(TYPICAL_LIBS)" \
-	  HANDOFF_FAST_LIBS="$(FAST_LIBS)" $(PNR) flow/handoff_sdc.tcl)
+define handoff_sdc_rule
+$(call handoff_grade_sdcs,$(1)) &: $(handoff_final)/6_final.odb $(handoff_spefs) $(SDC) flow/handoff_sdc.tcl
+	$$(call handoff_step,sdc_$(1),$(handoff_env) HANDOFF_GRADE=$(1) HANDOFF_SLOW_LIBS="$(SLOW_LIBS)" \
+	  HANDOFF_TYPICAL_LIBS="$(TYPICAL_LIBS)" HANDOFF_FAST_LIBS="$(FAST_LIBS)" $(PNR) flow/handoff_sdc.tcl)
+endef
+$(foreach grade,$(handoff_grades),$(eval $(call handoff_sdc_rule,$(grade))))
 
 # models: as the timer writes them, then with the margins by which they were optimistic against the routed block
 handoff_work = $(HANDOFF_OUT)/work
-handoff_corner_of = $(call handoff_word,2,$(1))
-handoff_slack_env = $(handoff_env) HANDOFF_MODE=$(call handoff_word,1,$(1)) HANDOFF_CORNER=$(call handoff_corner_of,$(1)) \
-  HANDOFF_LIBS="$(call handoff_read_libs,$(call handoff_corner_of,$(1)))"
+handoff_corner_of = $(call handoff_word,3,$(1))
+handoff_sdc_of = $(HANDOFF_OUT)/$(DESIGN_TOP)_$(call handoff_word,1,$(1))_$(call handoff_word,2,$(1)).sdc
+handoff_view_env = HANDOFF_GRADE=$(call handoff_word,1,$(1)) HANDOFF_MODE=$(call handoff_word,2,$(1)) \
+  HANDOFF_CORNER=$(call handoff_corner_of,$(1)) HANDOFF_LIBS="$(call handoff_read_libs,$(call handoff_corner_of,$(1)))"
+handoff_slack_env = $(handoff_env) $(call handoff_view_env,$(1))
 handoff_slack_inputs = $(handoff_netlists) $(handoff_spefs) $(handoff_sdcs) $(handoff_lef) $(handoff_sensor) \
   flow/handoff_port_slack.tcl
 
 define handoff_written_rule
 $(handoff_work)/$(DESIGN_TOP)_%_$(1)_written.lib: $(handoff_final)/6_final.odb $(HANDOFF_OUT)/$(DESIGN_TOP)_$(1).spef $(SDC) \
   flow/handoff_model.tcl
-	$$(call handoff_step,lib_$$*_$(1),$(handoff_env) HANDOFF_MODE=$$* HANDOFF_CORNER=$(1) HANDOFF_LIBS="$(handoff_libs_$(1))" \
+	$$(call handoff_step,lib_$$*_$(1),$(handoff_env) HANDOFF_GRADE=$$(call handoff_word,1,$$*) \
+	  HANDOFF_MODE=$$(call handoff_word,2,$$*) HANDOFF_CORNER=$(1) HANDOFF_LIBS="$(handoff_libs_$(1))" \
 	  $(PNR) flow/handoff_model.tcl)
 endef
 $(foreach corner,$(handoff_corners),$(eval $(call handoff_written_rule,$(corner))))
@@ -124,7 +136,7 @@ $(handoff_work)/port_slack_%_written.csv: $(handoff_work)/$(DESIGN_TOP)_%_writte
 $(HANDOFF_OUT)/$(DESIGN_TOP)_%.lib: $(handoff_work)/$(DESIGN_TOP)_%_written.lib $(handoff_work)/port_slack_%_block.csv \
   $(handoff_work)/port_slack_%_written.csv $(handoff_sdcs) flow/handoff_model_margin.py
 	$(call handoff_step,margin_$*,$(PYTHON_EXE) flow/handoff_model_margin.py --model $< --block $(word 2,$^) \
-	  --timed $(word 3,$^) --sdc $(HANDOFF_OUT)/$(DESIGN_TOP)_$(call handoff_word,1,$*).sdc --out $@ \
+	  --timed $(word 3,$^) --sdc $(call handoff_sdc_of,$*) --out $@ \
 	  --log $(handoff_work)/margin_$*.txt)
 .SECONDARY: $(foreach view,$(handoff_views_timed),$(handoff_work)/$(DESIGN_TOP)_$(view)_written.lib)
 
@@ -165,9 +177,11 @@ $(handoff_checked)/compare.ok: $(foreach view,$(handoff_views_timed),$(addprefix
 
 $(handoff_checked)/timing_%.ok: $(handoff_netlists) $(handoff_spefs) $(handoff_sdcs) $(handoff_libs) \
   $(filter %.lib,$(handoff_sensor)) flow/handoff_read_timing.tcl
-	$(call handoff_read,timing_$*,$(handoff_env) HANDOFF_MODE=$(call handoff_word,1,$*) \
-	  HANDOFF_CORNER=$(call handoff_word,2,$*) HANDOFF_LIBS="$(call handoff_read_libs,$(call handoff_word,2,$*))" \
-	  $(STA) flow/handoff_read_timing.tcl)
+	$(call handoff_read,timing_$*,$(handoff_env) $(call handoff_view_env,$*) $(STA) flow/handoff_read_timing.tcl)
+
+$(handoff_checked)/timing_supply_tt.ok: $(handoff_netlists) $(filter %.lib,$(handoff_sensor)) flow/handoff_read_timing.tcl
+	$(call handoff_read,timing_supply_tt,$(handoff_env) HANDOFF_MODE=supply HANDOFF_CORNER=tt \
+	  HANDOFF_LIBS="$(call handoff_read_libs,tt)" $(STA) flow/handoff_read_timing.tcl)
 
 # pin list for the neighbours, committed beside the specification
 pin-list: $(FLOW_OUT)/6_final.def

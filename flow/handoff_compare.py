@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Compare port slacks of the Liberty model with those of the routed block, by interface, mode and corner."""
+"""Compare port slacks of the Liberty model with those of the routed block, by interface, grade, mode and corner."""
 import argparse
 import csv
 import re
@@ -50,7 +50,7 @@ def value(text, path):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--work", required=True, help="folder of the port slack tables")
-    parser.add_argument("--views", nargs="+", required=True, help="mode_corner names, such as func_ss")
+    parser.add_argument("--views", nargs="+", required=True, help="grade_mode_corner names, such as 1p4_func_ss")
     parser.add_argument("--out", required=True)
     parser.add_argument("--model", default="model", help="name of the model's port slack tables")
     parser.add_argument("--report-only", action="store_true", help="write the table, fail only on unreadable input")
@@ -61,8 +61,10 @@ def main():
     failures = []
     lines = []
     worst_by_view = {}
+    grades = {}
     for view in args.views:
-        mode, corner = view.split("_")
+        grade, mode, corner = view.split("_")
+        grades.setdefault(grade, []).append(view)
         block_path = f"{args.work}/port_slack_{view}_block.csv"
         model_path = f"{args.work}/port_slack_{view}_{args.model}.csv"
         block = read(block_path)
@@ -95,32 +97,34 @@ def main():
                     failures.append(f"{view} {port} {check}: model slack {at_model:.2f} ps, block {at_block:.2f} ps")
         worst_by_view[view] = worst
 
-    # one row per interface and check, one column per view
+    # for each grade one row per interface and check, one column per view
     with open(args.out, "w") as file:
-        header = ["Interface", "Check"] + list(args.views)
-        rows = []
-        for name, _ in INTERFACES:
-            for check in ("setup", "hold"):
-                cells = [name, check]
-                for view in args.views:
-                    entry = worst_by_view.get(view, {}).get((name, check))
-                    if entry is None or entry["ports"] == 0:
-                        cells.append("untimed")
-                    else:
-                        difference, port, at_block, at_model = entry["largest"]
-                        cells.append(f"{difference:+.2f}")
-                        if abs(difference) > args.explain:
-                            lines.append(f"{view} {name} {check}: {difference:+.2f} ps at {port} "
-                                         f"(block {at_block:.2f}, model {at_model:.2f})")
-                rows.append(cells)
-        widths = [max(len(row[i]) for row in rows + [header]) for i in range(len(header))]
-        rule = "  ".join("=" * width for width in widths)
-        file.write(rule + "\n")
-        file.write("  ".join(cell.ljust(width) for cell, width in zip(header, widths)).rstrip() + "\n")
-        file.write(rule + "\n")
-        for row in rows:
-            file.write("  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip() + "\n")
-        file.write(rule + "\n\n")
+        for grade, views in grades.items():
+            header = ["Interface", "Check"] + [view.split("_", 1)[1] for view in views]
+            rows = []
+            for name, _ in INTERFACES:
+                for check in ("setup", "hold"):
+                    cells = [name, check]
+                    for view in views:
+                        entry = worst_by_view.get(view, {}).get((name, check))
+                        if entry is None or entry["ports"] == 0:
+                            cells.append("untimed")
+                        else:
+                            difference, port, at_block, at_model = entry["largest"]
+                            cells.append(f"{difference:+.2f}")
+                            if abs(difference) > args.explain:
+                                lines.append(f"{view} {name} {check}: {difference:+.2f} ps at {port} "
+                                             f"(block {at_block:.2f}, model {at_model:.2f})")
+                    rows.append(cells)
+            widths = [max(len(row[i]) for row in rows + [header]) for i in range(len(header))]
+            rule = "  ".join("=" * width for width in widths)
+            file.write(f"Grade {grade}:\n\n")
+            file.write(rule + "\n")
+            file.write("  ".join(cell.ljust(width) for cell, width in zip(header, widths)).rstrip() + "\n")
+            file.write(rule + "\n")
+            for row in rows:
+                file.write("  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip() + "\n")
+            file.write(rule + "\n\n")
         file.write("Largest difference, model slack less block slack, in ps; positive is optimistic.\n")
         optimistic = [(entry["optimistic"], view) for view, worst in worst_by_view.items() for entry in worst.values()
                       if entry["optimistic"] is not None]

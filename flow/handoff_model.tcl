@@ -3,6 +3,8 @@ set final $::env(HANDOFF_FINAL)
 set handoff_dir $::env(HANDOFF_OUT)
 set corner $::env(HANDOFF_CORNER)
 set mode $::env(HANDOFF_MODE)
+set grade $::env(HANDOFF_GRADE)
+set model ${top}_${grade}_${mode}_$corner
 
 # one corner a session: with several loaded, the fast view takes the slow clock-to-output delays
 read_lef $tech_lef
@@ -19,12 +21,13 @@ read_spef $handoff_dir/${top}_$corner.spef
 set file [open $sdc]
 set lines [split [read $file] "\n"]
 close $file
-set model_sdc $handoff_dir/work/${top}_model_${mode}_$corner.sdc
+set model_sdc $handoff_dir/work/${model}_model.sdc
 set file [open $model_sdc w]
 puts $file [join [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\s}] "\n"]
 close $file
 
 set ::sdc_mode $mode
+set ::core_grade [string map {p .} $grade]
 set ::clock_tree_built 1
 sta::redirect_string_begin
 set failed [catch {read_sdc $model_sdc} message]
@@ -44,4 +47,4 @@ if {$mode eq "shift"} {
 
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
-write_timing_model -library_name ${top}_${mode}_$corner -cell_name $top $handoff_dir/work/${top}_${mode}_${corner}_written.lib
+write_timing_model -library_name $model -cell_name $top $handoff_dir/work/${model}_written.lib

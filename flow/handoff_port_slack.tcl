@@ -2,6 +2,7 @@ source [file join [file dirname [info script]] settings.tcl]
 set handoff_dir $::env(HANDOFF_OUT)
 set corner $::env(HANDOFF_CORNER)
 set mode $::env(HANDOFF_MODE)
+set grade $::env(HANDOFF_GRADE)
 set side $::env(HANDOFF_SIDE)
 set table $::env(HANDOFF_SLACKS)
 set work $handoff_dir/work
@@ -65,7 +66,7 @@ if {$side eq "block"} {
 
 # the hand-off constraints with the port budgets counted from the clock ports, since the model's registers have
 # no clock pins to refer to; in shift mode scan_en is free, as in the shift model
-set file [open $handoff_dir/${top}_$mode.sdc]
+set file [open $handoff_dir/${top}_${grade}_$mode.sdc]
 set text [read $file]
 close $file
 regsub -all {\-reference_pin \[get_pins \{[^\}]*\}\] } $text {} text
@@ -108,4 +109,4 @@ foreach port [get_ports *] {
   incr count
 }
 close $file
-puts "port slack $mode $corner $side: $count ports in $table"
+puts "port slack $grade $mode $corner $side: $count ports in $table"

@@ -3,6 +3,11 @@ set handoff_dir $::env(HANDOFF_OUT)
 set corner $::env(HANDOFF_CORNER)
 set mode $::env(HANDOFF_MODE)
 set view "$mode $corner"
+if {$mode ne "supply"} {
+  set grade $::env(HANDOFF_GRADE)
+  set view "$grade $mode $corner"
+  set prefix ${top}_${grade}_$mode
+}
 set failures {}
 
 proc expect {condition message} {
@@ -106,18 +111,39 @@ expect {[llength $loaded] == 0 && $partial == 0} \
   "[llength $loaded] loaded drivers without parasitics, such as [lrange $loaded 0 2], and $partial with some loads missing"
 
 # constraints; the timer notes that the two clocks share no period, which is so
-quietly [list read_sdc $handoff_dir/${top}_$mode.sdc] {STA-1010}
+quietly [list read_sdc $handoff_dir/$prefix.sdc] {STA-1010}
+
+# the grade's period on clk_core in func mode and on every crossing and reset bound in both modes, so that no
+# grade takes the other's file
+set grade_period [expr {1000.0 / [string map {p .} $grade]}]
+set core_period [format %.2f [get_property [get_clocks clk_core] period]]
+set expected [expr {$mode eq "shift" ? 5000.0 : $grade_period}]
+expect {abs($core_period - $expected) < 0.01} "clk_core period $core_period ps in $prefix.sdc, not [format %.2f $expected]"
+set file [open $handoff_dir/$prefix.sdc]
+set lines [split [string map [list "\\\n" " "] [read $file]] "\n"]
+close $file
+set bounds {}
+foreach line [lsearch -all -inline -regexp $lines {^set_max_delay\s}] {
+  if {![regexp {\s([\d.]+)\s*$} $line -> bound]} {
+    lappend failures "max delay not understood: $line"
+    continue
+  }
+  lappend bounds [format %.2f $bound]
+  expect {abs($bound - $grade_period) < 0.01} "max delay $bound ps in $prefix.sdc, not [format %.2f $grade_period]"
+}
+expect {[llength $bounds] > 0} "$prefix.sdc bounds no crossing or reset"
+
 set setup [sta::format_time [sta::worst_slack_cmd max] 1]
 set setup_total [sta::format_time [sta::total_negative_slack_cmd max] 1]
 set hold [sta::format_time [sta::worst_slack_cmd min] 1]
 set hold_total [sta::format_time [sta::total_negative_slack_cmd min] 1]
 puts "readback timing $view: $top.v linked ($instances instances); ${top}_$corner.spef leaves [llength $loaded] loaded and\
-[expr {$unannotated - [llength $loaded]}] unloaded drivers bare and $partial in part; ${top}_$mode.sdc read;\
+[expr {$unannotated - [llength $loaded]}] unloaded drivers bare and $partial in part; $prefix.sdc read;\
+clk_core $core_period, max delays [join [lsort -unique $bounds] {, }];\
 setup WNS $setup TNS $setup_total, hold WNS $hold TNS $hold_total ps"
 
 # ports and arcs of a corner's model: {port direction} and {"to role" froms}
-proc model_views {mode corner} {
-  set library ${::top}_${mode}_$corner
+proc model_views {library} {
   quietly [list read_liberty $::handoff_dir/$library.lib]
   set model [get_lib_cells -quiet $library/$::top]
   if {$model eq ""} {
@@ -141,7 +167,7 @@ proc model_views {mode corner} {
 # the model: the netlist's ports, a check at each timed input and an arc to each timed output; the search for timed
 # ports is slow, so the typical and fast models are held to the slow one's arcs instead
 if {$mode in {func shift}} {
-  lassign [model_views $mode $corner] model_ports arcs
+  lassign [model_views ${prefix}_$corner] model_ports arcs
   foreach port [get_ports *] {
     set name [get_full_name $port]
     set direction [get_property $port direction]
@@ -174,8 +200,8 @@ if {$mode in {func shift}} {
       }
     }
   } else {
-    set held "arcs of ${top}_${mode}_ss.lib"
-    lassign [model_views $mode ss] slow_ports slow_arcs
+    set held "arcs of ${prefix}_ss.lib"
+    lassign [model_views ${prefix}_ss] slow_ports slow_arcs
     set checked [dict size $slow_arcs]
     dict for {key froms} $slow_arcs {
       if {![dict exists $arcs $key] || [lsort [dict get $arcs $key]] ne [lsort $froms]} {
@@ -197,7 +223,7 @@ if {$mode in {func shift}} {
     dict incr counts [lrange $key 1 end] [llength $froms]
   }
   set summary [lmap {role count} $counts {string cat "$count " [string map {{Reg Clk to Q} clock-to-output} $role]}]
-  puts "readback timing $view: ${top}_${mode}_$corner.lib cell $top, [dict size $model_ports] ports, arcs [join $summary {, }];\
+  puts "readback timing $view: ${prefix}_$corner.lib cell $top, [dict size $model_ports] ports, arcs [join $summary {, }];\
 held to $checked $held, [llength $missing] missing"
 }
 

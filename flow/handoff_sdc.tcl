@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 set final $::env(HANDOFF_FINAL)
 set handoff_dir $::env(HANDOFF_OUT)
+set grade $::env(HANDOFF_GRADE)
 set modes {func shift}
 set corner_libs [dict create ss $::env(HANDOFF_SLOW_LIBS) tt $::env(HANDOFF_TYPICAL_LIBS) ff $::env(HANDOFF_FAST_LIBS)]
 
@@ -26,8 +27,10 @@ foreach scene [sta::scenes] {
   read_spef -corner [$scene name] $handoff_dir/${top}_[lindex [split [$scene name] _] end].spef
 }
 
-# constraints as sign-off reads them, behind the tree; any warning but the note on several scenes stops the run
+# constraints as sign-off reads them, behind the tree and at the grade's clock; any warning but the note on several
+# scenes stops the run
 set ::clock_tree_built 1
+set ::core_grade [string map {p .} $grade]
 foreach mode $modes {
   set ::sdc_mode $mode
   sta::redirect_string_begin
@@ -47,7 +50,7 @@ foreach mode $modes {
 # the writer names each cell's library, which differs by corner, so the written file names the cell in any library
 # and each corner's session finds its own; the driving cell is found the same way
 foreach mode $modes {
-  set written $handoff_dir/work/${top}_$mode.sdc
+  set written $handoff_dir/work/${top}_${grade}_$mode.sdc
   write_sdc -mode $mode $written
   set file [open $written]
   set lines [split [read $file] "\n"]
@@ -63,8 +66,8 @@ foreach mode $modes {
     dict set seen $line 1
     lappend kept $line
   }
-  set file [open $handoff_dir/${top}_$mode.sdc w]
+  set file [open $handoff_dir/${top}_${grade}_$mode.sdc w]
   puts -nonewline $file [join $kept "\n"]
   close $file
-  puts "sdc: $mode written with [llength [lsearch -all $kept set_input_delay*]] input and [llength [lsearch -all $kept set_output_delay*]] output delays"
+  puts "sdc: $grade $mode written with [llength [lsearch -all $kept set_input_delay*]] input and [llength [lsearch -all $kept set_output_delay*]] output delays"
 }
