@@ -86,6 +86,9 @@ include releases.mk
 include checks/sensor_views.mk
 include checks/checks.mk
 
+# port cases beside the locked bench
+include tests/port_cases.mk
+
 # protocol models, outside CI
 ifneq ($(wildcard model/murphi/model.mk),)
 include model/murphi/model.mk
@@ -127,11 +130,13 @@ unit-bench:
 	@grep -E '^(edge [0-9]+:|PASS|FAIL) ' $(UNIT_BENCH_OUT)/run.log || true
 	@tail -n 1 $(UNIT_BENCH_OUT)/run.log | grep -q '^PASS '
 
-# the test command: the bench with coverage and mutants at 1.4 GHz, the bench at 1.2 GHz, and the unit bench
+# the test command: the bench with coverage and mutants at 1.4 GHz, the bench at 1.2 GHz, the unit bench and the
+# port cases
 test:
 	$(MAKE) bench GRADE=1.4 BENCH_CHECKS=lock,design,bench,coverage,mutants
 	$(MAKE) bench GRADE=1.2 BENCH_CHECKS=lock,design,bench
 	$(MAKE) unit-bench
+	$(MAKE) port-cases
 
 # equivalence of the placed netlist with the RTL
 PLACED_DEF = $(FLOW_OUT)/3_place.def

@@ -688,6 +688,18 @@ Lookup and lane on one bank
    its request and its result. A lookup whose result is sampled at or before
    the edge that transfers a command sees none of that command's writes.
 
+Lanes of one range
+   The sequencer gives a job to every lane of its range at the same edge j,
+   and only when each of them has room for it. A lane with no access of an
+   earlier job left to make reads its first entry of the range at edge j+2, or
+   at the first later edge at which no lookup needs its bank, and with 8 lanes
+   it reads its second bank one edge after its first. A lane that still has
+   earlier accesses to make can read later, because it makes one access per
+   edge and a write that is ready goes before a new read. The first entries of
+   a range are therefore read in one cycle when no lane has earlier accesses
+   left and no lookup needs any of their banks at j+2, and otherwise they can
+   be read in different cycles.
+
 Two commands on one entry or first-level index
    A command is held while an earlier command in flight covers one of its
    first-level indices. Two such commands take effect in command order, and
