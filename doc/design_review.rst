@@ -263,8 +263,11 @@ change to the interface specification and the test that covers it.
        overlapped access ends with error. This is release 1.0's behavior.
      - The text gives both outcomes for an access taken at A1 or A2. The RTL
        is unchanged.
-     - Text only. The unit bench puts a core reset at each edge of an
-       access; the ring side's outcome is not swept at the ports
+     - The unit bench puts a core reset at each edge of an access. The port
+       cases bench (``make port-cases``) sweeps the reset over 0 to 160 core
+       cycles from the access at two ring phases, reads and writes. In RTL
+       simulation every access taken at A1 or A2 ended with error, so the
+       done outcome is reached only through synchronizer timing
    * - E5
      - The same-cycle rules (an entry against the clearing write, a read
        against a new entry) are stated in core cycles that the ports cannot
@@ -272,7 +275,7 @@ change to the interface specification and the test that covers it.
      - The cycle rules stay and are tested at the register block's ports. At
        the chip's ports, an entry met while a clearing write is in progress
        may be lost or kept, and one met after done is kept.
-     - Unit bench (``make eco-unit-bench``), arrival offsets -3 to +2 around
+     - Unit bench (``make unit-bench``), arrival offsets -3 to +2 around
        the clearing write; bench run ``ecc``, 32 offsets at the ports
    * - E6
      - After a scan shift that leaves the valid bit high, the register must
@@ -280,4 +283,89 @@ change to the interface specification and the test that covers it.
      - None. The register group's clock gate opens during the core reset, so
        the reset clears it.
      - Gate-level bench runs from all ones and from random states;
-       ``make checks-eco`` (scan shift and four-state runs)
+       the scan shift and four-state runs on the ECO netlist of run 011
+
+Release 1.2: the 1.4 GHz grade
+------------------------------
+
+Before the layout of release 1.2, the requirements, the specification with its
+new section on speed grades, and the locked limits of the 1.4 GHz grade were read
+to break the plan. Every budget was recomputed, and the clock, reset, hold,
+power and copy rules were worked through at both grades. The budgets, the port
+delays against the limits, the crossing bounds, the tree's skew bound against
+35.7 ps, the scan shift time (3.71 us), the clear time and the update interval
+held. Each row gives the case, its severity, the change and what covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 34 30 22
+
+   * - Case
+     - Severity
+     - Finding
+     - Change
+     - Covered by
+   * - G1
+     - serious
+     - The text said that a copy's clock gate opens on a lookup read and that
+       the copy holds unless the lookup's word enters. Read so, a lane write
+       no longer updates a copy, and a flow that repeats one key keeps the
+       old next hop after an insert.
+     - The text was incomplete. The gate opens on a lookup read or on a lane
+       write to the copy's address, and the lane write still updates the copy.
+       The specification now says so. The RTL is unchanged.
+     - Bench runs ``single_flow`` and ``copies`` on RTL and both netlists
+       (gatesim), run 013
+   * - G2
+     - serious
+     - The shortest core reset (4 core edges, 2.86 ns at 1.4 GHz) is shorter
+       than a ring period, so the ring side's synchronizer of ``rst_core_n``
+       can miss it, and a pending access would wait for an acknowledge that
+       never comes.
+     - None needed in the design. The core side's ``ready`` falls with stage 3
+       of the reset and rises only after the request is seen low, and the ring
+       side ends a pending access with error when ``ready`` is low. The
+       specification's reset section states it for both grades.
+     - Unit bench, core reset at each edge of an access; port cases bench,
+       core reset swept across accesses
+   * - G3
+     - moderate
+     - Moving the spare stage t+7 cannot serve as a reserve. The return
+       through the band already needs it, and the bank read to the copies
+       sits at two boundaries that one register cannot both relieve.
+     - The reserve is withdrawn from the plan. The 1.4 GHz grade closed
+       without RTL retiming.
+     - Run 012 (three layouts), run 013 (sign-off at 1.4 GHz)
+   * - G4
+     - moderate
+     - The requirements give the port delays in ps at 1.2 GHz (375, 415 and
+       300 ps). The 1.4 GHz limits take them as shares of the period. If the
+       neighbour's output stayed at 415 ps, the lookup result would miss.
+     - None in the block. The shares are the 1.4 GHz grade's locked limits,
+       and the integration notes give each grade's budgets in ps, so the
+       neighbours are held to them.
+     - Sign-off of each grade with its own constraints, run 013
+   * - G5
+     - moderate
+     - The budget table left out the lookup input, the request to the banks,
+       the first-level select across the band, the output stage, the two
+       table macros and the ring node's core side.
+     - Every register group is timed by the layout's own reports. The run
+       record lists the groups with the least slack at each stage.
+     - Run 012, run 013
+   * - G6
+     - minor
+     - The RAMs' 50 ps of hold was budgeted without the 10% derate of a
+       typical-only view, which would make it 55 ps.
+     - The derate applies to the RAMs' delays, not to their checks. The hold
+       repair leaves more than 8 ps over the check at FF, which covers the
+       5 ps that a derated check would add.
+     - Hold at FF in sign-off, run 013
+   * - G7
+     - minor
+     - The IR estimate left out the SLVT leakage and the repair cells, and VSS
+       had about 0.3 points of margin. The power section did not say which
+       grade its macro powers belong to.
+     - The power section names both grades' macro powers. The drop is taken
+       from sign-off at 1.4 GHz, where it is largest.
+     - IR in sign-off at 1.4 GHz, run 013

@@ -11,7 +11,8 @@ The block is one flat level, ``hornet_lpm``, in ASAP7. It contains 16
 single-port banks of ``fakeram7_2048x39`` for the two table levels, two
 ``fakeram7_64x21`` macros for the free-block list and the block owners, and the
 thermal and droop sensor ``hornet_sensor`` as instance ``u_sensor``. The core
-clock ``clk_core`` runs at 1.2 GHz. The register ring runs on ``clk_ring`` at
+clock ``clk_core`` runs at 1.4 GHz, and the same layout is also signed off at
+1.2 GHz as a second speed grade. The register ring runs on ``clk_ring`` at
 200 MHz, asynchronous to the core clock. The ports, the command and completion
 words, the ring frames and the registers are specified in the HORNET-LPM
 interface.
@@ -79,7 +80,7 @@ The sign-off limits use these names:
    * - Top module
      - ``hornet_lpm``
    * - Clocks
-     - ``clk_core`` (1.2 GHz) and ``clk_ring`` (200 MHz)
+     - ``clk_core`` (1.4 GHz, and 1.2 GHz in the second grade) and ``clk_ring`` (200 MHz)
    * - Resets, active low
      - ``rst_core_n`` and ``rst_ring_n``
    * - Modes
@@ -611,7 +612,12 @@ stage 3 after E3, and the logic first runs at E4. The edges at which each port
 closes and opens are given in the HORNET-LPM interface, Reset timing.
 
 The shortest reset holds ``rst_core_n`` or ``rst_ring_n`` low across at least 4
-rising edges of its clock, with the clock running. Work in flight when the reset
+rising edges of its clock, with the clock running. A core reset that short
+(2.86 ns at 1.4 GHz, 3.33 ns at 1.2 GHz) can fall between two ring edges, so
+the ring side's synchronizer of ``rst_core_n`` may miss it. The core side's
+``ready`` then carries it: it falls with stage 3 and rises only after the
+request has been seen low, and the ring side ends a pending access with error
+while ``ready`` is low. Work in flight when the reset
 reaches stage 2 is lost. Commands get no completion, lookups get no response
 and frames are not forwarded. A core reset clears the table, the copies, the
 allocator and the core registers, and the clear then runs. The ring domain goes
@@ -625,8 +631,8 @@ Clear time
 ~~~~~~~~~~
 
 The clear writes 2,048 x 16 = 32,768 words with one write per lane per cycle.
-With 16 lanes this is 2,048 cycles (1.71 us at 1.2 GHz), and with 8 lanes 4,096
-cycles (3.41 us). Lookups take no bank cycle during the clear, so no traffic can
+With 16 lanes this is 2,048 cycles (1.46 us at 1.4 GHz, 1.71 us at 1.2 GHz), and
+with 8 lanes 4,096 cycles (2.93 us and 3.41 us). Lookups take no bank cycle during the clear, so no traffic can
 lengthen it.
 
 Update interval
@@ -913,7 +919,7 @@ to the two tables in the north strip. Its buffers are low-threshold, with a
 ring node and the sensor. Both trees are routed on M4 to M7.
 
 The port registers of ``lkp_`` and ``upd_`` must lie within 5% of the period
-(42 ps) of the mean arrival, so the tree is built with a skew bound of 30 ps,
+(35.7 ps at 1.4 GHz, 41.7 ps at 1.2 GHz) of the mean arrival, so the tree is built with a skew bound of 30 ps,
 which leaves a reserve for routing. The bound applies to the nominal arrival
 at the register sinks, that is the flops and the clock pins of the 18 RAMs.
 The RAM views carry no insertion delay of their own, so their clock pins are
@@ -923,10 +929,10 @@ sink of the tree.
 The crossings are the synchronizer of ``rst_core_n`` into the ring domain, the
 request and acknowledge synchronizers of the core access, and the held address,
 write data and read data of that access. Each is bounded in both directions
-with a maximum delay of 833 ps, one period of the faster clock, and each has its
-hold check cut. A held bus is used only two receiving periods after its request
-or acknowledge changes, so a bound of one receiving period (833 ps into the
-core, 5 ns into the ring) would be enough. The one shorter figure is used for
+with a maximum delay of one period of the faster clock (714.29 ps at 1.4 GHz,
+833.33 ps at 1.2 GHz), and each has its hold check cut. A held bus is used only two receiving periods after its request
+or acknowledge changes, so a bound of one receiving period (one core period into
+the core, 5 ns into the ring) would be enough. The one shorter figure is used for
 both directions and both modes, because these nets are short and it leaves the
 margin to the synchronizers at no cost.
 
@@ -1165,6 +1171,113 @@ stage's own figures.
      - 135
      - 200
 
+Speed grades
+------------
+
+One layout is signed off at two core clock grades. The 1.4 GHz grade (714.29 ps)
+is the faster bin of the chip, and the 1.2 GHz grade (833.33 ps) is the first
+one. Both grades share the corner (SS, 0.63 V, 100 C, 5% OCV, hold also at FF),
+the uncertainty (25 ps setup, 8 ps hold), the ring clock and the scan shift
+mode. The outline, ports, pins and pin order are those of release 1.1, so the
+block drops into the same slot. The lookup latency stays 9 core cycles, since
+the consuming stage's slot is counted in cycles. The core port delays are the
+same shares of the period in both grades: lookup 45% in and 49.8% out, updates
+36%. The constraints take the grade as ``core_grade``, and the layout is built
+and repaired at 1.4 GHz.
+
+Timing budget at 1.4 GHz
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A register-to-register path has 714.3 - 25 = 689.3 ps for the clock to output,
+logic, wire and setup, under a 5% late derate on cells and nets. The RAM's
+clock to output of 218 ps and its setup of 50 ps take the 10% derate of a
+typical-only view, so they cost 239.8 ps and 55.0 ps. A port path has the
+period less uncertainty and the port's delay. The table gives each path group
+of the layout its budget, the slack that release 1.1 had at 833 ps (final
+report of the flow), that slack less the 119 ps by which the period shrinks,
+and the levers that the group takes. A port path loses 119 ps less the part of
+the port's delay that shrinks with the period.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 22 12 12 30
+
+   * - Path group
+     - Budget at 714.3 ps
+     - Release 1.1 at 833 ps
+     - Same logic at 714 ps
+     - Levers
+   * - Sequencer, register to register
+     - 689.3 ps
+     - +40.2 ps
+     - -78.8 ps
+     - LVT and SLVT on the slot choice, sizing
+   * - ``upd_cmd_*`` to the sequencer
+     - 689.3 - 257.2 = 432.1 ps
+     - +156.4 ps
+     - +80.2 ps
+     - none needed
+   * - Registers to ``upd_cmd_ready``, ``upd_cpl_*``
+     - 432.1 ps
+     - +131.9 ps
+     - +55.7 ps
+     - none needed
+   * - Bank read to the lookup copies
+     - 689.3 - 239.8 = 449.5 ps
+     - +50.8 ps
+     - -68.2 ps
+     - SLVT in the correction, an early enable of the copies' clock gates
+   * - Registers to ``lkp_rsp_*``
+     - 689.3 - 355.8 = 333.5 ps
+     - +87.5 ps
+     - +27.7 ps
+     - output buffers near the west edge
+   * - Lane to bank
+     - 689.3 - 55.0 = 634.3 ps
+     - +63.1 ps
+     - -55.9 ps
+     - SLVT in the check-bit encoder, repeaters on the bank wires, no full-adder cells
+   * - Bank port to lane
+     - 689.3 ps
+     - +42.0 ps
+     - -77.0 ps
+     - SLVT, placement of the lane against the port in the bank pair's channel
+   * - Second-level return through the band
+     - 689.3 ps
+     - +91.9 ps
+     - -27.1 ps
+     - repeaters across the band, placement of the band's registers against the banks' data pins
+
+LVT cells have no limit. SLVT cells may make up at most 28% of the logic
+cells, and are given to synthesis and repair with the others. Useful skew is
+used only within the bounds of the clock tree check, and the tree keeps its
+30 ps skew bound, so that the port registers stay within 5% of the period
+(35.7 ps) of the mean arrival. The spare stage t+7 of the lookup is not a
+reserve for this grade, because the return through the band needs it where it
+stands, and no RTL retiming is planned.
+
+The copies of a bank port are loaded through clock gates whose clock arrives
+about 110 ps before their registers' (the gate sits above them in the tree).
+Their enable followed the word's check bits, so that path had 110 ps less than
+the copies' own data. The gate now opens on any lookup read and on a lane write
+to the copy's address. The registers take the lookup's word when it enters and
+the lane's data on a lane write, and hold otherwise, so the copies' contents
+are unchanged.
+
+Hold, power and the sensor at 1.4 GHz
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Hold is met at FF with 8 ps of uncertainty. SLVT cells shorten the early paths
+as well, so hold is repaired at both corners after the tree and at global
+route, with the RAMs' 50 ps of hold at their pins among the checks. Power grows
+with the clock, and the banks' 4.7 mW and the tables' 0.35 mW at 1.4 GHz are the
+macro powers of the IR analysis. Scaled from release 1.1 (VDD 1.90%, VSS 2.32%
+at 139 mW), the drop at 1.4 GHz is about 2.2% and 2.7%, without the extra
+leakage of SLVT cells, under the 3% limit with little margin. The grid is
+therefore kept as it is, and a miss would be met by more M8 and M9 straps
+between the bumps. The sensor, its keep-out and its ring-clock pins do not
+depend on the core grade.
+
 Power
 -----
 
@@ -1178,7 +1291,8 @@ sources of the IR analysis.
 ``VDD_SNS`` has a bump of its own on M9 above the sensor and separate straps
 down to the sensor's M7 pins. The sensor's ``VSS`` joins the core ground. The
 static drop is at most 3% on each rail, taking 4 mW for each
-``fakeram7_2048x39`` and 0.3 mW for each ``fakeram7_64x21``, and at most 1% on
+``fakeram7_2048x39`` and 0.3 mW for each ``fakeram7_64x21`` at 1.2 GHz (4.7 mW
+and 0.35 mW at 1.4 GHz), and at most 1% on
 ``VDD_SNS`` at the sensor pins. The RAM models have a typical view only, so
 every power and IR figure that rests on them is an estimate.
 
