@@ -948,6 +948,51 @@ the gates are open while the chains shift.
 Clock tree figures
 ~~~~~~~~~~~~~~~~~~
 
+The layout of release 1.2 (run 013, ``make check-clock-tree``) gives these
+insertion delays and skews. Its SLVT cells and its tree make ``clk_ring``
+about 40 ps shorter than in run 009, and the clock tree check's bounds are
+restated for it, 10% outside each figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 12 30 16
+
+   * - Clock
+     - Corner
+     - Sinks
+     - Insertion delay (ps)
+     - Skew (ps)
+   * - ``clk_core``
+     - SS
+     - 11,124
+     - 270.6 to 342.1
+     - 71.5
+   * - ``clk_core``
+     - TT
+     - 11,124
+     - 203.4 to 260.0
+     - 56.6
+   * - ``clk_core``
+     - FF
+     - 11,124
+     - 163.3 to 214.8
+     - 51.4
+   * - ``clk_ring``
+     - SS
+     - 145
+     - 213.3 to 253.1
+     - 39.8
+   * - ``clk_ring``
+     - TT
+     - 145
+     - 157.7 to 188.4
+     - 30.7
+   * - ``clk_ring``
+     - FF
+     - 145
+     - 126.7 to 152.1
+     - 25.4
+
 The figures below are from the routed layout of run 009 with extracted
 parasitics, in the ``func`` mode (``make check-clock-tree`` and ``make
 clock-spread``). Insertion delay and skew are those of the timer's clock
