@@ -64,6 +64,7 @@ endef
 
 handoff: $(handoff_views) $(handoff_reads)
 	@echo "handoff: $(words $(handoff_views)) views in $(HANDOFF_OUT), $(words $(handoff_reads)) read back"
+	python3 checks/abstract_outline.py $(handoff_lef)
 
 # copy of the final layout; the flow's own targets stay out of this, so that the hand-off never starts a layout run.
 # a rerun of the final stage with unchanged inputs rewrites the DEF but not the GDS, so the GDS is matched to the
