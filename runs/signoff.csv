@@ -3,20 +3,20 @@ hornet_lpm,bench_clear_cycles,2055
 hornet_lpm,bench_lookup_latency_cycles,9
 hornet_lpm,bench_update_interval_cycles,13.8
 hornet_lpm,bench_writer_lanes,16
-hornet_lpm,cell_area_um2,8709.77
+hornet_lpm,cell_area_um2,8952.79
 hornet_lpm,core_area_um2,121713
 hornet_lpm,die_area_um2,121713
 hornet_lpm,excepted_endpoints,152
 hornet_lpm,exceptions,8
-hornet_lpm,hold_slack_ns,0.012365
-hornet_lpm,max_delays_ns,0.833
+hornet_lpm,hold_slack_ns,0.011726
+hornet_lpm,max_delays_ns,0.83333
 hornet_lpm,period_ns,0.83333
-hornet_lpm,power_mw,139.135
-hornet_lpm,setup_slack_ns,0.049488
-hornet_lpm,synth_cells,46140
+hornet_lpm,power_mw,139.607
+hornet_lpm,setup_slack_ns,0.119547
+hornet_lpm,synth_cells,47524
 hornet_lpm,timed_endpoints,47194
 hornet_lpm,update_interval_lanes,220.8
-hornet_lpm,wire_length_um,544195
+hornet_lpm,wire_length_um,539320
 hornet_lpm_eco1,bench_clear_cycles,2055
 hornet_lpm_eco1,bench_lookup_latency_cycles,9
 hornet_lpm_eco1,bench_update_interval_cycles,13.8
@@ -35,3 +35,21 @@ hornet_lpm_eco1,synth_cells,46082
 hornet_lpm_eco1,timed_endpoints,47194
 hornet_lpm_eco1,update_interval_lanes,220.8
 hornet_lpm_eco1,wire_length_um,544198
+hornet_lpm_fast,bench_clear_cycles,2055
+hornet_lpm_fast,bench_lookup_latency_cycles,9
+hornet_lpm_fast,bench_update_interval_cycles,11.8
+hornet_lpm_fast,bench_writer_lanes,16
+hornet_lpm_fast,cell_area_um2,8952.79
+hornet_lpm_fast,core_area_um2,121713
+hornet_lpm_fast,die_area_um2,121713
+hornet_lpm_fast,excepted_endpoints,152
+hornet_lpm_fast,exceptions,8
+hornet_lpm_fast,hold_slack_ns,0.011726
+hornet_lpm_fast,max_delays_ns,0.71429
+hornet_lpm_fast,period_ns,0.71429
+hornet_lpm_fast,power_mw,163.056
+hornet_lpm_fast,setup_slack_ns,0.035568
+hornet_lpm_fast,synth_cells,47524
+hornet_lpm_fast,timed_endpoints,47194
+hornet_lpm_fast,update_interval_lanes,188.8
+hornet_lpm_fast,wire_length_um,539320
