@@ -59,20 +59,20 @@ Worst setup slack at SS by path group, from the stage reports (ps). Release 1.1 
 833.33 ps, and the next column is that slack less the 119 ps by which the period shrinks (less, for a port
 path, what its delay shrinks with the period).
 
-==================================================  ===========  =========  =========  =========  ==========  =========
-Path group                                          Release 1.1  Same logic Attempt 2  Attempt 3  Attempt 3   Attempt 3
-                                                    at 833 ps    at 714 ps  global rt  placed     global rt   final
-==================================================  ===========  =========  =========  =========  ==========  =========
-Sequencer, register to register                     +40.2        -78.8      +13.6      +40.6      +20.4       +39.2
-``upd_cmd_*`` to the sequencer                      +156.4       +80.2      +85.4      +75.3      +57.9       +67.0
-Registers to ``upd_cmd_ready``, ``upd_cpl_*``       +131.9       +55.7      +93.9      +71.9      +55.0       +90.8
-Bank read to the lookup copies                      +50.8        -68.2      -3.9       +34.9      +16.0       +38.5
-Registers to ``lkp_rsp_*``                          +87.5        +27.7      +58.4      +68.9      +49.7       +68.6
-Lane to bank                                        +63.1        -55.9      +2.0       +34.2      +19.4       +43.5
-Bank port to lane                                   +42.0        -77.0      +1.2       +51.9      +19.4       +39.0
-Second-level return through the band                +91.9        -27.1      +70.5      +78.4      +31.6       +88.8
-Whole design                                        +40.2        -78.8      -3.9       +24.6      +14.6       +38.5
-==================================================  ===========  =========  =========  =========  ==========  =========
+==================================================  ===========  ==========  =========  =========  ==========  =========
+Path group                                          Release 1.1  Same logic  Attempt 2  Attempt 3  Attempt 3   Attempt 3
+                                                    at 833 ps    at 714 ps   global rt  placed     global rt   final
+==================================================  ===========  ==========  =========  =========  ==========  =========
+Sequencer, register to register                     +40.2        -78.8       +13.6      +40.6      +20.4       +39.2
+``upd_cmd_*`` to the sequencer                      +156.4       +80.2       +85.4      +75.3      +57.9       +67.0
+Registers to ``upd_cmd_ready``, ``upd_cpl_*``       +131.9       +55.7       +93.9      +71.9      +55.0       +90.8
+Bank read to the lookup copies                      +50.8        -68.2       -3.9       +34.9      +16.0       +38.5
+Registers to ``lkp_rsp_*``                          +87.5        +27.7       +58.4      +68.9      +49.7       +68.6
+Lane to bank                                        +63.1        -55.9       +2.0       +34.2      +19.4       +43.5
+Bank port to lane                                   +42.0        -77.0       +1.2       +51.9      +19.4       +39.0
+Second-level return through the band                +91.9        -27.1       +70.5      +78.4      +31.6       +88.8
+Whole design                                        +40.2        -78.8       -3.9       +24.6      +14.6       +38.5
+==================================================  ===========  ==========  =========  =========  ==========  =========
 
 Attempt 3 became the release 1.2 flow, with the supply shapes ended inside the outline (commit ed484ed), and was
 run again in the project's build folder as run 013. No RTL retiming was needed, and no group relied on useful

@@ -30,17 +30,17 @@ Final DEF SHA-256 cabc99d6... The flow's own final report read +33.3 ps setup at
     figures: update_interval_lanes=188.8 power_mw=163.06 period_ns=0.71429 setup_slack_ns=0.035568
              hold_slack_ns=0.011726 max_delays_ns=0.71429 synth_cells=47524 cell_area_um2=8952.8
 
-==========================  ===========================================  ============================
-Figure                      1.4 GHz                                      1.2 GHz
-==========================  ===========================================  ============================
-Setup, func, SS / TT / FF   +35.6 / +144.3 / +192.0 ps                   +119.5 / +203.9 / +251.5 ps
-Setup, shift, SS            +293.1 ps                                    +412.1 ps
-Hold, func and shift, FF    +11.7 ps (SS +27.0, TT +18.3)                 +11.7 ps (SS +27.0, TT +18.3)
-Port registers from mean    13.8 ps                                      13.8 ps
-IR drop VDD / VSS / VDD_SNS 2.21% / 2.70% / 0.07%                        1.90% / 2.32% / 0.07%
-Power at TT                 163.1 mW (macros 146.4, leakage 2.7)         139.6 mW (macros 125.3, leakage 2.7)
-Update interval x lanes     188.8 (11.8 x 16)                            220.8 (13.8 x 16)
-==========================  ===========================================  ============================
+============================  ============================================  ============================================
+Figure                        1.4 GHz                                       1.2 GHz
+============================  ============================================  ============================================
+Setup, func, SS / TT / FF     +35.6 / +144.3 / +192.0 ps                    +119.5 / +203.9 / +251.5 ps
+Setup, shift, SS              +293.1 ps                                     +412.1 ps
+Hold, func and shift, FF      +11.7 ps (SS +27.0, TT +18.3)                 +11.7 ps (SS +27.0, TT +18.3)
+Port registers from mean      13.8 ps                                       13.8 ps
+IR drop VDD, VSS, VDD_SNS     2.21% / 2.70% / 0.07%                         1.90% / 2.32% / 0.07%
+Power at TT                   163.1 mW (macros 146.4, leakage 2.7)          139.6 mW (macros 125.3, leakage 2.7)
+Update interval x lanes       188.8 (11.8 x 16)                             220.8 (13.8 x 16)
+============================  ============================================  ============================================
 
 Cells by threshold in the final DEF (``make check-threshold``): RVT 36,652, LVT 10,165, SLVT 12,187, which is
 20.7% of the 59,004 logic cells. Utilization 52.47% final. The frozen check found 0 changes in ports, pins, pin
