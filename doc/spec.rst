@@ -948,61 +948,17 @@ the gates are open while the chains shift.
 Clock tree figures
 ~~~~~~~~~~~~~~~~~~
 
-The layout of release 1.2 (run 013, ``make check-clock-tree``) gives these
-insertion delays and skews. Its SLVT cells and its tree make ``clk_ring``
-about 40 ps shorter than in run 009, and the clock tree check's bounds are
-restated for it, 10% outside each figure.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 16 12 12 30 16
-
-   * - Clock
-     - Corner
-     - Sinks
-     - Insertion delay (ps)
-     - Skew (ps)
-   * - ``clk_core``
-     - SS
-     - 11,124
-     - 270.6 to 342.1
-     - 71.5
-   * - ``clk_core``
-     - TT
-     - 11,124
-     - 203.4 to 260.0
-     - 56.6
-   * - ``clk_core``
-     - FF
-     - 11,124
-     - 163.3 to 214.8
-     - 51.4
-   * - ``clk_ring``
-     - SS
-     - 145
-     - 213.3 to 253.1
-     - 39.8
-   * - ``clk_ring``
-     - TT
-     - 145
-     - 157.7 to 188.4
-     - 30.7
-   * - ``clk_ring``
-     - FF
-     - 145
-     - 126.7 to 152.1
-     - 25.4
-
-The figures below are from the routed layout of run 009 with extracted
-parasitics, in the ``func`` mode (``make check-clock-tree`` and ``make
-clock-spread``). Insertion delay and skew are those of the timer's clock
-latency report, which the clock tree check bounds (``make check-clock-tree``).
-They pair the earliest early arrival with the latest late arrival over all
-register sinks. Both include the 5% derates, and the late arrival also takes
-the high end of each cell's input capacitance range where the early one takes
-the low end. The report takes no credit for the part of the two clock paths
-that is common, which the timing checks do take. The nominal arrival is timed
-without derates on the early side, and its spread is the tree's own balance.
+The figures below are from the routed layout of release 1.2 with extracted
+parasitics, in the ``func`` mode (run 014, ``make check-clock-tree`` and
+``make clock-spread``). Insertion delay and skew are those of the timer's clock
+latency report, which the clock tree check bounds. They pair the earliest
+early arrival with the latest late arrival over all register sinks. Both
+include the 5% derates, and the late arrival also takes the high end of each
+cell's input capacitance range where the early one takes the low end. The
+report takes no credit for the part of the two clock paths that is common,
+which the timing checks do take. The nominal arrival is timed without derates
+on the early side, and its spread is the tree's own balance. The tree does not
+depend on the grade, so these figures serve both.
 
 .. list-table::
    :header-rows: 1
@@ -1018,45 +974,45 @@ without derates on the early side, and its spread is the tree's own balance.
    * - ``clk_core``
      - SS
      - 11,124
-     - 290.5 to 365.2
-     - 74.6
-     - 305.8 to 328.9
-     - 23.1
+     - 270.6 to 342.1
+     - 71.5
+     - 284.9 to 307.1
+     - 22.2
    * - ``clk_core``
      - TT
      - 11,124
-     - 220.6 to 275.8
-     - 55.2
-     - 232.2 to 251.0
-     - 18.7
+     - 203.4 to 260.0
+     - 56.6
+     - 214.1 to 233.5
+     - 19.4
    * - ``clk_core``
      - FF
      - 11,124
-     - 180.9 to 228.1
-     - 47.2
-     - 190.5 to 208.3
-     - 17.9
+     - 163.3 to 214.8
+     - 51.4
+     - 171.9 to 193.7
+     - 21.8
    * - ``clk_ring``
      - SS
      - 145
-     - 256.4 to 303.5
-     - 47.2
-     - 269.8 to 275.7
-     - 5.8
+     - 213.3 to 253.1
+     - 39.8
+     - 224.6 to 231.1
+     - 6.6
    * - ``clk_ring``
      - TT
      - 145
-     - 189.4 to 222.9
-     - 33.4
-     - 199.4 to 206.0
-     - 6.7
+     - 157.7 to 188.4
+     - 30.7
+     - 166.0 to 173.1
+     - 7.1
    * - ``clk_ring``
      - FF
      - 145
-     - 151.5 to 178.5
-     - 27.0
-     - 159.4 to 165.5
-     - 6.1
+     - 126.7 to 152.1
+     - 25.4
+     - 133.4 to 140.4
+     - 7.0
 
 The skew of the latency report splits into three parts. The first is the
 difference between the nominal arrivals of the two sinks that set it. The
@@ -1075,32 +1031,45 @@ derates on both.
      - Derates (ps)
    * - ``clk_core``
      - SS
-     - 74.6
-     - 20.8
-     - 21.1
-     - 32.7
+     - 71.5
+     - 17.6
+     - 23.4
+     - 30.5
+   * - ``clk_core``
+     - TT
+     - 56.6
+     - 19.4
+     - 14.1
+     - 23.1
    * - ``clk_core``
      - FF
-     - 47.2
-     - 17.9
-     - 8.9
-     - 20.4
+     - 51.4
+     - 21.8
+     - 10.8
+     - 18.8
    * - ``clk_ring``
      - SS
-     - 47.2
-     - 4.2
-     - 15.1
-     - 27.9
+     - 39.8
+     - 2.8
+     - 13.7
+     - 23.3
+   * - ``clk_ring``
+     - TT
+     - 30.7
+     - 7.1
+     - 6.3
+     - 17.3
    * - ``clk_ring``
      - FF
-     - 27.0
-     - 6.1
+     - 25.4
+     - 7.0
      - 4.5
-     - 16.5
+     - 13.9
 
 The nominal arrival of ``clk_core`` by class of sink is given below. The
-south strip holds no flops of either clock, and the first channel of the
-first-level row holds none of ``clk_core``.
+south strip holds no flops of either clock. Of the channels, only the two
+middle ones of the first-level row and the last three of the second-level row
+hold flops of ``clk_core``.
 
 .. list-table::
    :header-rows: 1
@@ -1111,70 +1080,76 @@ first-level row holds none of ``clk_core``.
      - SS (ps)
      - FF (ps)
    * - Flops in the band
-     - 8,761
-     - 313.2 to 328.9
-     - 191.0 to 208.3
+     - 8,872
+     - 287.7 to 307.1
+     - 171.9 to 190.4
    * - Flops in the first-level channels
-     - 1,399
-     - 315.3 to 328.6
-     - 193.4 to 206.9
+     - 1,392
+     - 290.5 to 305.7
+     - 176.9 to 193.7
    * - Flops in the second-level channels
-     - 942
-     - 314.9 to 323.7
-     - 192.5 to 204.2
+     - 838
+     - 288.9 to 297.7
+     - 173.6 to 184.7
    * - Flops in the north strip
      - 4
-     - 305.8 to 306.4
-     - 190.5 to 190.8
+     - 284.9 to 285.1
+     - 184.2 to 184.3
    * - First-level bank clock pins
      - 8
-     - 312.4 to 320.2
-     - 193.4 to 199.1
+     - 290.8 to 297.6
+     - 186.4 to 192.2
    * - Second-level bank clock pins
      - 8
-     - 317.0 to 323.9
-     - 199.3 to 204.5
+     - 287.5 to 291.6
+     - 182.3 to 188.1
    * - Table RAM clock pins
      - 2
-     - 320.1 to 320.2
-     - 199.0 to 199.0
+     - 290.3 to 290.7
+     - 187.5 to 187.8
    * - Clock gate clock pins (not sinks)
      - 152
-     - 222.1 to 260.9
-     - 141.3 to 167.2
+     - 159.8 to 238.4
+     - 103.1 to 154.3
 
-The earliest sinks at every corner are the four registers of
-``upd_cpl_data[3:0]``, which are placed in the north strip, by the north edge
-that holds their pins. They arrive 15 ps before the mean at SS and 10 ps
-before it at FF. The latest at SS are registers of the gated last-read copies
-of banks 4 and 6, and at FF registers of lane 6, all in the band or a
-first-level channel. Distance from the root adds little, because the flops of
-every channel lie within the band's range. The bank and table clock pins lie
-inside the flops' range, so the RAMs add no spread of their own. Of the 11,106
-flops, 6,453 are behind one of the 152 clock gates of ``clk_core``. In each
-region their range overlaps that of the ungated flops, and the ends of the two
-ranges differ by at most 6.2 ps, so the gated branches are balanced with the
-rest. The gates' own clock pins arrive before every register sink and are
-outside the latency report. All 144 flops of ``clk_ring`` are in the band,
-with the sensor's clock pin at 272.5 ps at SS, inside their range.
+The earliest sinks at SS are the four registers of ``upd_cpl_data[3:0]``,
+which are placed in the north strip, by the north edge that holds their pins.
+They arrive 9.9 ps before the mean. At FF the earliest are registers of lane
+9's queue in the band, 10.2 ps before the mean, and the four completion
+registers arrive 2.1 ps after it. The latest at SS are gated registers of the
+sequencer's second bus in the band, and at FF ungated request registers of
+lane 4 and of bank 5's port in a first-level channel. Distance from the root
+adds little, because the flops of every channel lie within the band's range.
+The bank and table clock pins lie inside the flops' range, so the RAMs add no
+spread of their own. Of the 11,106 flops, 6,453 are behind one of the 152
+clock gates of ``clk_core``. In each region their range overlaps that of the
+ungated flops, and the ends of the two ranges differ by at most 6.0 ps at any
+corner, so the gated branches are balanced with the rest. The gates' own clock
+pins arrive before every register sink and are outside the latency report. All
+144 flops of ``clk_ring`` are in the band, with the sensor's clock pin at 228.4
+ps at SS, inside their range.
 
 The routed tree keeps the 30 ps bound on its nominal arrivals at every corner.
-Over all sinks of ``clk_core`` the spread is 23.1 ps at SS, and within one
-class of flops it is at most 15.7 ps. Timed with the high end of the
-capacitance ranges, the spread at SS is 31.0 ps, 1.0 ps over the bound. The
-four completion registers in the north strip set this, and without them it is
-25.7 ps. At the clock tree stage, before routing, the tree's own skew was 14.5
-ps on estimated parasitics.
+Over all sinks of ``clk_core`` the spread is 22.2 ps at SS, and within one
+class of flops it is at most 19.4 ps. Timed with the high end of the
+capacitance ranges, the spread at SS is 29.6 ps. The four completion
+registers in the north strip set its low end, and without them it is 23.9 ps.
+At the clock tree stage, before routing, the tree builder gave the tree's own
+skew as 13.0 ps on estimated parasitics (run 014, log of the stage).
 
 The clock tree check fails when a clock's skew or insertion delay leaves the
 bounds below. Each bound is the measured figure with a margin of 10%,
 rounded outward to 5 ps. The bounds hold the tree to its measured figures and
 catch a tree whose delay or balance has grown by more than a tenth. They are
 not timing limits, which the setup, hold and port-register checks set. The
-check also runs at the clock tree stage, on parasitics estimated from
-placement, which give the tree far more delay (``clk_core`` 403.3 to 552.7 ps
-at SS, skew 149.4 ps). There it holds the tree to the same margin over that
-stage's own figures.
+check also runs at the clock tree stage (``make check-clock-tree-cts``), on
+parasitics estimated from placement, which give the tree far more delay
+(``clk_core`` 355.6 to 513.2 ps at SS, skew 157.6 ps, run 014). There it
+holds the tree to the same margin over that stage's own figures. The routed bounds were restated for release 1.2, whose
+``clk_ring`` tree is about 40 ps shorter than release 1.1's and fell below
+that release's lower bound of 230 ps at SS. The bounds of the clock tree stage
+were restated as well, because the stage's check failed against release 1.1's
+(``clk_core`` insertion 355.6 ps under 360 ps at SS).
 
 .. list-table::
    :header-rows: 1
@@ -1187,34 +1162,34 @@ stage's own figures.
      - Insertion at most (ps)
    * - ``clk_core``
      - SS
-     - 85
-     - 260
-     - 405
+     - 80
+     - 240
+     - 380
    * - ``clk_core``
      - TT
      - 65
-     - 195
-     - 305
+     - 180
+     - 290
    * - ``clk_core``
      - FF
-     - 55
-     - 160
-     - 255
+     - 60
+     - 145
+     - 240
    * - ``clk_ring``
      - SS
-     - 55
-     - 230
-     - 335
+     - 45
+     - 190
+     - 280
    * - ``clk_ring``
      - TT
-     - 40
-     - 170
-     - 250
+     - 35
+     - 140
+     - 210
    * - ``clk_ring``
      - FF
      - 30
-     - 135
-     - 200
+     - 110
+     - 170
 
 Speed grades
 ------------
