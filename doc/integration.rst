@@ -11,18 +11,28 @@ One layout serves two speed grades of ``clk_core``, 1.4 GHz and 1.2 GHz, and
 only the constraints and the timing models differ between them (see Speed
 grades).
 
-The figures in this manual come from run 009, the ``make signoff`` run of
-commit b7c4bc5 from a clean checkout. They are read from its routed database,
-from the whole sign-off run on that database and from the project's own checks
-on it. Run 010 (release 1.0.1, commit 7e67025) rebuilt the same layout, whose
-final DEF has the same SHA-256, and gave the same sign-off figures. The figures
-of the abstract's mesh and of the timing models come from its hand-off.
-Release 1.1 (run 011) is an ECO on that database: two cells beside the
-``DBE_INDEX`` clock gate, four nets routed again and the M9 supply straps
-trimmed to the outline. Its hand-off views are built the same way, with
-``make handoff-eco`` into ``build/eco/handoff/``. Its figures are those below,
-except the few that Sign-off status gives for release 1.1. Every timing,
-power and drop figure was measured at the 1.2 GHz grade.
+The figures in this manual describe release 1.2, the layout that run 013
+built at commit 06523c1 (final DEF SHA-256 cabc99d6...). They are read from
+its routed database, from the whole sign-off runs on that database at 1.4 GHz
+and at 1.2 GHz, from the project's own checks after each of them and from its
+hand-off. Where a figure depends on the grade, both are given. The clock
+trees, hold slacks, ring, scan and sensor timing, scan chains and supply mesh
+are the same at both grades.
+
+Release 1.2 is a new layout. Its cells were placed again, with super-low
+threshold (SLVT) cells beside the regular and low threshold ones, its clock
+trees were built again, and every supply shape now ends inside the outline.
+The outline, the macro placement, the ports, the pins and their order are
+those of release 1.1. The sign-off run at 1.4 GHz holds the ports, pins, pin
+order and outline to release 1.1, and each of these figures below, the macro
+placement included, was also checked in the final DEF of release 1.2.
+
+Releases 1.0 and 1.0.1 (runs 009 and 010) were an earlier layout, signed off
+at the 1.2 GHz grade only. Release 1.1 (run 011) was an ECO on that layout,
+which added two cells beside the ``DBE_INDEX`` clock gate, routed four nets
+again and trimmed the M9 supply straps to the outline. Their figures are
+those of their own runs and do not describe release 1.2.
+
 The corners are SS (0.63 V, 100 C), TT (0.7 V, 25 C) and FF (0.77 V, 0 C).
 The behaviour at the ports is specified in the HORNET-LPM interface and the
 design behind it in the HORNET-LPM specification.
@@ -112,7 +122,8 @@ Outline
 The block is a rectangle of 268.326 x 453.6 um (121,712.7 um2, height over
 width 1.69) with its origin at the lower-left corner. The core is the whole
 die, with 1,680 rows of 0.27 um and 4,969 sites of 0.054 um, so that the banks
-can sit flush with the west edge (run 009).
+can sit flush with the west edge (run 013, checked in the final DEF and
+unchanged from release 1.1).
 
 .. list-table::
    :header-rows: 1
@@ -159,7 +170,8 @@ Floorplan
 ~~~~~~~~~
 
 The block is built in five horizontal regions, with the sensor in the second
-channel of the second-level row (run 009, placed macros of the final DEF).
+channel of the second-level row (run 013, placed macros of the final DEF).
+Every macro has the position and orientation that it had in release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -223,7 +235,8 @@ Pins
 ----
 
 Every signal pin is a shape 0.084 um deep and 0.024 um wide on the die edge,
-on M4 on the west edge and on M5 on the north and south edges (run 009). The
+on M4 on the west edge and on M5 on the north and south edges (run 013,
+checked in the final DEF, where every signal pin is as in release 1.1). The
 east edge has no pins. ``doc/pins.csv`` gives the coordinates of each pin, in
 the same order as this table.
 
@@ -300,13 +313,16 @@ between them is inside the block.
 
 The insertion delay below runs from the clock pin to the clock pins of the
 registers and RAMs, with parasitics extracted from the routed layout
-(run 009, own clock tree check). The skew is over all sinks of the clock,
-the RAM clock pins included, and the tree cells are the buffers, inverters
-and clock gates of the tree. The skew pairs the earliest early arrival with
-the latest late arrival, both derated, so it is not the tree's balance. Without
-derates the sinks of ``clk_core`` arrive within 23.1 ps at SS and those of
-``clk_ring`` within 5.8 ps. The specification gives the split by sink class
-and the bounds that the clock tree check holds (HORNET-LPM specification,
+(run 013, own clock tree check, the same at both grades). The skew is over
+all sinks of the clock, the RAM clock pins included, and the tree cells are
+the buffers, inverters and clock gates of the tree. The skew pairs the
+earliest early arrival with the latest late arrival, both derated, so it is
+not the tree's balance. Without derates the sinks of ``clk_core`` arrive
+within 22.2 ps at SS and those of ``clk_ring`` within 6.6 ps (run 014 on the same
+layout, ``make clock-spread``). The ring tree's insertion delay at SS starts
+at 213.3 ps, about 43 ps below the earlier layout's 256.4 ps (run 009), so the
+clock tree check's bounds were restated for this layout. The specification
+gives these figures and how the check bounds them (HORNET-LPM specification,
 Clocking and test).
 
 .. list-table::
@@ -322,45 +338,46 @@ Clocking and test).
    * - ``clk_core``
      - SS
      - 11,124
-     - 290.5 to 365.2
-     - 74.6
-     - 933
+     - 270.6 to 342.1
+     - 71.5
+     - 1,233
    * - ``clk_core``
      - TT
      - 11,124
-     - 220.6 to 275.8
-     - 55.2
-     - 933
+     - 203.4 to 260.0
+     - 56.6
+     - 1,233
    * - ``clk_core``
      - FF
      - 11,124
-     - 180.9 to 228.1
-     - 47.2
-     - 933
+     - 163.3 to 214.8
+     - 51.4
+     - 1,233
    * - ``clk_ring``
      - SS
      - 145
-     - 256.4 to 303.5
-     - 47.2
-     - 64
+     - 213.3 to 253.1
+     - 39.8
+     - 35
    * - ``clk_ring``
      - TT
      - 145
-     - 189.4 to 222.9
-     - 33.4
-     - 64
+     - 157.7 to 188.4
+     - 30.7
+     - 35
    * - ``clk_ring``
      - FF
      - 145
-     - 151.5 to 178.5
-     - 27.0
-     - 64
+     - 126.7 to 152.1
+     - 25.4
+     - 35
 
 The port budgets count from the mean clock arrival at the block's registers,
 which the sign-off timing takes as the latency of the register nearest to the
-mean (run 009). A neighbour's registers meet the budgets when the chip's tree
-clocks them at the same time, so the chip balances each clock pin of the block
-as a sink with this insertion delay.
+mean (run 013, the same in the sign-off runs of both grades). A neighbour's
+registers meet the budgets when the chip's tree clocks them at the same time,
+so the chip balances each clock pin of the block as a sink with this
+insertion delay.
 
 .. list-table::
    :header-rows: 1
@@ -371,13 +388,13 @@ as a sink with this insertion delay.
      - TT (ps)
      - FF (ps)
    * - ``clk_core``
-     - 330.1
-     - 250.0
-     - 205.0
+     - 304.7
+     - 229.3
+     - 187.1
    * - ``clk_ring``
-     - 279.1
-     - 206.7
-     - 165.3
+     - 233.5
+     - 173.7
+     - 140.1
 
 Resets
 ------
@@ -430,10 +447,9 @@ kit and the outputs carry 10 fF. The setup uncertainty is 25 ps and the hold
 uncertainty 8 ps, with a derate of 5% on cells and nets (10% on the RAM and
 sensor cells). The port registers of ``lkp_`` and ``upd_`` must lie within 5%
 of the grade's period (35.7 ps at 1.4 GHz, 41.7 ps at 1.2 GHz) of the mean
-arrival. The sign-off run's clocks check
-found the 156 port registers of ``clk_core`` within 18.5 ps of it at SS,
-13.8 ps at TT and 11.5 ps at FF, and the 44 of ``clk_ring`` within 2.6 ps
-(run 009).
+arrival. The sign-off runs' clocks check found the 156 port registers of
+``clk_core`` within 13.8 ps of it at SS, 8.6 ps at TT and 9.1 ps at FF, and
+the 45 of ``clk_ring`` within 2.7 ps, at both grades (run 013).
 
 The lookup budgets are 45% of the grade's period for the inputs and 49.8% for
 the outputs, and the update budgets are 36% each way, rounded up to 0.1 ps.
@@ -490,82 +506,113 @@ sign-off. The shift-mode timing models carry its checks (see Timing models). The
 The constraints of the layout flow give its paths six core periods.
 
 The routed slacks below, in ps, are the worst at each corner over the endpoints
-whose worst path starts or ends at a port of the group (run 009, sign-off
-timing with extracted parasitics, func mode, shift mode for the scan ports).
-They are slacks of the 1.2 GHz grade, whose constraints in run 009 bounded the
-resets at 833 ps.
+whose worst path starts or ends at a port of the group (run 013, sign-off
+timing of each grade with extracted parasitics, func mode, shift mode for the
+scan ports). The setup slacks of the lookup, update and reset ports depend on
+the grade, and each grade's constraints bound the resets at one core period.
+The other setup slacks and every hold slack are the same at both grades.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 13 13 13 13 13 13
+   :widths: 19 9 9 9 9 9 9 9 9 9
 
    * - Ports
-     - Setup SS
-     - Setup TT
-     - Setup FF
+     - Setup SS 1.4 GHz
+     - Setup TT 1.4 GHz
+     - Setup FF 1.4 GHz
+     - Setup SS 1.2 GHz
+     - Setup TT 1.2 GHz
+     - Setup FF 1.2 GHz
      - Hold SS
      - Hold TT
      - Hold FF
    * - Lookup inputs
-     - 157.5
-     - 242.7
-     - 290.4
-     - 82.2
-     - 46.9
-     - 27.6
+     - 76.1
+     - 162.5
+     - 208.1
+     - 141.7
+     - 228.0
+     - 273.6
+     - 31.5
+     - 18.6
+     - 14.4
    * - Lookup outputs
-     - 127.0
-     - 199.8
-     - 240.5
-     - 144.3
-     - 101.4
-     - 74.0
+     - 99.2
+     - 160.5
+     - 194.3
+     - 159.0
+     - 220.3
+     - 254.2
+     - 142.2
+     - 95.7
+     - 68.7
    * - Update inputs
-     - 147.6
-     - 250.6
-     - 310.2
-     - 50.8
-     - 38.8
-     - 28.0
+     - 47.5
+     - 160.1
+     - 225.8
+     - 123.8
+     - 236.3
+     - 302.1
+     - 40.1
+     - 28.1
+     - 18.5
    * - Update outputs
-     - 167.4
-     - 260.0
-     - 313.1
-     - 113.2
-     - 73.5
-     - 48.7
+     - 117.9
+     - 203.0
+     - 246.5
+     - 194.1
+     - 279.2
+     - 322.8
+     - 106.8
+     - 74.1
+     - 55.3
    * - Ring inputs
-     - 1,911.9
-     - 2,097.9
-     - 2,200.8
-     - 77.5
-     - 53.9
-     - 38.0
+     - 1,899.0
+     - 2,088.0
+     - 2,193.8
+     - 1,899.0
+     - 2,088.0
+     - 2,193.8
+     - 86.6
+     - 57.9
+     - 40.2
    * - Ring outputs
-     - 1,933.3
-     - 2,110.5
-     - 2,209.0
-     - 264.1
-     - 181.3
-     - 129.7
+     - 1,908.2
+     - 2,090.1
+     - 2,192.0
+     - 1,908.2
+     - 2,090.1
+     - 2,192.0
+     - 240.6
+     - 164.1
+     - 117.4
    * - Scan inputs (shift)
-     - 2,188.1
-     - 2,279.7
-     - 2,332.1
-     - 55.1
-     - 33.1
-     - 20.9
+     - 2,202.9
+     - 2,287.2
+     - 2,334.9
+     - 2,202.9
+     - 2,287.2
+     - 2,334.9
+     - 40.3
+     - 29.2
+     - 19.0
    * - Scan outputs (shift)
-     - 2,171.8
-     - 2,262.6
-     - 2,314.1
-     - 157.8
-     - 111.8
-     - 82.2
-   * - Resets (833 ps bound)
-     - 363.7
-     - 491.3
-     - 563.2
+     - 2,192.9
+     - 2,276.2
+     - 2,325.9
+     - 2,192.9
+     - 2,276.2
+     - 2,325.9
+     - 141.6
+     - 98.1
+     - 73.0
+   * - Resets (one core period)
+     - 293.1
+     - 404.6
+     - 466.1
+     - 412.1
+     - 523.7
+     - 585.2
      -
      -
      -
@@ -574,7 +621,8 @@ A neighbour sees each output change no earlier than the hold uncertainty plus
 the hold slack, and no later than the period less the setup uncertainty, the
 output delay and the setup slack, both counted from the mean clock arrival.
 An input may arrive as late as its budget plus the setup slack, and change as
-early as the hold slack before the mean arrival.
+early as the hold slack before the mean arrival. The output times below
+depend on the layout only, so they are the same at both grades (run 013).
 
 .. list-table::
    :header-rows: 1
@@ -585,17 +633,17 @@ early as the hold slack before the mean arrival.
      - TT (ps)
      - FF (ps)
    * - Lookup outputs
-     - 152.3 to 266.3
-     - 109.4 to 193.5
-     - 82.0 to 152.8
+     - 150.2 to 234.3
+     - 103.7 to 173.0
+     - 76.7 to 139.1
    * - Update outputs
-     - 121.2 to 340.9
-     - 81.5 to 248.3
-     - 56.7 to 195.2
+     - 114.8 to 314.2
+     - 82.1 to 229.1
+     - 63.3 to 185.5
    * - Ring outputs
-     - 272.1 to 541.7
-     - 189.3 to 364.5
-     - 137.7 to 266.0
+     - 248.6 to 566.8
+     - 172.1 to 384.9
+     - 125.4 to 283.0
 
 Timing models
 -------------
@@ -629,8 +677,8 @@ difference is added to the model's check or clock-to-output delay at that pin,
 so the released models are not optimistic against the block under these
 constraints, and the comparison fails on any model that is more than 1 ps
 optimistic at a port. Each grade's models are compared under that grade's
-constraints. The largest margins have these causes (run 010, 1.2 GHz grade
-with the reset and crossing bounds at 833 ps):
+constraints. The largest margins have these causes (run 013), and each is
+the same at both grades to within 0.01 ps.
 
 .. list-table::
    :header-rows: 1
@@ -642,31 +690,32 @@ with the reset and crossing bounds at 833 ps):
    * - The reset bound of one core period ignores clock latency, while the
        model counts its setup from the clock pin
      - ``rst_core_n``, ``rst_ring_n``
-     - 241.6, 181.7, 146.6
+     - 202.6, 153.6, 125.6
    * - The crossing bound from ``clk_core`` to ``clk_ring`` ignores clock
        latency, in shift mode only
      - ``scan_en``
-     - 184.0, 142.2, 120.9
+     - 204.7, 154.1, 122.6
    * - The driving ``BUFx4`` sees the pin's whole capacitance (up to 12 fF)
        in the model, but the shielded wire in the block, so the model's
        input arrives late
      - ``upd_cmd_data``, ``scan_in`` (hold)
-     - 3.9, 3.7, 3.5
-   * - The same on the clock pin of ``clk_ring`` (10.7 fF), so the model's
+     - 4.0, 3.6, 2.9
+   * - The same on the clock pin of ``clk_ring`` (9.0 fF at SS), so the model's
        ring clock arrives late
      - ``ring_out_*``, ``scan_out[15]`` (hold), ``ring_in_*`` (setup)
-     - 1.5, 1.3, 1.4
+     - 1.2, 1.1, 1.1
 
-The margins hold for the constraints' ``BUFx4`` driver. With a ``BUFx16f`` in
-its place, the func model at SS is at most 0.2 ps optimistic. With a
-``BUFx2`` it is 6.2 ps optimistic at the setup of ``rst_ring_n`` and 0.6 ps
-at the hold of ``upd_cmd_data`` (run 010's views, the comparison run again
-with the driver changed). A chip that drives these pins with cells weaker
-than ``BUFx4`` must add that margin itself. A margin is added
-to every check of its kind at the pin, so ``scan_en`` also carries it against
-``clk_core``, where it is 184 ps pessimistic at SS. The same causes leave the
-model's setup at the inputs up to 4.1 ps tighter than the block's, which is
-left as it is.
+The margins hold for the constraints' ``BUFx4`` driver. On the earlier layout
+the comparison was run again with the driver changed (run 010's views, not
+repeated on release 1.2). With a ``BUFx16f`` the func model at SS was at most
+0.2 ps optimistic, and with a ``BUFx2`` it was 6.2 ps optimistic at the setup
+of ``rst_ring_n`` and 0.6 ps at the hold of ``upd_cmd_data``. A chip that
+drives these pins with cells weaker than ``BUFx4`` must find and add that
+margin itself. A margin is added to every check of its kind at the pin, so
+``scan_en`` also carries its 204.7 ps against ``clk_core`` at SS, where it is
+pessimism. The same causes leave the model's setup at the inputs up to 4.8 ps
+tighter than the block's (``upd_cmd_data`` at SS, run 013), which is left as
+it is.
 
 Register ring and sensor codes
 ------------------------------
@@ -705,7 +754,7 @@ Every flop is on one of 16 chains, each within one clock domain, and the RAMs
 are not scanned. In the shift mode both clocks run at 200 MHz and
 ``scan_en`` is high, which also holds every clock gate open. ``scan_en`` must
 be low in the func mode. The chain lengths below are those traced through the
-routed netlist (run 009, own scan check).
+routed netlist (run 013, own scan check at both grades).
 
 .. list-table::
    :header-rows: 1
@@ -736,16 +785,17 @@ routed netlist (run 009, own scan check).
 The chains hold 11,250 flops in all. The longest chain sets the shift time,
 741 x 5 ns = 3.705 us for one load at 200 MHz. The own scan check shifted a
 pattern through all 16 chains at once for 869 cycles and saw it come out of
-every chain in order, with the polarity above (run 009).
+every chain in order, with the polarity above (run 013).
 
 Sensor
 ------
 
 The sensor ``u_sensor`` (cell ``hornet_sensor``, 14 x 12 um) is placed R0 with
 its lower-left corner at (100.332, 152.82) um, so its centre lies at
-(107.332, 158.82) um (run 009). That is 40.0% of the width from the west edge
-and 35.01% of the height from the south. The height is 0.06 um above the
-exact 35% because the corner sits on a row of 0.27 um.
+(107.332, 158.82) um (run 013, checked in the final DEF, as in release 1.1).
+That is 40.0% of the width from the west edge and 35.01% of the height from
+the south. The height is 0.06 um above the exact 35% because the corner sits
+on a row of 0.27 um.
 
 The keep-out spans x 95.332 to 119.332 um and y 147.82 to 169.82 um, the body
 with 5 um on every side. It is a placement blockage and a routing blockage on
@@ -760,8 +810,8 @@ sensor.
 The sensor's pins are timed on ``clk_ring`` against its own figures (setup
 300 ps and hold 100 ps on ``start`` and ``sel``, 1.5 ns from the clock to
 ``code`` and ``done``), with parasitics extracted from the routed layout
-(run 009, own sensor timing check). Both modes give the same figures, because
-the ring clock runs at 200 MHz in each.
+(run 013, own sensor timing check). Both modes and both grades give the same
+figures, because the ring clock runs at 200 MHz in each.
 
 .. list-table::
    :header-rows: 1
@@ -772,16 +822,16 @@ the ring clock runs at 200 MHz in each.
      - Worst hold slack (ps)
      - Modes
    * - SS
-     - 3,241.0 (``code`` into the ring node)
-     - 165.5 (``sel[1]``)
+     - 3,240.0 (``code`` into the ring node)
+     - 178.9 (``sel[1]``)
      - func, shift
    * - TT
-     - 3,266.0 (``code`` into the ring node)
-     - 79.2 (``sel[1]``)
+     - 3,264.0 (``code`` into the ring node)
+     - 83.6 (``sel[1]``)
      - func, shift
    * - FF
-     - 3,278.0 (``code`` into the ring node)
-     - 27.8 (``start``)
+     - 3,275.0 (``code`` into the ring node)
+     - 28.4 (``sel[1]``)
      - func, shift
 
 Power
@@ -791,7 +841,8 @@ VDD and VSS enter from the chip's bump array above the block, on M9. The
 block's analysis feeds each rail at the bump points below, and each point
 lies on an M9 strap of its net. VDD
 and VSS alternate on a 40 um grid, offset from each other by 20 um in x and
-in y (run 009, feed points of the sign-off configuration).
+in y (run 013, feed points of the sign-off configuration, which the own check
+found on the layout's bumps).
 
 .. list-table::
    :header-rows: 1
@@ -817,35 +868,56 @@ site at (117.332, 160) has no bump. The chip's bumps must land on these
 points, because the drop figures below hold for these feed points only.
 
 M7, M6 and M5 carry finer straps under the M8 and M9 mesh, down to the rails
-on M1 and M2 and to the RAMs' M4 supply stripes (run 009, final DEF).
+on M1 and M2 and to the RAMs' M4 supply stripes (run 013, final DEF).
 
 The sign-off analysis is static, at the nominal 0.7 V, with the power of the
 ``workload`` bench run at the typical corner and ideal sources at the bump
-points (run 009). VSS carries the return current of both supplies.
+points (run 013). Each RAM carries its model's power in that run and, on top
+of it, the specification's load for the grade: 4.7 mW for each
+``fakeram7_2048x39`` and 0.35 mW for each ``fakeram7_64x21`` at 1.4 GHz, and
+4 mW and 0.3 mW at 1.2 GHz. VSS carries the return current of both supplies.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 14 14 16 14 30
+   :widths: 11 9 11 11 15 10 33
 
    * - Rail
+     - Grade
      - Load (mW)
      - Current (mA)
      - Worst drop
      - Limit
      - Worst point
    * - VDD
-     - 138.9
-     - 198.5
-     - 13.7 mV (1.95%)
+     - 1.4 GHz
+     - 162.9
+     - 232.7
+     - 15.5 mV (2.21%)
+     - 3%
+     - ``u_allocator.u_owner_table.u_ram`` (188.569, 443.904) um
+   * - VDD
+     - 1.2 GHz
+     - 139.4
+     - 199.2
+     - 13.3 mV (1.90%)
      - 3%
      - ``u_allocator.u_owner_table.u_ram`` (188.569, 443.904) um
    * - VSS
-     - 139.1
-     - 198.8
-     - 16.4 mV (2.35%)
+     - 1.4 GHz
+     - 163.1
+     - 232.9
+     - 18.9 mV (2.70%)
      - 3%
-     - ``u_allocator.u_free_list.u_ram`` (179.065, 443.904) um
+     - ``u_allocator.u_owner_table.u_ram`` (188.569, 443.904) um
+   * - VSS
+     - 1.2 GHz
+     - 139.6
+     - 199.4
+     - 16.2 mV (2.32%)
+     - 3%
+     - ``u_allocator.u_owner_table.u_ram`` (188.569, 443.904) um
    * - VDD_SNS
+     - both
      - 0.2
      - 0.29
      - 0.474 mV (0.068%)
@@ -854,15 +926,16 @@ points (run 009). VSS carries the return current of both supplies.
 
 The own check on the sensor's supply, fed at the same bump with the sensor's
 0.2 mW at the slow corner's 0.63 V, reads 1.007 mV (0.160%) at the sensor's
-``VDD_SNS`` pin (run 009). It uses other sheet and via resistances than the
-sign-off analysis and is the higher of the two.
+``VDD_SNS`` pin (run 013, both grades). It uses other sheet and via
+resistances than the sign-off analysis and is the higher of the two.
 
 These drops are measured from ideal sources at the bump points. The chip's own
 drop from its supply to the bumps adds to them, so the limit is shared between
 the two levels. Where the chip holds the same limit from its supply to the
-block's cells, its own share at the bumps is what the block leaves: 1.05% on
-VDD (3% less 1.95%), 0.65% on VSS (3% less 2.35%) and 0.84% on ``VDD_SNS``
-(1% less the own check's 0.160%).
+block's cells, its own share at the bumps is what the block leaves. At
+1.4 GHz that is 0.79% on VDD (3% less 2.21%) and 0.30% on VSS (3% less
+2.70%), and at 1.2 GHz 1.10% on VDD and 0.68% on VSS. On ``VDD_SNS`` it is
+0.84% at both grades (1% less the own check's 0.160%).
 
 Supply mesh
 ~~~~~~~~~~~
@@ -870,8 +943,9 @@ Supply mesh
 The block's mesh on M8 and M9 is its own, and the chip connects to it on M9
 only. In the abstract every M9 shape of ``VDD``, ``VSS`` and ``VDD_SNS`` is a
 pin of its net (75 shapes, 37 for ``VDD``, 37 for ``VSS`` and 1 for
-``VDD_SNS``), so a bump or a chip strap can land anywhere on them, and a wire
-of another net over them is a short that the chip's router and DRC see.
+``VDD_SNS``, run 013), so a bump or a chip strap can land anywhere on them,
+and a wire of another net over them is a short that the chip's router and DRC
+see.
 
 M8 is an obstruction over the whole outline. The block feeds its M8 from its
 own M9 straps through the via arrays at their crossings, so the chip has no use
@@ -882,8 +956,8 @@ via off M8 inside the outline.
 
 The straps below are 1.6 um wide. Positions are the centre lines of the
 straps, measured from the block origin, so that for an instance placed R0 at
-(X, Y) the chip's coordinate is X or Y plus the figure (run 011, final DEF of
-release 1.1; release 1.0.1 differs in the M9 extent only).
+(X, Y) the chip's coordinate is X or Y plus the figure (run 013, final DEF of
+release 1.2).
 
 .. list-table::
    :header-rows: 1
@@ -945,14 +1019,13 @@ M8 the ``VDD`` straps at y = 156 and 164 um are open between x = 90.132 and
 120.532 um, and the ``VSS`` straps at y = 152 and 160 um between x = 94.132
 and 122.06 um. A short ``VSS`` strap on M9 (x 101.316 to 102.916 um, y 156.42
 to 163.62 um) joins the two ground straps of the sensor and is a ``VSS`` pin
-as well. From release 1.1 the M9 straps and their pins end at the north and
-south edges. In release 1.0.1 they ended 0.009 um outside the outline, as the
-power grid step drew them, and the ECO of release 1.1 trimmed them. Below M8
-some ground shapes still end just outside the north and south edges: the M1 and
-M2 rails of the first and last rows by 0.009 um (the cells' own rails do the
-same), M3 fill at the rails' vias by 0.017 um and the ends of 40 M5 straps by
-0.023 um. The abstract obstructs M1 to M8 over the outline only, so a chip
-router does not see them, and chip DRC at the block's edge meets them.
+as well. Every supply shape of release 1.2 ends inside the outline, on every
+layer. The first and last rows hold no cell, so no rail lies on the north or
+south edge. The supply outline check found all 1,118,080 supply shapes of the
+final DEF and every shape of the GDS inside the outline (run 013), so chip DRC
+at the block's edge meets no shape of the block outside it. In releases 1.0.1
+and 1.1 some supply shapes reached up to 0.023 um past the north and south
+edges.
 
 The chip's grid must match these straps wherever it meets them:
 
@@ -981,7 +1054,7 @@ The hand-off read-back checks the abstract against the final DEF. All 10,758
 M8 and M9 shapes of the DEF (straps, and the M8 and M9 layers of the vias)
 lie on a pin of their net or under the M8 obstruction, every pin shape is
 metal of its net, every feed point lies on a pin of its net, and the DEF has
-no regular wiring on M8 or M9 (run 010).
+no regular wiring on M8 or M9 (run 013).
 
 Estimates
 ---------
@@ -997,65 +1070,64 @@ estimates:
 - The sensor's pin timing at every corner. Its Liberty files state the
   requirement's setup, hold and clock-to-output figures at each corner, and
   take the same 10% derate.
-- The power and every static drop. Of the 138.9 mW on VDD, 117.8 mW is in the
-  16 banks and 7.3 mW in the two tables, from the RAM models' typical views,
-  and the sensor's 0.2 mW on ``VDD_SNS`` is the figure stated in its Liberty
-  (run 009).
+- The power and every static drop. Of the 162.9 mW on VDD at 1.4 GHz,
+  137.7 mW is in the 16 banks and 8.5 mW in the two tables, and of the
+  139.4 mW at 1.2 GHz, 117.8 mW and 7.3 mW (run 013). Each is the RAM
+  model's typical power with the specification's load per RAM added. The
+  sensor's 0.2 mW on ``VDD_SNS`` is the figure stated in its Liberty.
 
 Sign-off status
 ---------------
 
-The block is signed off at the 1.2 GHz grade. The whole sign-off run in run
-009 ended with this verdict and left no check unrun, and so did that of run
-010 on the same layout:
+Release 1.2 is signed off at both grades on one GDS. The whole sign-off runs
+of run 013, at 1.4 GHz and then at 1.2 GHz, ended with these verdicts and
+left no check unrun:
 
 .. code-block:: text
 
+   SIGNOFF PASS hornet_lpm_fast: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
    SIGNOFF PASS hornet_lpm: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-Release 1.1 is signed off in its own configuration, whose frozen check holds
-the ports, placement, pins, pin order, outline and clock tree to release
-1.0.1's final DEF (run 011):
-
-.. code-block:: text
-
-   SIGNOFF PASS hornet_lpm_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
-
-Its figures equal release 1.0.1's but for these: setup slack at FF 239.7 ps
-(240.5), the static drop 1.90% on VDD (13.3 mV) and 2.32% on VSS (16.2 mV, at
-``u_allocator.u_owner_table.u_ram``), 56,605 placed cells and 8,709.9 um2 of
-cell area.
+The 1.4 GHz configuration freezes the ports, pins, pin order and outline
+against those of release 1.1, and its frozen check found no change in any of
+them. The 1.2 GHz configuration takes the locked limits as they are and
+freezes nothing. The earlier layout was signed off at 1.2 GHz only, in runs
+009 and 010, and the ECO of release 1.1 in its own configuration in run 011.
 
 The drc check ran 258 rules on 249 of the die's 1,242 windows, which the
 sign-off command draws, so the windows that it did not draw are unchecked. The
-167,660 markers in the 14 rules that stock blocks also break were not judged.
-The earlier run 008 of the same layout flow had failed drc on seven V6 cut
-spacings at the sensor's ``code`` pins, and the router now keeps V6 cuts 45 nm
-apart. The GDS holds every wire, via, pin and cell of the routed database.
-Frozen, antenna, rebuilt, levels and faults had nothing to judge, because the
-configuration freezes nothing, the kit has no antenna rules, and the block
-lists no rebuilt view, no hardened macro and no fault. Record wrote the run's
-18 figures to the run table without comparing them.
+168,901 markers in the 15 rules that stock blocks also break were not judged
+(run 013, both grades). The earlier run 008 had failed drc on seven V6 cut
+spacings at the sensor's ``code`` pins, and the router has kept V6 cuts 45 nm
+apart since. The GDS holds every wire, via, pin and cell of the routed
+database. Antenna, rebuilt, levels and faults had nothing to judge, because
+the kit has no antenna rules and the block lists no rebuilt view, no hardened
+macro and no fault, and at 1.2 GHz frozen had nothing to judge either. Record
+wrote each run's 18 figures to the run table without comparing them.
 
-The 28 checks that passed are lock, design, bench, coverage, mutants, gatesim,
-size, equiv, rtl, structure, crossings, placement, macros, grid, routing,
-power, ir, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc,
-constrained, exceptions and goals. Among them are the timing in both modes at
-the three corners, the port registers' skew, the static drop on every rail and
-the LVS of the routed layout, in which the RAMs and the sensor are black boxes
-taken as their LEF pins. Both comparisons of the routed netlist, with the
+The 28 checks that passed at both grades are lock, design, bench, coverage,
+mutants, gatesim, size, equiv, rtl, structure, crossings, placement, macros,
+grid, routing, power, ir, drc, lvs, corners, parasitics, slack, clocks,
+electrical, sdc, constrained, exceptions and goals, and at 1.4 GHz frozen
+passed as well. Among them are the timing in both modes at the three
+corners, the port registers' skew, the static drop on every rail and the LVS
+of the routed layout, in which the RAMs and the sensor are black boxes taken
+as their LEF pins. Both comparisons of the routed netlist, with the
 synthesized netlist (equiv) and with the RTL (rtl), hold ``scan_en`` at 0 and
-leave the scan outputs out. In the one with the RTL, 2,054 of the 34,752
+leave the scan outputs out. In the one with the RTL, 2,035 of the 34,752
 compare points rest on 64 random runs of 20,000 cycles rather than on a
-proof.
+proof (run 013).
 
-The project's own checks, which ``make signoff`` runs after the sign-off
-command, passed on the same final DEF (run 009, run in the work tree on a DEF
-of equal SHA-256): the four-state run after reset
-on the RTL and on the synthesized netlist, scan shift through all 16 chains,
-sensor pin timing in both modes at the three corners, the ``VDD_SNS`` drop at
-the sensor, the clock trees at the three corners, the utilization (52.27% in
-the final layout), the share of super-low-threshold cells (none of 56,603
-logic cells) and the match of the configuration's feed points with the
-layout's bumps. Only ``SIGNOFF PASS`` of the whole sign-off run counts as
-sign-off.
+The project's own checks, which ``make signoff`` runs after each sign-off run,
+passed on the same final DEF at both grades (run 013): the four-state run
+after reset on the RTL and on the synthesized netlist, scan shift through all
+16 chains, sensor pin timing in both modes at the three corners, the
+``VDD_SNS`` drop at the sensor, the clock trees at the three corners, the
+utilization (52.47% in the final layout), the share of super-low-threshold
+cells (12,187 of 59,004 logic cells, 20.7%), the match of the configuration's
+feed points with the layout's bumps and the supply shapes inside the outline.
+The clock tree check first failed at 1.4 GHz against the bounds of the earlier
+layout, on the insertion delay of ``clk_ring`` (213.3 ps at SS against at
+least 230 ps), so ``make signoff`` exited 1. The bounds were restated for this
+layout, and the check then passed at both grades. Only ``SIGNOFF PASS`` of the
+whole sign-off run counts as sign-off.
