@@ -17,7 +17,9 @@ its routed database, from the whole sign-off runs on that database at 1.4 GHz
 and at 1.2 GHz, from the project's own checks after each of them and from its
 hand-off. Where a figure depends on the grade, both are given. The clock
 trees, hold slacks, ring, scan and sensor timing, scan chains and supply mesh
-are the same at both grades.
+are the same at both grades. Run 014 rebuilt the layout from a clean checkout
+of commit 820103f, with the same final DEF and sign-off figures, and built the
+hand-off views again.
 
 Release 1.2 is a new layout. Its cells were placed again, with super-low
 threshold (SLVT) cells beside the regular and low threshold ones, its clock

@@ -11,3 +11,4 @@ run,record,stage reached,setup WNS (ns),setup TNS (ns),hold WNS (ns),overflow,DR
 011,011-eco.rst,ECO on release 1.0.1: whole sign-off (pass) and hand-off,0.0495,0.000,0.0124,0,0,8710,46082,0.0
 012,012-fast-grade.rst,GDS at 1.4 GHz (third of three layouts; timing checks of sign-off only),0.0386,0.000,0.0118,0,0,,,18.3
 013,013-release.rst,whole sign-off at 1.4 GHz (pass) and 1.2 GHz on one GDS,0.0356,0.000,0.0117,0,0,8953,47524,20.7
+014,014-clean-checkout.rst,clean checkout: whole sign-off at 1.4 GHz (pass) and 1.2 GHz (pass) on one GDS and hand-off,0.0356,0.000,0.0117,0,0,8953,47524,20.7

@@ -25,9 +25,13 @@ folded into the sources. The layout uses SLVT cells beside the RVT and LVT ones,
 opens each bank port copy's clock gate on any lookup read, because the gate's enable waited for the word's
 check bits (runs/012-fast-grade.rst). Every supply shape now ends inside the outline, since the first and last
 rows hold no cell (`checks/supply_outline.py`). The release was built by `make final gds` and `make signoff
-SIGNOFF_CORES=10` at commit 06523c1 in the project's build folder (run 013, runs/013-release.rst). It was not a
-fresh clone. `make signoff` exited 1 there, because the 1.4 GHz grade's clock tree check failed against release
-1.1's bounds; with the bounds restated for this layout (commit d4e6d12) the check passed at both grades. The sign-off runs gave:
+SIGNOFF_CORES=10` at commit 06523c1 in the project's build folder (run 013, runs/013-release.rst). `make signoff`
+exited 1 there, because the 1.4 GHz grade's clock tree check failed against release 1.1's bounds, and with the
+bounds restated for this layout (commit d4e6d12) the check passed at both grades. A clean checkout of commit
+820103f with an empty build folder then ran `make signoff SIGNOFF_CORES=10` and `make handoff` (run 014,
+runs/014-clean-checkout.rst). It rebuilt the same final DEF (SHA-256 cabc99d6...), gave both grades SIGNOFF PASS
+with run 013's figures, passed every own check at both grades, and read back every hand-off view. The lock check
+was not applicable outside the work tree, and passed there for both configurations. The sign-off runs gave:
 
     SIGNOFF PASS hornet_lpm_fast: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
     SIGNOFF PASS hornet_lpm: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
@@ -85,13 +89,17 @@ passed: no port check where a model is optimistic by more than 1 ps (run 013).
 Closed in 1.2: the 1.4 GHz grade and the 1.2 GHz grade signed off on one GDS, the supply shapes inside the
 outline (release 1.1's open item), release 1.1's patches folded into the sources with the unit bench in the test
 command, the rebuild of releases 1.1 and 1.0.1 from their commits, and the statement of when the lanes of one
-range read their first entries (the HORNET-LPM interface, Concurrent requests).
+range read their first entries (the HORNET-LPM interface, Concurrent requests). The integration notes and the
+specification's clock tree figures describe release 1.2's layout (runs 013 and 014).
 
 Open, each with its cause:
 
-- The clock tree check's bounds were restated for this layout. Against release 1.1's bounds, the first run of the
-  check failed on `clk_ring`, whose insertion delay is 213.3 ps at SS against a lower bound of 230 ps: the tree is
-  shorter than release 1.1's. The specification's clock tree figures are those of run 009 apart from the bounds.
+- The clock tree check's bounds, routed and at the clock tree stage, were restated for this layout, so they catch
+  a later change of the tree but did not judge this one. Against release 1.1's bounds the routed check failed on
+  `clk_ring`, whose insertion delay is 213.3 ps at SS against a lower bound of 230 ps (run 013), and the stage's
+  check on `clk_core` (355.6 ps under 360 ps at SS, run 014). The trees are shorter than release 1.1's.
+- The integration notes' figures for a driver weaker or stronger than the constraints' `BUFx4` come from release
+  1.0.1's views (run 010) and were not repeated on this layout.
 - The port cases bench (`make port-cases`) cannot check the same-cycle rules at the ports, because the
   specification leaves the order free there: a copy of the RTL that lets lane entries win over the
   classification in one cycle still passes. The slot rule when a classification and a flip meet cannot be
@@ -117,7 +125,7 @@ a difference. The commands named in the sections of releases 1.1 and 1.0.1 below
 | Target | Commit | Goal in the worktree | DEF compared | Released SHA-256 | Run |
 |---|---|---|---|---|---|
 | `make release-1.1` | eebadc8 | `make eco` | `build/eco/flow/6_final.def`, and `build/flow/6_final.def` | e7b320e7..., and 68bbf7f6... | PASS on both, 412 s, run 013 |
-| `make release-1.0.1` | 7e67025 | `make final` | `build/flow/6_final.def` | 68bbf7f6... | not run alone; the same DEF was rebuilt within `make release-1.1` |
+| `make release-1.0.1` | 7e67025 | `make final` | `build/flow/6_final.def` | 68bbf7f6... | PASS, 314 s, run 014 |
 
 ## Release 1.1
 
