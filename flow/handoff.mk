@@ -187,3 +187,33 @@ $(handoff_checked)/timing_supply_tt.ok: $(handoff_netlists) $(filter %.lib,$(han
 # pin list for the neighbours, committed beside the specification
 pin-list: $(FLOW_OUT)/6_final.def
 	$(PYTHON_EXE) flow/pin_list.py $< --out doc/pins.csv
+
+# the func models at SS against the block with the constraints' input driver replaced; BUFx4 is the constraints' own
+# driver and gives the hand-off's tables again. A report only, since the margins are written for BUFx4.
+handoff_drivers = BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx16f_ASAP7_75t_R
+.PHONY: handoff-drivers
+handoff-drivers: $(foreach driver,$(handoff_drivers),$(HANDOFF_OUT)/drivers/$(driver)/compare.rst)
+
+$(HANDOFF_OUT)/drivers/%/compare.rst: $(handoff_views) flow/handoff_port_slack.tcl flow/handoff_compare.py
+	rm -rf $(@D)
+	mkdir -p $(@D)/work
+	for file in $(DESIGN_TOP).v $(DESIGN_TOP)_ss.spef $(DESIGN_TOP).lef hornet_sensor.lef hornet_sensor_ss.lib; do \
+	  ln -s ../../$$file $(@D)/$$file || exit 1; \
+	done
+	for grade in $(handoff_grades); do \
+	  ln -s ../../$(DESIGN_TOP)_$${grade}_func_ss.lib $(@D)/ || exit 1; \
+	  sdc=$(@D)/$(DESIGN_TOP)_$${grade}_func.sdc; \
+	  sed 's/-lib_cell BUFx4_ASAP7_75t_R /-lib_cell $* /' $(HANDOFF_OUT)/$(DESIGN_TOP)_$${grade}_func.sdc > $$sdc; \
+	  if [ "$*" != BUFx4_ASAP7_75t_R ] && grep -q 'lib_cell BUFx4_ASAP7_75t_R ' $$sdc; then echo "$$sdc: BUFx4 left"; exit 1; fi; \
+	  grep -q -- '-lib_cell $* ' $$sdc || { echo "$$sdc: no driver $*"; exit 1; }; \
+	  for side in block model; do \
+	    HANDOFF_OUT=$(@D) HANDOFF_GRADE=$$grade HANDOFF_MODE=func HANDOFF_CORNER=ss HANDOFF_SIDE=$$side \
+	      HANDOFF_LIBS="$(call handoff_read_libs,ss)" HANDOFF_MODEL=$(@D)/$(DESIGN_TOP)_$${grade}_func_ss.lib \
+	      HANDOFF_SLACKS=$(@D)/work/port_slack_$${grade}_func_ss_$$side.csv \
+	      $(STA) flow/handoff_port_slack.tcl > $(@D)/work/$${grade}_$$side.log 2>&1 \
+	      || { tail -20 $(@D)/work/$${grade}_$$side.log; exit 1; }; \
+	  done; \
+	done
+	$(PYTHON_EXE) flow/handoff_compare.py --work $(@D)/work --views $(foreach grade,$(handoff_grades),$(grade)_func_ss) \
+	  --model model --report-only --out $@ > $(@D)/compare.log 2>&1 || { cat $(@D)/compare.log; exit 1; }
+	cat $(@D)/compare.log
