@@ -707,11 +707,14 @@ the same at both grades to within 0.01 ps.
      - ``ring_out_*``, ``scan_out[15]`` (hold), ``ring_in_*`` (setup)
      - 1.2, 1.1, 1.1
 
-The margins hold for the constraints' ``BUFx4`` driver. On the earlier layout
-the comparison was run again with the driver changed (run 010's views, not
-repeated on release 1.2). With a ``BUFx16f`` the func model at SS was at most
-0.2 ps optimistic, and with a ``BUFx2`` it was 6.2 ps optimistic at the setup
-of ``rst_ring_n`` and 0.6 ps at the hold of ``upd_cmd_data``. A chip that
+The margins hold for the constraints' ``BUFx4`` driver. ``make
+handoff-drivers`` compares the func models at SS of both grades with the
+block again under constraints whose driver is changed (run 014). With a
+``BUFx16f`` the models are at most 0.2 ps optimistic, and with a ``BUFx2``
+they are 5.0 ps optimistic at the setup of ``rst_core_n``, 4.7 ps at that of
+``rst_ring_n`` and 0.6 ps at the hold of ``upd_cmd_data``. With the
+constraints' own ``BUFx4`` the comparison gives the hand-off's figures again.
+A chip that
 drives these pins with cells weaker than ``BUFx4`` must find and add that
 margin itself. A margin is added to every check of its kind at the pin, so
 ``scan_en`` also carries its 204.7 ps against ``clk_core`` at SS, where it is

@@ -71,6 +71,17 @@ Hand-off
     handoff: 29 views in build/handoff, 17 read back
     PASS abstract outline: 275 pin shapes and 8 obstruction shapes of hornet_lpm lie inside (0, 0) to (268.326, 453.6)
 
+Then ``make handoff-drivers`` (commit b77e643) compared the func models at SS of both grades with the block again,
+with the constraints' input driver replaced. The ``BUFx4`` run gave the hand-off's own comparison tables byte for
+byte, so the procedure matches the hand-off's::
+
+    BUFx2:   Most optimistic: +5.03 ps at rst_core_n in 1p2_func_ss (block 740.62, model 745.65)
+    BUFx4:   Most optimistic: +0.00 ps at upd_cmd_data[16] in 1p4_func_ss (block -219.12, model -219.12)
+    BUFx16f: Most optimistic: +0.21 ps at scan_in[0] in 1p4_func_ss (block -221.36, model -221.15)
+
+With ``BUFx2`` the next ports are ``rst_ring_n`` (+4.7 ps, setup) and ``upd_cmd_data[35]`` (+0.62 ps, hold). Run 010
+had found 6.2 ps at ``rst_ring_n`` on release 1.0.1's views.
+
 Clock tree figures and the clock tree stage
 -------------------------------------------
 

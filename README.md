@@ -98,8 +98,9 @@ Open, each with its cause:
   a later change of the tree but did not judge this one. Against release 1.1's bounds the routed check failed on
   `clk_ring`, whose insertion delay is 213.3 ps at SS against a lower bound of 230 ps (run 013), and the stage's
   check on `clk_core` (355.6 ps under 360 ps at SS, run 014). The trees are shorter than release 1.1's.
-- The integration notes' figures for a driver weaker or stronger than the constraints' `BUFx4` come from release
-  1.0.1's views (run 010) and were not repeated on this layout.
+- With a `BUFx2` in place of the constraints' `BUFx4` at the inputs, the func models at SS are 5.0 ps optimistic at
+  the setup of `rst_core_n` (`make handoff-drivers`, run 014). The integration notes state it, and the chip must add
+  that margin itself.
 - The port cases bench (`make port-cases`) cannot check the same-cycle rules at the ports, because the
   specification leaves the order free there: a copy of the RTL that lets lane entries win over the
   classification in one cycle still passes. The slot rule when a classification and a flip meet cannot be
@@ -335,6 +336,7 @@ equivalence tools and the step that each runs are listed, and the sign-off comma
 | `make signoff` | everything to GDS, then at each grade, one after the other, the whole sign-off run (with `--record`) and the project's checks (`build/checks-1.4`, `build/checks-1.2`) |
 | `make release-1.1`, `make release-1.0.1` | the released layouts rebuilt from their commits and compared with the released DEF |
 | `make handoff` | the hand-off views of the final layout for both grades, each read back, the models against the block and the abstract inside the outline |
+| `make handoff-drivers` | the func models at SS against the block with the input driver replaced (BUFx2, BUFx4, BUFx16f), a report |
 | `make pin-list` | `doc/pins.csv` from the final DEF |
 
 CI runs `.ci/run`: the test command, synthesis and placement, the floorplan check, the sensor view check, the early
