@@ -82,7 +82,8 @@ was not applicable outside the work tree, and passed there for both configuratio
 `make handoff` on the release 1.2 layout built 29 views in `build/handoff/`, read 17 back, all PASS, and held the
 abstract inside the outline (275 pin shapes, 8 obstructions). Each grade has an SDC per mode and Liberty per mode
 at SS, TT and FF, and the comparison of the 12 models with the routed block under their grade's constraints
-passed: no port check where a model is optimistic by more than 1 ps (run 013).
+passed: no port check where a model is optimistic by more than 1 ps (run 013, and again from a clean checkout in
+run 014).
 
 ### Closed and open
 
