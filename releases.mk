@@ -14,6 +14,10 @@ RELEASE_1.0.1_DEF_SHA256 = 68bbf7f6231c881feb333013a5cf2b6a7b9ae4d3d1879cb070e0a
 RELEASE_1.1_COMMIT = eebadc882112f308a07c7a82cf88f8cc5aec5851
 RELEASE_1.1_ECO_DEF_SHA256 = e7b320e7556b74a43d2e3b00e980048d4a543ef48b9be28a8012ac41d5a8e08f
 
+# release 1.2
+RELEASE_1.2_COMMIT = 820103f0ab1567dafaa69c15a50de4afb1490137
+RELEASE_1.2_DEF_SHA256 = cabc99d62a4063ef49e1179e3dd0cae3ac801468e309f6b7407051d1907cc1b7
+
 # The release's own make runs with an empty environment apart from the installed tools' paths, and with an empty
 # HOME inside the worktree. Variables that this tree exports or takes on the command line, such as the thread
 # counts, would otherwise reach the release's flow, and its layout repeats only at that commit's default counts.
@@ -53,7 +57,7 @@ if [ -f $(2) ]; then actual=$$(sha256sum < $(2) | cut -c1-64); else actual=missi
   echo "$$verdict release $(1): $(2) sha256 $$actual, released $(3)" | tee -a $(RELEASE_DIR)/$(1)/build/release.log
 endef
 
-.PHONY: release-1.0.1 release-1.1
+.PHONY: release-1.0.1 release-1.1 release-1.2
 
 release-1.0.1:
 	$(call release_build,1.0.1,$(RELEASE_1.0.1_COMMIT),final)
@@ -67,4 +71,10 @@ release-1.1:
 	@status=0; \
 	  $(call release_compare,1.1,$(RELEASE_DIR)/1.1/build/flow/6_final.def,$(RELEASE_1.0.1_DEF_SHA256)); \
 	  $(call release_compare,1.1,$(RELEASE_DIR)/1.1/build/eco/flow/6_final.def,$(RELEASE_1.1_ECO_DEF_SHA256)); \
+	  exit $$status
+
+release-1.2:
+	$(call release_build,1.2,$(RELEASE_1.2_COMMIT),final)
+	@status=0; \
+	  $(call release_compare,1.2,$(RELEASE_DIR)/1.2/build/flow/6_final.def,$(RELEASE_1.2_DEF_SHA256)); \
 	  exit $$status
