@@ -1298,6 +1298,333 @@ therefore kept as it is, and a miss would be met by more M8 and M9 straps
 between the bumps. The sensor, its keep-out and its ring-clock pins do not
 depend on the core grade.
 
+Wide derivative
+---------------
+
+The wide derivative is the release 1.2 netlist laid out again for a slot that
+is wide and short, where four slices of a pipeline stand side by side beneath
+the pipeline's lookup stage. The function, the netlist, both speed grades, the
+corners and margins, the port budgets and the sensor's rule are those of the
+tall layout. Lookups and updates enter on the north edge, the ring comes in on
+the west edge and leaves on the east edge, and the sensor stays centered 40% of
+the width from the west edge and 35% of the height from the south. The layout
+is built with ``LAYOUT=wide`` and signed off by its own configurations at
+1.4 GHz and 1.2 GHz.
+
+Outline
+~~~~~~~
+
+The die area stays that of the tall layout (121,700 to 121,725 um2), at a
+height over width of 0.556 to 0.625. The outline is 8,407 sites by 993 rows,
+453.978 x 268.11 um (121,716.0 um2, height over width 0.591), and the core is
+the whole die. The cells and macros of the tall layout then fill 52% of it.
+
+The banks are 166.6 um tall and are never turned by 90 degrees, so only one row
+of 16 fits under 268 um. That row stands on the south edge and leaves 101.5 um
+above it for the band, whose top row stays empty like the tall layout's edge
+rows. No south strip is needed: the sensor's keep-out spans 82.75 to 104.75 um
+from the south edge at this outline, and 80 to 108 um over the whole range of
+ratios, always inside the bank row.
+
+Bank row
+~~~~~~~~
+
+The 16 banks form eight face-to-face pairs with a channel in each pair and
+0.072 um between pairs standing back to back. All banks turn their read data
+toward the band, so the west bank of a pair is placed R180 (pins east) and the
+east bank MX (pins west), as in the tall layout's second-level row. From west
+to east the pairs are (0, 1), (2, 3), (8, 9), (10, 11), (12, 13), (14, 15),
+(4, 5) and (6, 7).
+
+The second-level banks take the middle of the row. The lookup returns from a
+second-level bank port through the band to the output register under the
+lookup pins, and that group had the least slack of the lookup's own paths in
+release 1.2 after the copies. The first-level banks take the two ends. Their
+request comes from the input register in one cycle, and their word reaches the
+second-level request registers in one cycle, and both paths had slack to
+spare. With this order the first- to second-level path is at most about
+300 um, against about 360 um in the tall layout.
+
+The eight pairs take 325.8 um of the width. The sensor needs a gap of its own,
+because its center at 40% of the width (181.59 um) falls where no channel can
+be centered on it without squeezing the channels to its west below 8 um. The
+gap of 25.0 um stands between the third pair (8, 9) and the fourth (10, 11),
+with 0.5 um beside the 24 um keep-out on each side. No bank pin faces it, and
+its rows above and below the keep-out take cells. The remaining 103.2 um are
+shared by the channels: 15.66 um for the three pairs west of the gap, and
+11.26 um for the five pairs east of it, which the gap's position fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Pair
+     - Banks
+     - West bank from west (um)
+     - Channel (um)
+   * - 0
+     - 0, 1
+     - 0
+     - 15.66
+   * - 1
+     - 2, 3
+     - 56.38
+     - 15.66
+   * - 2
+     - 8, 9
+     - 112.75
+     - 15.66
+   * - Sensor gap
+     -
+     - 169.05
+     - 24.98
+   * - 3
+     - 10, 11
+     - 194.02
+     - 11.26
+   * - 4
+     - 12, 13
+     - 246.02
+     - 11.26
+   * - 5
+     - 14, 15
+     - 298.03
+     - 11.26
+   * - 6
+     - 4, 5
+     - 350.03
+     - 11.26
+   * - 7
+     - 6, 7
+     - 402.03
+     - 11.26
+
+Each bank has 92 signal pins on M4 along its long edge (39 read data, 39 write
+data, 11 address, chip enable, write enable and clock), so a channel faces 184
+pins. An 11.26 um channel holds 234 M5 tracks at the 0.048 um pitch, one for
+each pin with 50 to spare, before M5 and M7 over the banks are counted. The
+channels hold little logic. Each pair's bank ports and lanes sit at the pair's
+read-data end, in the top of the channel and the band above it: during global
+placement their registers are held in a region 55 um deep into the channel and
+40 um up into the band, and the region is released before legalization, since
+the logic between the registers has no name to hold and would be pushed out.
+
+Band, tables and sensor
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The band holds the lookup pipeline, the sequencer, the allocator and the ring
+node's core side, with the pairs' logic along its south edge. The sequencer
+sends work to all 16 lanes and is left to the placer in the middle of the band,
+as in the tall layout. The allocator's two tables are placed at the top of the
+band in the middle of the width, 219.46 and 228.96 um from the west edge and
+256.51 um from the south edge, below the update pins, since the allocator
+serves the sequencer. The sensor's corner is placed at (174.58, 87.75) um, so
+its center is 0.09 um from the rule's point. Its keep-out is a placement
+blockage and routing blockages on M1 to M5, and the rows of the sensor gap
+above and below it are free for the ring node's sensor control.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Edge
+     - Pins in order
+   * - North
+     - From west to east, between 113 and 223 um: ``lkp_req_valid``,
+       ``lkp_req_key[21:0]`` (bit 0 first), ``lkp_rsp_valid``,
+       ``lkp_rsp_hit``, ``lkp_rsp_next_hop[15:0]`` (bit 0 first),
+       ``lkp_rsp_length[4:0]`` (bit 0 first). Between 223 and 231 um:
+       ``clk_core``, ``rst_core_n``. Between 231 and 403 um:
+       ``upd_cmd_valid``, ``upd_cmd_data[63:0]`` (bit 0 first),
+       ``upd_cmd_ready``, ``upd_cpl_valid``, ``upd_cpl_data[15:0]`` (bit 0
+       first).
+   * - West
+     - From south to north, between 176 and 259 um: ``clk_ring``,
+       ``rst_ring_n``, ``ring_in_frame``, ``ring_in_data[15:0]`` (bit 0
+       first).
+   * - East
+     - From south to north, between 176 and 259 um: ``ring_out_frame``,
+       ``ring_out_data[15:0]`` (bit 0 first).
+   * - South
+     - ``scan_in[i]`` and ``scan_out[i]`` side by side under the middle of the
+       i-th fifteenth of the width, for i from 0 to 14. ``scan_in[15]``,
+       ``scan_out[15]`` and ``scan_en`` under the sensor gap.
+
+The lookup pins lie west of the middle and the update pins east of it, each
+group over the middle of the second-level banks and the sequencer that it
+feeds. ``clk_core`` enters in the middle of the north edge, so that its tree
+reaches both ends of the row equally, and ``rst_core_n`` enters beside it. The
+ring clock and reset enter on the west edge with the ring input, because the
+ring node sits west of the middle beside the sensor. The chains are stitched in
+strips of the width from west to east, each running up the strip and back, so
+each core chain's ports sit under its strip. The ring chain and ``scan_en``,
+whose tree reaches the whole block, sit under the sensor gap. The south edge
+carries no functional pin.
+
+Power grid
+~~~~~~~~~~
+
+The grid is that of the tall layout, laid out again from the sensor's center.
+Rails on M1 and M2 follow the rows, straps on M5 and M6 cross the core and the
+banks, and the M8 and M9 mesh carries both nets. The M9 straps stand every
+8 um, so that the 40 um bump grid of the chip falls on them. The VDD bump
+columns stand 10 um west of the sensor's center and every 40 um from there,
+and the VSS columns 20 um east of each, with VDD and VSS bump rows 20 um apart.
+``VDD_SNS`` has its own bump on M9 over the sensor and its own straps down to
+the sensor's pins. ``make power-sources LAYOUT=wide`` writes the bump points of
+the derivative's configurations from its final DEF. The block draws the same
+power as the tall one over the same area, and its bumps have the same pitch, so
+the drop is expected near the tall layout's (2.21% and 2.70% at 1.4 GHz).
+
+Clock trees
+~~~~~~~~~~~
+
+``clk_core`` has one tree over every core register and the 18 RAMs, with a
+``BUFx24`` root at the port in the middle of the north edge. It reaches down
+the channels to the banks' clock pins at the channels' south ends and along
+the band to both ends. Clock gates sit beside their registers, which the
+placer puts at each pair's read-data end for the bank ports' copies, and are
+not sinks of the tree. ``clk_ring`` has its root at the west edge and serves
+the ring node in the band and the sensor gap and the sensor's clock pin.
+
+The outline is the tall one turned by a quarter turn, and the ``clk_core``
+root stands in the middle of a long edge in both layouts, so the reach from
+the root to the farthest sink is the same, about 495 um. The clock tree check
+therefore keeps the tall layout's ``clk_core`` bounds for the derivative. The
+``clk_ring`` tree reaches about 50 um less than the tall one, so its lower
+insertion bounds are 15 ps lower. These bounds were set from this plan before
+the derivative's first routed run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 28 28
+
+   * - Clock
+     - Corner
+     - Skew (ps)
+     - Routed insertion (ps)
+     - Clock tree stage insertion (ps)
+   * - ``clk_core``
+     - SS
+     - 80
+     - 240 to 380
+     - 320 to 565
+   * - ``clk_core``
+     - TT
+     - 65
+     - 180 to 290
+     - 250 to 475
+   * - ``clk_core``
+     - FF
+     - 60
+     - 145 to 240
+     - 210 to 425
+   * - ``clk_ring``
+     - SS
+     - 45
+     - 175 to 280
+     - 250 to 385
+   * - ``clk_ring``
+     - TT
+     - 35
+     - 125 to 210
+     - 195 to 310
+   * - ``clk_ring``
+     - FF
+     - 30
+     - 95 to 170
+     - 165 to 265
+
+The clock tree stage's skew bounds are 175, 165 and 165 ps for ``clk_core``
+and 60, 50 and 45 ps for ``clk_ring`` at SS, TT and FF.
+
+Path groups
+~~~~~~~~~~~
+
+The table gives each path group of the timing budget at 1.4 GHz its longest
+wire in each floorplan, taken as the distance between the two ends' places in
+the plan, and the levers of the derivative. The budgets are those of the tall
+layout, since the period, the margins and the RAM views are the same.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 16 14 14 30
+
+   * - Path group
+     - Budget at 714.3 ps
+     - Tall wire (um)
+     - Wide wire (um)
+     - Levers
+   * - Sequencer, register to register
+     - 689.3 ps
+     - 100
+     - 100
+     - LVT and SLVT on the slot choice, sizing
+   * - ``upd_cmd_*`` to the sequencer
+     - 432.1 ps
+     - 190
+     - 200
+     - pins over the sequencer, input buffers
+   * - Registers to ``upd_cmd_ready``, ``upd_cpl_*``
+     - 432.1 ps
+     - 190
+     - 200
+     - output registers under the pins
+   * - Bank read to the lookup copies
+     - 449.5 ps
+     - 40
+     - 40
+     - pair regions, SLVT in the correction
+   * - Registers to ``lkp_rsp_*``
+     - 333.5 ps
+     - 140
+     - 100
+     - output buffers under the pins
+   * - Lane to bank
+     - 634.3 ps
+     - 170
+     - 170
+     - repeaters down the channel, SLVT in the check-bit encoder
+   * - Bank port to lane
+     - 689.3 ps
+     - 40
+     - 40
+     - pair regions
+   * - Second-level return through the band
+     - 689.3 ps
+     - 180
+     - 160
+     - second-level pairs in the middle, repeaters in the band
+   * - First-level word to the second-level request
+     - 689.3 ps
+     - 360
+     - 300
+     - repeaters, second-level pairs in the middle
+   * - Lookup input register to the first-level request
+     - 689.3 ps
+     - 310
+     - 400
+     - repeaters along the band, sizing
+   * - Sequencer to the lanes
+     - 689.3 ps
+     - 230
+     - 270
+     - repeaters along the band, LVT and SLVT
+
+The longest new wires are the lookup request to the first-level pairs at the
+two ends and the sequencer's work to the outer lanes, both along the band. At
+about 0.25 ps/um for a repeated M5 to M7 wire at SS, their 90 and 40 um of
+extra length cost about 23 and 10 ps, which these groups can give. The groups
+that bound release 1.2 (the copies, the lanes' requests to the banks and the
+sequencer's own paths) keep their wire lengths. SLVT cells are given to
+synthesis and repair with the others, within the 28% share, and the tree keeps
+its 30 ps skew bound. The placement is judged before routing at SS with scan,
+clock gates, OCV and uncertainty in, and routing starts only with no overflow
+and the placed worst slack within 5% of the period (35.7 ps).
+
 Power
 -----
 
