@@ -70,9 +70,16 @@ $(NETLIST): design.json $(RTL_FILES) $(SDC_FILE) $(SYNTH_SCRIPT) $(SLOW_LIBS) $(
 	$(SYNTHESIZE) > $(SYNTH_DIR)/synthesis.log 2>&1 || { tail -n 40 $(SYNTH_DIR)/synthesis.log; exit 1; }
 	tclsh checks/threshold_share.tcl $@ | tee $(SYNTH_DIR)/threshold_share.txt
 
-# layout stages: floorplan, power grid, placement, scan, clock tree, routing
-FLOW_OUT ?= build/flow
-export FLOW_OUT
+# layout stages: floorplan, power grid, placement, scan, clock tree, routing; LAYOUT=wide builds the wide
+# derivative of the same netlist in its own folder
+LAYOUT ?= tall
+layout_out_tall = build/flow
+layout_out_wide = build/flow-wide
+FLOW_OUT = $(layout_out_$(LAYOUT))
+ifeq ($(FLOW_OUT),)
+$(error LAYOUT is $(LAYOUT), and only tall and wide have a layout)
+endif
+export LAYOUT FLOW_OUT
 include flow/stages.mk
 ifneq ($(wildcard flow/route.mk),)
 include flow/route.mk
@@ -99,17 +106,22 @@ model:
 	@false
 endif
 
-# sign-off command: one layout, signed off at the 1.4 GHz grade and at the 1.2 GHz grade
+# sign-off command: each layout signed off at the 1.4 GHz grade and at the 1.2 GHz grade
 GRADE ?= 1.4
-grade_config_1.4 = signoff/$(DESIGN_TOP)_fast.toml
-grade_config_1.2 = signoff/$(DESIGN_TOP).toml
-SIGNOFF_CONFIG = $(grade_config_$(GRADE))
+grade_config_tall_1.4 = signoff/$(DESIGN_TOP)_fast.toml
+grade_config_tall_1.2 = signoff/$(DESIGN_TOP).toml
+grade_config_wide_1.4 = signoff/$(DESIGN_TOP)_wide_fast.toml
+grade_config_wide_1.2 = signoff/$(DESIGN_TOP)_wide.toml
+SIGNOFF_CONFIG = $(grade_config_$(LAYOUT)_$(GRADE))
 ifeq ($(SIGNOFF_CONFIG),)
 $(error GRADE is $(GRADE), and only 1.4 and 1.2 have a sign-off configuration)
 endif
+layout_suffix_tall =
+layout_suffix_wide = -wide
+LAYOUT_SUFFIX = $(layout_suffix_$(LAYOUT))
 export SIGNOFF_CONFIG GRADE
 SIGNOFF_RUNS = build/signoff-runs
-signoff_run = signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_RUNS)/$(1)-$(GRADE)
+signoff_run = signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_RUNS)/$(1)-$(GRADE)$(LAYOUT_SUFFIX)
 BENCH_CHECKS ?= lock,design,bench
 
 .PHONY: bench unit-bench test

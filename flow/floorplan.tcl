@@ -61,63 +61,136 @@ proc lift_to_tracks {inst} {
   $inst setLocation $x [expr {$y + ($origin - $center) % $pitch}]
 }
 
-# bank columns
-set die_right [um $die_width]
-set column_x {}
-set x 0
-for {set column 0} {$column < 8} {incr column} {
-  set pair [expr {$column / 2}]
-  if {$column == 7} {
-    set x [expr {(($die_right - $bank_width) / $site_width) * $site_width}]
-  } elseif {$column % 2 == 1} {
-    set x [snap [expr {$x + [um [lindex $channels $pair]]}] $site_width]
-  } elseif {$column > 0} {
-    set x [expr {int(ceil(double($x + [um $macro_spacing]) / $site_width)) * $site_width}]
+if {$layout eq "wide"} {
+  # one row of pairs, pins facing into each pair's channel and read data toward the band above
+  set die_right [um $die_width]
+  set column_x {}
+  set x 0
+  set pair_index 0
+  foreach pair $bank_pairs {
+    lappend column_x $x
+    if {$pair_index == [llength $bank_pairs] - 1} {
+      set x [expr {(($die_right - $bank_width) / $site_width) * $site_width}]
+    } else {
+      set x [snap [expr {$x + $bank_width + [um [lindex $pair_channels $pair_index]]}] $site_width]
+    }
+    lappend column_x $x
+    set x [expr {$x + $bank_width}]
+    if {$pair_index == $sensor_gap_after} {
+      set sensor_gap_x [list $x]
+      set x [snap [expr {$x + [um $sensor_gap]}] $site_width]
+      lappend sensor_gap_x $x
+    } else {
+      set x [expr {int(ceil(double($x + [um $macro_spacing]) / $site_width)) * $site_width}]
+    }
+    incr pair_index
   }
-  lappend column_x $x
-  set x [expr {$x + $bank_width}]
-}
 
-# the band takes the height that the strips and rows leave
-set second_row_y [snap [um $south_strip] $row_height]
-set first_row_y [snap [expr {[um $die_height] - [um $north_strip] - $bank_height}] $row_height]
-
-# read data toward the band
-for {set index 0} {$index < 16} {incr index} {
-  set column [expr {$index % 8}]
-  set facing_east [expr {$column % 2 == 0}]
-  if {$index < 8} {
-    set y $first_row_y
-    set orientation [expr {$facing_east ? "MY" : "R0"}]
-  } else {
-    set y $second_row_y
-    set orientation [expr {$facing_east ? "R180" : "MX"}]
+  set row_y 0
+  set bank_order [concat {*}$bank_pairs]
+  for {set column 0} {$column < 16} {incr column} {
+    set inst [$block findInst [lindex $banks [lindex $bank_order $column]]]
+    $inst setOrient [expr {$column % 2 == 0 ? "R180" : "MX"}]
+    $inst setLocation [lindex $column_x $column] $row_y
+    lift_to_tracks $inst
+    $inst setPlacementStatus FIRM
   }
-  set inst [$block findInst [lindex $banks $index]]
-  $inst setOrient $orientation
-  $inst setLocation [lindex $column_x $column] $y
-  lift_to_tracks $inst
-  $inst setPlacementStatus FIRM
-}
+  set band_bottom [expr {double($row_y + $bank_height) / $dbu}]
 
-# table macros
-set tables {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] == $table_master} {
-    lappend tables $inst
+  # each pair's bank ports and lanes stay at its read-data end, in the top of its channel and the band above it;
+  # unbounded, the placer drew them into the middle of the band, away from the banks at the two ends
+  set pair_of {}
+  set pair_index 0
+  foreach pair $bank_pairs {
+    foreach bank $pair {
+      dict set pair_of $bank $pair_index
+    }
+    set x1 [lindex $column_x [expr {2 * $pair_index}]]
+    set x2 [expr {[lindex $column_x [expr {2 * $pair_index + 1}]] + $bank_width}]
+    set region [odb::dbRegion_create $block pair_$pair_index]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region $x1 [expr {$row_y + $bank_height - [um [lindex $pair_region 0]]}] \
+      $x2 [expr {$row_y + $bank_height + [um [lindex $pair_region 1]]}]
+    set pair_region_db($pair_index) $region
+    incr pair_index
   }
-}
-set north_y [expr {$first_row_y + $bank_height}]
-set pair_left [expr {[lindex $column_x [expr {2 * $table_pair}]] + $bank_width}]
-set pair_right [lindex $column_x [expr {2 * $table_pair + 1}]]
-set table_x [snap [expr {($pair_left + $pair_right) / 2}] $site_width]
-set table_y [snap [expr {($north_y + [um $die_height] - [[[ord::get_db] findMaster $table_master] getHeight]) / 2}] $row_height]
-foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $tables] {
-  $inst setOrient R0
-  $inst setLocation $table_x $table_y
-  lift_to_tracks $inst
-  $inst setPlacementStatus FIRM
-  set table_x [snap [expr {$table_x + [[$inst getMaster] getWidth] + [um 4.0]}] $site_width]
+
+  # table macros at the top of the band, in the middle of the width
+  set tables {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] == $table_master} {
+      lappend tables $inst
+    }
+  }
+  set table_master_db [[ord::get_db] findMaster $table_master]
+  set table_y [snap [expr {[um $die_height] - 2 * $row_height - [$table_master_db getHeight]}] $row_height]
+  set table_x [snap [expr {[um $die_width] / 2 - [$table_master_db getWidth] - [um 2.0]}] $site_width]
+  foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $tables] {
+    $inst setOrient R0
+    $inst setLocation $table_x $table_y
+    lift_to_tracks $inst
+    $inst setPlacementStatus FIRM
+    set table_x [snap [expr {$table_x + [$table_master_db getWidth] + [um 4.0]}] $site_width]
+  }
+} else {
+  # bank columns
+  set die_right [um $die_width]
+  set column_x {}
+  set x 0
+  for {set column 0} {$column < 8} {incr column} {
+    set pair [expr {$column / 2}]
+    if {$column == 7} {
+      set x [expr {(($die_right - $bank_width) / $site_width) * $site_width}]
+    } elseif {$column % 2 == 1} {
+      set x [snap [expr {$x + [um [lindex $channels $pair]]}] $site_width]
+    } elseif {$column > 0} {
+      set x [expr {int(ceil(double($x + [um $macro_spacing]) / $site_width)) * $site_width}]
+    }
+    lappend column_x $x
+    set x [expr {$x + $bank_width}]
+  }
+
+  # the band takes the height that the strips and rows leave
+  set second_row_y [snap [um $south_strip] $row_height]
+  set first_row_y [snap [expr {[um $die_height] - [um $north_strip] - $bank_height}] $row_height]
+
+  # read data toward the band
+  for {set index 0} {$index < 16} {incr index} {
+    set column [expr {$index % 8}]
+    set facing_east [expr {$column % 2 == 0}]
+    if {$index < 8} {
+      set y $first_row_y
+      set orientation [expr {$facing_east ? "MY" : "R0"}]
+    } else {
+      set y $second_row_y
+      set orientation [expr {$facing_east ? "R180" : "MX"}]
+    }
+    set inst [$block findInst [lindex $banks $index]]
+    $inst setOrient $orientation
+    $inst setLocation [lindex $column_x $column] $y
+    lift_to_tracks $inst
+    $inst setPlacementStatus FIRM
+  }
+
+  # table macros
+  set tables {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] == $table_master} {
+      lappend tables $inst
+    }
+  }
+  set north_y [expr {$first_row_y + $bank_height}]
+  set pair_left [expr {[lindex $column_x [expr {2 * $table_pair}]] + $bank_width}]
+  set pair_right [lindex $column_x [expr {2 * $table_pair + 1}]]
+  set table_x [snap [expr {($pair_left + $pair_right) / 2}] $site_width]
+  set table_y [snap [expr {($north_y + [um $die_height] - [[[ord::get_db] findMaster $table_master] getHeight]) / 2}] $row_height]
+  foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $tables] {
+    $inst setOrient R0
+    $inst setLocation $table_x $table_y
+    lift_to_tracks $inst
+    $inst setPlacementStatus FIRM
+    set table_x [snap [expr {$table_x + [[$inst getMaster] getWidth] + [um 4.0]}] $site_width]
+  }
 }
 
 # sensor and keep-out
@@ -208,6 +281,8 @@ proc expand_ports {names} {
       for {set bit 0} {$bit < $count} {incr bit} {
         lappend ports "scan_in\[$bit\]" "scan_out\[$bit\]"
       }
+    } elseif {[regexp {^\w+\[\d+\]$} $name]} {
+      lappend ports $name
     } elseif {[llength [get_ports -quiet $name]] == 1} {
       lappend ports $name
     } else {
@@ -222,9 +297,9 @@ proc expand_ports {names} {
 
 proc place_edge_pins {names edge from to} {
   set ports [expand_ports $names]
-  set layer [expr {$edge == "west" ? $::pin_layer_horizontal : $::pin_layer_vertical}]
+  set layer [expr {$edge in {west east} ? $::pin_layer_horizontal : $::pin_layer_vertical}]
   set grid [$::block findTrackGrid [[ord::get_db_tech] findLayer $layer]]
-  if {$edge == "west"} {
+  if {$edge in {west east}} {
     lassign [$grid getGridPatternY 0] origin count pitch
   } else {
     lassign [$grid getGridPatternX 0] origin count pitch
@@ -236,6 +311,9 @@ proc place_edge_pins {names edge from to} {
     switch $edge {
       west {
         set location [list 0 $track]
+      }
+      east {
+        set location [list $::die_width $track]
       }
       north {
         set location [list $track $::die_height]
@@ -249,25 +327,68 @@ proc place_edge_pins {names edge from to} {
   }
 }
 
-set band_bottom [expr {double($second_row_y + $bank_height) / $dbu}]
-set band_top [expr {double($first_row_y) / $dbu}]
-place_edge_pins $west_pins west $band_bottom $band_top
+if {$layout eq "wide"} {
+  # lookups and updates on the north edge, with the core clock and reset between them
+  place_edge_pins $north_lookup_pins north {*}$north_lookup_span
+  place_edge_pins $north_clock_pins north {*}$north_clock_span
+  place_edge_pins $north_update_pins north {*}$north_update_span
 
-# ring and scan pins
-set sensor_middle [expr {$sensor_x + $sensor_width / 2}]
-for {set sensor_pair 0} {$sensor_pair < 3} {incr sensor_pair} {
-  if {$sensor_middle < [lindex $column_x [expr {2 * $sensor_pair + 1}]]} {
-    break
+  # the ring in from the west and out to the east, at the band's height
+  place_edge_pins $west_ring_pins west {*}$ring_pin_span
+  place_edge_pins $east_ring_pins east {*}$ring_pin_span
+
+  # each core chain starts and ends below its strip of the width, the way the chains are stitched; the ring chain
+  # and the scan enable sit below the sensor gap
+  set core_chains [expr {[llength [get_ports scan_in[*]]] - 1}]
+  set strip [expr {$die_width / $core_chains}]
+  set gap_middle [expr {([lindex $sensor_gap_x 0] + [lindex $sensor_gap_x 1]) / 2.0 / $dbu}]
+  for {set chain 0} {$chain <= $core_chains} {incr chain} {
+    if {$chain < $core_chains} {
+      set middle [expr {($chain + 0.5) * $strip}]
+    } else {
+      set middle [expr {$gap_middle - $scan_pair_spacing}]
+    }
+    set half [expr {$scan_pair_spacing / 2}]
+    place_edge_pins "scan_in\[$chain\]" south [expr {$middle - 3 * $half}] [expr {$middle + $half}]
+    place_edge_pins "scan_out\[$chain\]" south [expr {$middle - $half}] [expr {$middle + 3 * $half}]
   }
-}
-set ring_left [expr {double([lindex $column_x [expr {2 * $sensor_pair}]] + $bank_width) / $dbu}]
-set ring_right [expr {double([lindex $column_x [expr {2 * $sensor_pair + 1}]]) / $dbu}]
-place_edge_pins $north_ring_pins north $ring_left $ring_right
-place_edge_pins $south_pins south $ring_left $ring_right
+  place_edge_pins scan_en south $gap_middle [expr {$gap_middle + 2 * $scan_pair_spacing}]
+} else {
+  set band_bottom [expr {double($second_row_y + $bank_height) / $dbu}]
+  set band_top [expr {double($first_row_y) / $dbu}]
+  place_edge_pins $west_pins west $band_bottom $band_top
 
-# update pins
-place_edge_pins $north_update_pins north [expr {$ring_right + $pin_margin}] [expr {$die_width - $pin_margin}]
+  # ring and scan pins
+  set sensor_middle [expr {$sensor_x + $sensor_width / 2}]
+  for {set sensor_pair 0} {$sensor_pair < 3} {incr sensor_pair} {
+    if {$sensor_middle < [lindex $column_x [expr {2 * $sensor_pair + 1}]]} {
+      break
+    }
+  }
+  set ring_left [expr {double([lindex $column_x [expr {2 * $sensor_pair}]] + $bank_width) / $dbu}]
+  set ring_right [expr {double([lindex $column_x [expr {2 * $sensor_pair + 1}]]) / $dbu}]
+  place_edge_pins $north_ring_pins north $ring_left $ring_right
+  place_edge_pins $south_pins south $ring_left $ring_right
+
+  # update pins
+  place_edge_pins $north_update_pins north [expr {$ring_right + $pin_margin}] [expr {$die_width - $pin_margin}]
+}
 
 source [file join [file dirname [info script]] scan_swap.tcl]
+
+# the pairs' registers, by name once they are scan flops; the logic between them has no name to hold
+if {$layout eq "wide"} {
+  set grouped 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] != "CORE"} {
+      continue
+    }
+    if {[regexp {^g_(bank|lane)\\?\[(\d+)\\?\]\.} [$inst getName] -> unit index]} {
+      $pair_region_db([dict get $pair_of $index]) addInst $inst
+      incr grouped
+    }
+  }
+  puts "pair regions: $grouped registers"
+}
 
 save_stage 1_floorplan

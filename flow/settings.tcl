@@ -103,3 +103,9 @@ set utilization_range {51 53}
 set place_density 0.55
 set max_fanout 24
 set setup_margin 15
+
+# layout: the tall slot of releases 1.0 to 1.2, or another one, whose file overrides the values above
+set layout [from_env LAYOUT tall]
+if {$layout ne "tall"} {
+  source [file join [file dirname [info script]] layout_$layout.tcl]
+}

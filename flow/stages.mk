@@ -7,13 +7,14 @@ NETLIST ?= build/synth/hornet_lpm.v
 SDC ?= constraints/hornet_lpm.sdc
 SENSOR_VIEWS ?= views
 FLOW_THREADS ?= 4
-export NETLIST SDC SENSOR_VIEWS FLOW_OUT FLOW_THREADS
+export NETLIST SDC SENSOR_VIEWS FLOW_OUT FLOW_THREADS LAYOUT
 
 # the router's own steps, at the stages' hook points
 LAYOUT_HOOKS ?= tools/layout_hooks.tcl
 export LAYOUT_HOOKS
 
-FLOW_COMMON := flow/settings.tcl flow/common.tcl $(LAYOUT_HOOKS)
+LAYOUT ?= tall
+FLOW_COMMON := flow/settings.tcl flow/common.tcl $(LAYOUT_HOOKS) $(filter-out flow/layout_tall.tcl,flow/layout_$(LAYOUT).tcl)
 SENSOR_FILES := $(SENSOR_VIEWS)/hornet_sensor.lef $(SENSOR_VIEWS)/hornet_sensor_ss.lib
 
 # a stage reruns when the hash of its inputs changes, whatever their dates
