@@ -190,6 +190,19 @@ check-supply-outline: $(TECH_LEF)
 	$(PYTHON_EXE) checks/supply_outline.py --def $(CHECK_FINAL_DEF) --gds $(CHECK_FINAL_GDS) \
 	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
 
+# leakage at TT by threshold and of the macros, from the final netlist; a report beside the checks, so not in
+# make checks. The timer alone links a netlist without LEF.
+LEAKAGE_TIMER = sta -no_init -no_splash -exit
+
+.PHONY: leakage
+leakage:
+	@mkdir -p $(CHECKS_OUT)
+	@status=0; CHECK_NETLIST=$(CHECK_FINAL_NETLIST) TYPICAL_LIBS="$(TYPICAL_LIBS)" \
+	  $(LEAKAGE_TIMER) checks/leakage_by_threshold.tcl > $(CHECKS_OUT)/leakage.log 2>&1 || status=$$?; \
+	  grep -v '^Warning ' $(CHECKS_OUT)/leakage.log || true; \
+	  grep -q '^PASS leakage by threshold' $(CHECKS_OUT)/leakage.log || status=1; \
+	  exit $$status
+
 # every check on the placed layout, and every check on the finished one (make -k runs all of them)
 .PHONY: checks-placed checks
 checks-placed: check-xstate check-scan-placed check-threshold-placed check-utilization-placed \

@@ -1284,6 +1284,131 @@ to the copy's address. The registers take the lookup's word when it enters and
 the lane's data on a lane write, and hold otherwise, so the copies' contents
 are unchanged.
 
+Threshold choice
+~~~~~~~~~~~~~~~~
+
+Synthesis and every repair step of the layout are given the RVT, LVT and SLVT
+cells of the kit at SS, and no step keeps a cell to one threshold or limits the
+share of SLVT. Synthesis chooses among the thresholds by timing and area. It has
+no leakage or power goal, and its only regard for leakage is the tool's default
+premium of 4% on the area of a cell's leakiest twin. The cells barred from
+synthesis are barred at every threshold. In the layout, timing-driven global
+placement and every repair step (after placement, after legalization, after the
+clock tree, at global route and in the ECO stage) may resize a cell to another
+threshold, swap its threshold and add buffers of any threshold. None of them is
+given a leakage limit or price, or told to keep a cell's threshold. The clock
+trees are built of LVT buffers only, and the ECO stage's sizing of the scan
+enable's drivers keeps each cell's threshold. No step assigns thresholds to the
+path groups of the table above, so SLVT cells stand wherever synthesis or
+repair found that they gain time. The 28% limit is a check and steers no step.
+The synthesized netlist, the placed layout and the final layout are each held
+to it, and a synthesized netlist over it stops the build.
+
+In release 1.2, 12,187 of the 59,004 logic cells (20.7%) are SLVT (run 013).
+Run 015 counted the cells of every stage of the same layout, rebuilt to the
+released final DEF (SHA-256 cabc99d6...), with ``tclsh
+checks/threshold_share.tcl`` on the synthesized netlist and on each stage's
+DEF. Synthesis gave 14.6%, and the repairs after placement, after the clock
+tree and at global route raised the share. The last count is the released one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Step
+     - Logic cells
+     - SLVT cells
+     - SLVT share
+   * - Synthesis
+     - 47,524
+     - 6,951
+     - 14.6%
+   * - Timing-driven global placement
+     - 51,865
+     - 7,440
+     - 14.3%
+   * - Repair after placement, legalization
+     - 52,256
+     - 9,464
+     - 18.1%
+   * - Clock tree and its repair
+     - 55,788
+     - 10,434
+     - 18.7%
+   * - Global route and its repair, detailed route
+     - 57,652
+     - 12,157
+     - 21.1%
+   * - ECO stage, final layout
+     - 59,004
+     - 12,187
+     - 20.7%
+
+The leakage below is that of the final netlist at TT (0.7 V, 25 C) as the
+Liberty views state it. It was taken in run 015 by ``make leakage``, which runs
+``checks/leakage_by_threshold.tcl`` in the timer on ``build/flow/6_final.v``
+with the TT libraries. A kit cell's figure is its leakage averaged over its
+input states, as its library gives it, so it does not depend on activity. The
+RAM and sensor views are typical only, so their figures are estimates. Both RAM
+views state 128.9 uW whatever their size, and the sensor's 0.2 mW is its whole
+``VDD_SNS`` supply. Fill, decap and tap cells have no Liberty view in the kit
+and are not counted. SLVT cells are a fifth of the logic cells and 87.6% of
+their leakage, since each leaks on average about 84 times as much as an RVT
+cell. The timer's own leakage without an activity file weighs the states of a
+cell by probabilities that need not sum to one (about half for an inverter),
+and it gives 136.1 uW for the logic cells, so the report shows it only beside
+these figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 16 18 18 20
+
+   * - Cells
+     - Count
+     - Share of logic cells
+     - Leakage at TT (uW)
+     - Per cell (nW)
+   * - RVT
+     - 36,652
+     - 62.1%
+     - 6.2
+     - 0.17
+   * - LVT
+     - 10,165
+     - 17.2%
+     - 18.4
+     - 1.81
+   * - SLVT
+     - 12,187
+     - 20.7%
+     - 173.2
+     - 14.2
+   * - All logic cells
+     - 59,004
+     - 100%
+     - 197.7
+     - 3.35
+   * - ``fakeram7_2048x39`` (estimate)
+     - 16
+     -
+     - 2,062.4
+     - 128,900
+   * - ``fakeram7_64x21`` (estimate)
+     - 2
+     -
+     - 257.8
+     - 128,900
+   * - ``hornet_sensor`` (estimate)
+     - 1
+     -
+     - 200.0
+     - 200,000
+   * - Total
+     - 59,023
+     -
+     - 2,717.9
+     -
+
 Hold, power and the sensor at 1.4 GHz
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
