@@ -369,3 +369,112 @@ held. Each row gives the case, its severity, the change and what covers it.
      - The power section names both grades' macro powers. The drop is taken
        from sign-off at 1.4 GHz, where it is largest.
      - IR in sign-off at 1.4 GHz, run 013
+
+Release 1.3: the wide derivative
+--------------------------------
+
+Before the derivative was signed off, the requirements, the specification and
+its plan for the wide slot were read to break the plan, without the scripts or
+the layout. The outline, rows and sites, the bank columns and their sum, the
+sensor's center and keep-out against the gap, the tracks against the bank pins,
+the pin spans and pitches, the wire lengths and budgets at 1.4 GHz and the
+clock tree bounds were recomputed and held. The first routed layout of the
+derivative (run 016) came before this review, and the layout after it has the
+changes below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 34 30 22
+
+   * - Case
+     - Severity
+     - Finding
+     - Change
+     - Covered by
+   * - W1
+     - serious
+     - The ring clock and reset were on the west edge, which faces the
+       neighbour slice's east edge, where no ring clock leaves. The ring's
+       data and frame were not at the same heights on the two edges, so
+       ``ring_out_frame`` of one slice met the neighbour's ``clk_ring``.
+     - ``clk_ring`` and ``rst_ring_n`` enter on the north edge over the ring
+       node. ``ring_in`` and ``ring_out`` stand at the same heights bit for
+       bit.
+     - Floorplan check (pin sides and the wide pin table), run 016
+   * - W2
+     - serious
+     - Each net's bumps on a 40 um grid, the VSS grid offset by half a pitch,
+       give twice the bumps of one 40 um grid on which the two nets alternate,
+       so the drop could read low.
+     - None. The bump map is the one that releases 1.0 to 1.2 were signed off
+       with, and the block takes it as the chip's. The drop is analysed with
+       exactly these sites at both grades. The reading of the chip's bump
+       array stays open for the chip to confirm.
+     - Sign-off ir at both grades, ``make check-power-sources``, run 017
+   * - W3
+     - moderate
+     - The bump sites are set from the sensor's center, so four slices side
+       by side meet the chip's grid only at a slice pitch that is a multiple
+       of 40 um, which the plan did not say.
+     - The plan gives the sites' offset from the west edge (11.582 um modulo
+       40) and the slice pitch that they need. The integration notes carry it.
+     - ``make check-power-sources``, integration notes
+   * - W4
+     - moderate
+     - The ``VDD_SNS`` bump over the sensor's center is off both nets' grids,
+       and the plan did not say which site it takes.
+     - None in the layout. As in the tall layout, ``VDD_SNS`` has its own bump
+       over the sensor, and it displaces the VDD site at (171.582, 100), which
+       the plan now names.
+     - Sensor drop check, sign-off ir, run 017
+   * - W5
+     - moderate
+     - Rows under 14 um beside a macro may get no well taps, and five channels
+       are 11.26 um wide.
+     - None needed. The tap step places a tap at each end of every row
+       segment, so each channel has taps in all of its 617 rows (1,234 taps).
+       The plan now says so.
+     - Count of tap cells by channel in the final DEF, run 016
+   * - W6
+     - minor
+     - M9 straps every 8 um cannot carry bump columns 20 um apart if the nets
+       alternate.
+     - The text was unclear. Each net's straps stand every 8 um, VSS 4 um from
+       VDD, so each net's columns fall on its own straps.
+     - ``make check-power-sources`` (every site on its own net's strap)
+   * - W7
+     - minor
+     - Thirteen of the fifteen core chains' scan pins stood under a bank, so
+       each chain crossed a bank twice, and the pin layer was not stated.
+     - Each core chain's ports stand at the mouth of the nearest channel or of
+       the sensor gap, and the pin layers are stated (M5 north and south, M4
+       west and east).
+     - Floorplan check (pin table), scan shift check
+   * - W8
+     - minor
+     - The tables stood under the lookup pins and the core clock, not under
+       the update pins as the plan said.
+     - The tables are placed at 236.0 and 245.5 um, under the update pins.
+     - Floorplan check (macro legality), run 017
+   * - W9
+     - minor
+     - The bank row's figures, rounded to 0.01 um, did not add up to the
+       spaces between pairs and the gap's ends.
+     - The table gives the positions in whole sites to 0.001 um.
+     - Floorplan check (channels and gap)
+   * - W10
+     - minor
+     - The ``VDD_SNS`` budget was taken at 0.7 V, where the slow corner's
+       0.63 V allows 19.8 ohm rather than 24.5 ohm.
+     - The specification gives the budget at 0.63 V. The sensor drop check
+       already took 0.63 V.
+     - Sensor drop check
+   * - W11
+     - minor
+     - The lookup pins are centered 63 um west of the middle of the
+       second-level banks, which makes the lookup request the longest new
+       wire.
+     - None. The update pins need 172 um over the sequencer in the middle,
+       and the lookup request has a whole cycle. Its slack is in the path
+       group table of the run.
+     - Path groups of run 017

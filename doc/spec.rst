@@ -798,9 +798,11 @@ access on its two sides.
 ``VDD_SNS``
 ~~~~~~~~~~~
 
-The sensor draws 0.2 mW, which is 0.29 mA at the nominal 0.7 V. A drop of 1%
-is 7 mV, so the resistance from the ``VDD_SNS`` bump to the sensor pins may be
-at most 24.5 ohm.
+The sensor draws 0.2 mW. At the slow corner's 0.63 V this is 0.317 mA, and a
+drop of 1% is 6.3 mV, so the resistance from the ``VDD_SNS`` bump to the sensor
+pins may be at most 19.8 ohm. The sensor drop check takes 0.63 V for this
+reason. The sign-off command's static analysis runs at the nominal 0.7 V, where
+the same limit allows 24.5 ohm.
 
 Scan shift
 ~~~~~~~~~~
@@ -1476,8 +1478,10 @@ be centered on it without squeezing the channels to its west below 8 um. The
 gap of 25.0 um stands between the third pair (8, 9) and the fourth (10, 11),
 with 0.5 um beside the 24 um keep-out on each side. No bank pin faces it, and
 its rows above and below the keep-out take cells. The remaining 103.2 um are
-shared by the channels: 15.66 um for the three pairs west of the gap, and
-11.26 um for the five pairs east of it, which the gap's position fixes.
+shared by the channels: 15.634 um for the three pairs west of the gap, and
+11.26 um for the five pairs east of it, which the gap's position fixes. Every
+row of every channel and of the gap gets a tap cell at each end, as the tap
+cells are placed at the ends of each row segment as well as every 25 um.
 
 .. list-table::
    :header-rows: 1
@@ -1489,40 +1493,44 @@ shared by the channels: 15.66 um for the three pairs west of the gap, and
      - Channel (um)
    * - 0
      - 0, 1
-     - 0
-     - 15.66
+     - 0.000
+     - 15.634
    * - 1
      - 2, 3
-     - 56.38
-     - 15.66
+     - 56.376
+     - 15.634
    * - 2
      - 8, 9
-     - 112.75
-     - 15.66
+     - 112.752
+     - 15.634
    * - Sensor gap
-     -
-     - 169.05
-     - 24.98
+     - 
+     - 169.046
+     - 24.976
    * - 3
      - 10, 11
-     - 194.02
-     - 11.26
+     - 194.022
+     - 11.260
    * - 4
      - 12, 13
-     - 246.02
-     - 11.26
+     - 246.024
+     - 11.260
    * - 5
      - 14, 15
-     - 298.03
-     - 11.26
+     - 298.026
+     - 11.260
    * - 6
      - 4, 5
-     - 350.03
-     - 11.26
+     - 350.028
+     - 11.260
    * - 7
      - 6, 7
-     - 402.03
-     - 11.26
+     - 402.030
+     - 11.260
+
+The positions are whole sites of 0.054 um. Pairs standing back to back are
+0.082 um apart, and the east bank of the last pair ends 0.028 um from the east
+edge.
 
 Each bank has 92 signal pins on M4 along its long edge (39 read data, 39 write
 data, 11 address, chip enable, write enable and clock), so a channel faces 184
@@ -1538,12 +1546,11 @@ Band, tables and sensor
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The band holds the lookup pipeline, the sequencer, the allocator and the ring
-node's core side, with the pairs' logic along its south edge. The sequencer
-sends work to all 16 lanes and is left to the placer in the middle of the band,
-as in the tall layout. The allocator's two tables are placed at the top of the
-band in the middle of the width, 219.46 and 228.96 um from the west edge and
-256.51 um from the south edge, below the update pins, since the allocator
-serves the sequencer. The sensor's corner is placed at (174.58, 87.75) um, so
+node, with the pairs' logic along its south edge. The sequencer sends work to
+all 16 lanes and is left to the placer in the middle of the band, as in the
+tall layout. The allocator's two tables are placed at the top of the band under
+the update pins, 236.0 and 245.5 um from the west edge and 256.51 um from the
+south edge, since the allocator serves the sequencer. The sensor's corner is placed at (174.58, 87.75) um, so
 its center is 0.09 um from the rule's point. Its keep-out is a placement
 blockage and routing blockages on M1 to M5, and the rows of the sensor gap
 above and below it are free for the ring node's sensor control.
@@ -1558,7 +1565,8 @@ Pins
    * - Edge
      - Pins in order
    * - North
-     - From west to east, between 113 and 223 um: ``lkp_req_valid``,
+     - From west to east, between 101 and 113 um: ``clk_ring``,
+       ``rst_ring_n``. Between 113 and 223 um: ``lkp_req_valid``,
        ``lkp_req_key[21:0]`` (bit 0 first), ``lkp_rsp_valid``,
        ``lkp_rsp_hit``, ``lkp_rsp_next_hop[15:0]`` (bit 0 first),
        ``lkp_rsp_length[4:0]`` (bit 0 first). Between 223 and 231 um:
@@ -1567,39 +1575,60 @@ Pins
        ``upd_cmd_ready``, ``upd_cpl_valid``, ``upd_cpl_data[15:0]`` (bit 0
        first).
    * - West
-     - From south to north, between 176 and 259 um: ``clk_ring``,
-       ``rst_ring_n``, ``ring_in_frame``, ``ring_in_data[15:0]`` (bit 0
-       first).
+     - From south to north, between 176 and 259 um: ``ring_in_frame``,
+       ``ring_in_data[15:0]`` (bit 0 first).
    * - East
      - From south to north, between 176 and 259 um: ``ring_out_frame``,
-       ``ring_out_data[15:0]`` (bit 0 first).
+       ``ring_out_data[15:0]`` (bit 0 first), each at the height of the
+       ``ring_in`` pin of the same bit.
    * - South
-     - ``scan_in[i]`` and ``scan_out[i]`` side by side under the middle of the
-       i-th fifteenth of the width, for i from 0 to 14. ``scan_in[15]``,
-       ``scan_out[15]`` and ``scan_en`` under the sensor gap.
+     - ``scan_in[i]`` and ``scan_out[i]`` side by side, for i from 0 to 14 at
+       the mouth of the channel or gap nearest the middle of the i-th
+       fifteenth of the width, two pairs to a channel where two strips share
+       one. ``scan_in[15]``, ``scan_out[15]`` and ``scan_en`` at the mouth of
+       the sensor gap.
 
-The lookup pins lie west of the middle and the update pins east of it, each
-group over the middle of the second-level banks and the sequencer that it
-feeds. ``clk_core`` enters in the middle of the north edge, so that its tree
-reaches both ends of the row equally, and ``rst_core_n`` enters beside it. The
-ring clock and reset enter on the west edge with the ring input, because the
-ring node sits west of the middle beside the sensor. The chains are stitched in
-strips of the width from west to east, each running up the strip and back, so
-each core chain's ports sit under its strip. The ring chain and ``scan_en``,
-whose tree reaches the whole block, sit under the sensor gap. The south edge
-carries no functional pin.
+Pins on the north and south edges are on M5, those on the west and east edges on
+M4. The lookup pins lie west of the middle and the update pins east of it. The
+update pins take 172 um at about 2 um a pin and sit over the sequencer, which
+serves all 16 lanes from the middle of the band. The lookup pins take the rest
+of the middle, west of the core clock. This leaves the lookup request with the
+longest new wire, to the first-level pairs at the far ends (about 400 um), which
+its full cycle can carry. ``clk_core`` enters in the middle of the north edge,
+so that its tree reaches both ends of the row equally, and ``rst_core_n``
+enters beside it.
+
+The ring is chained through the slices that stand side by side, so the west and
+east edges carry only the ring's data and frame, at the same heights bit for
+bit, and a slice's ``ring_out`` meets its east neighbour's ``ring_in`` by a
+straight wire whether the slices abut or not. The ring clock and reset come
+from the chip and enter on the north edge west of the lookup pins, over the
+ring node, which the placer puts in the band west of the middle, beside the
+sensor gap. The chains are stitched in strips of the width from west to east,
+each running up the strip and back, so each core chain's ports sit at the
+nearest mouth of a channel or of the sensor gap, whose M5 tracks lead up to
+the strip without crossing a bank. The ring chain and ``scan_en``, whose tree
+reaches the whole block, sit at the sensor gap. The south edge carries no
+functional pin.
 
 Power grid
 ~~~~~~~~~~
 
 The grid is that of the tall layout, laid out again from the sensor's center.
 Rails on M1 and M2 follow the rows, straps on M5 and M6 cross the core and the
-banks, and the M8 and M9 mesh carries both nets. The M9 straps stand every
-8 um, so that the 40 um bump grid of the chip falls on them. The VDD bump
-columns stand 10 um west of the sensor's center and every 40 um from there,
-and the VSS columns 20 um east of each, with VDD and VSS bump rows 20 um apart.
-``VDD_SNS`` has its own bump on M9 over the sensor and its own straps down to
-the sensor's pins. ``make power-sources LAYOUT=wide`` writes the bump points of
+banks, and the M8 and M9 mesh carries both nets. The M9 straps of each net
+stand every 8 um, those of VSS 4 um from those of VDD, so that each net's
+40 um bump grid falls on its own straps. The bump map is that of the tall
+layout. Each net has its bumps on a 40 um grid, and the VSS grid lies half a
+pitch from the VDD grid in both directions. The VDD columns stand 10 um west of
+the sensor's center and every 40 um from there (11.582 um from the west edge,
+modulo 40), the VSS columns 20 um east of each, and the VDD rows at 20 um from
+the south edge and every 40 um. The chip places the slices so that these sites
+meet its bumps, which for four slices side by side is a slice pitch of a
+multiple of 40 um (for example 480 um). ``VDD_SNS`` has its own bump on M9 over
+the sensor's center, as in the tall layout, and its own straps down to the
+sensor's pins. It displaces the VDD site at (171.582, 100), whose M9 strap is
+cut around the sensor's straps. ``make power-sources LAYOUT=wide`` writes the bump points of
 the derivative's configurations from its final DEF. The block draws the same
 power as the tall one over the same area, and its bumps have the same pitch, so
 the drop is expected near the tall layout's (2.21% and 2.70% at 1.4 GHz).
@@ -1612,16 +1641,20 @@ Clock trees
 the channels to the banks' clock pins at the channels' south ends and along
 the band to both ends. Clock gates sit beside their registers, which the
 placer puts at each pair's read-data end for the bank ports' copies, and are
-not sinks of the tree. ``clk_ring`` has its root at the west edge and serves
-the ring node in the band and the sensor gap and the sensor's clock pin.
+not sinks of the tree. ``clk_ring`` has its root at its port on the north
+edge, about 105 um from the west edge, and serves the ring node in the band
+and the sensor's clock pin.
 
 The outline is the tall one turned by a quarter turn, and the ``clk_core``
 root stands in the middle of a long edge in both layouts, so the reach from
 the root to the farthest sink is the same, about 495 um. The clock tree check
 therefore keeps the tall layout's ``clk_core`` bounds for the derivative. The
-``clk_ring`` tree reaches about 50 um less than the tall one, so its lower
-insertion bounds are 15 ps lower. These bounds were set from this plan before
-the derivative's first routed run.
+``clk_ring`` tree reaches about 250 um from its root, to the sensor's clock
+pin and the ring node's farthest registers, about 50 um less than the tall
+one, so its lower insertion bounds are 15 ps lower. These bounds were set from
+this plan before the derivative's first routed run, which had the ring root on
+the west edge with a similar reach. They stand for the ring root on the north
+edge that the review of the plan brought.
 
 .. list-table::
    :header-rows: 1

@@ -115,7 +115,7 @@ if {$layout eq "wide"} {
     incr pair_index
   }
 
-  # table macros at the top of the band, in the middle of the width
+  # table macros at the top of the band, under the update pins
   set tables {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] == $table_master} {
@@ -124,7 +124,7 @@ if {$layout eq "wide"} {
   }
   set table_master_db [[ord::get_db] findMaster $table_master]
   set table_y [snap [expr {[um $die_height] - 2 * $row_height - [$table_master_db getHeight]}] $row_height]
-  set table_x [snap [expr {[um $die_width] / 2 - [$table_master_db getWidth] - [um 2.0]}] $site_width]
+  set table_x [snap [um $table_left] $site_width]
   foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $tables] {
     $inst setOrient R0
     $inst setLocation $table_x $table_y
@@ -328,31 +328,49 @@ proc place_edge_pins {names edge from to} {
 }
 
 if {$layout eq "wide"} {
-  # lookups and updates on the north edge, with the core clock and reset between them
+  # ring clock and reset, lookups and updates on the north edge, with the core clock and reset between the last two
+  place_edge_pins $north_ring_pins north {*}$north_ring_span
   place_edge_pins $north_lookup_pins north {*}$north_lookup_span
   place_edge_pins $north_clock_pins north {*}$north_clock_span
   place_edge_pins $north_update_pins north {*}$north_update_span
 
-  # the ring in from the west and out to the east, at the band's height
+  # the ring in from the west and out to the east, bit for bit at the same heights, so that slices side by side
+  # join by straight wires
   place_edge_pins $west_ring_pins west {*}$ring_pin_span
   place_edge_pins $east_ring_pins east {*}$ring_pin_span
 
-  # each core chain starts and ends below its strip of the width, the way the chains are stitched; the ring chain
-  # and the scan enable sit below the sensor gap
+  # each core chain's ports at the mouth of the channel or gap nearest the middle of its strip of the width, the way
+  # the chains are stitched; the ring chain and the scan enable at the sensor gap
+  set mouths {}
+  for {set pair 0} {$pair < [llength $bank_pairs]} {incr pair} {
+    set left [expr {[lindex $column_x [expr {2 * $pair}]] + $bank_width}]
+    set right [lindex $column_x [expr {2 * $pair + 1}]]
+    lappend mouths [expr {($left + $right) / 2.0 / $dbu}]
+  }
+  set gap_middle [expr {([lindex $sensor_gap_x 0] + [lindex $sensor_gap_x 1]) / 2.0 / $dbu}]
+  lappend mouths $gap_middle
   set core_chains [expr {[llength [get_ports scan_in[*]]] - 1}]
   set strip [expr {$die_width / $core_chains}]
-  set gap_middle [expr {([lindex $sensor_gap_x 0] + [lindex $sensor_gap_x 1]) / 2.0 / $dbu}]
-  for {set chain 0} {$chain <= $core_chains} {incr chain} {
-    if {$chain < $core_chains} {
-      set middle [expr {($chain + 0.5) * $strip}]
-    } else {
-      set middle [expr {$gap_middle - $scan_pair_spacing}]
-    }
-    set half [expr {$scan_pair_spacing / 2}]
-    place_edge_pins "scan_in\[$chain\]" south [expr {$middle - 3 * $half}] [expr {$middle + $half}]
-    place_edge_pins "scan_out\[$chain\]" south [expr {$middle - $half}] [expr {$middle + 3 * $half}]
+  set mouth_chains {}
+  for {set chain 0} {$chain < $core_chains} {incr chain} {
+    set middle [expr {($chain + 0.5) * $strip}]
+    set nearest [lindex [lsort -real -index 1 [lmap mouth $mouths {list $mouth [expr {abs($mouth - $middle)}]}]] 0 0]
+    dict lappend mouth_chains $nearest $chain
   }
-  place_edge_pins scan_en south $gap_middle [expr {$gap_middle + 2 * $scan_pair_spacing}]
+  dict lappend mouth_chains $gap_middle $core_chains scan_en
+  set half [expr {$scan_pair_spacing / 2}]
+  dict for {mouth members} $mouth_chains {
+    set position [expr {$mouth - ([llength $members] - 1) * $scan_pin_step / 2}]
+    foreach member $members {
+      if {$member == "scan_en"} {
+        place_edge_pins scan_en south [expr {$position - $half}] [expr {$position + $half}]
+      } else {
+        place_edge_pins "scan_in\[$member\]" south [expr {$position - 3 * $half}] [expr {$position + $half}]
+        place_edge_pins "scan_out\[$member\]" south [expr {$position - $half}] [expr {$position + 3 * $half}]
+      }
+      set position [expr {$position + $scan_pin_step}]
+    }
+  }
 } else {
   set band_bottom [expr {double($second_row_y + $bank_height) / $dbu}]
   set band_top [expr {double($first_row_y) / $dbu}]
