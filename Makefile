@@ -156,7 +156,7 @@ PLACED_NETLIST = $(FLOW_OUT)/3_place.v
 
 .PHONY: equivalence equivalence-synth
 equivalence: place
-	$(EQUIVALENCE) $(PLACED_NETLIST) build/equivalence
+	$(EQUIVALENCE) $(PLACED_NETLIST) build/equivalence$(LAYOUT_SUFFIX)
 
 equivalence-synth: $(NETLIST)
 	$(EQUIVALENCE) $(NETLIST) build/equivalence-synth
@@ -179,25 +179,32 @@ early-synth: $(NETLIST)
 .PHONY: check-floorplan
 check-floorplan: floorplan_check
 
-# every check on the finished layout: the sign-off command at each grade, one run at a time, then the project's own
-# checks at each grade
-.PHONY: signoff signoff-grade
-signoff: final gds
+# every check on the finished layouts: the tall layout and the wide derivative side by side, each signed off at the
+# 1.4 GHz grade and then the 1.2 GHz grade, each run followed by the project's own checks at that grade; the netlist
+# is built first, since both layouts start from it
+SIGNOFF_LAYOUTS = tall wide
+.PHONY: signoff signoff-layout signoff-grade
+signoff:
 	mkdir -p $(SIGNOFF_RUNS)
+	$(MAKE) synth $(TECH_LEF)
+	$(MAKE) -j $(words $(SIGNOFF_LAYOUTS)) $(addprefix signoff-layout-,$(SIGNOFF_LAYOUTS))
+
+signoff-layout-%:
+	$(MAKE) final gds LAYOUT=$*
 	status=0; \
 	for grade in 1.4 1.2; do \
-	  $(MAKE) signoff-grade GRADE=$$grade || status=1; \
+	  $(MAKE) signoff-grade LAYOUT=$* GRADE=$$grade || status=1; \
 	done; \
 	exit $$status
 
-signoff-grade:
+signoff-grade: final gds
 	mkdir -p $(SIGNOFF_RUNS)
-	$(call signoff_run,signoff) --record && echo 0 > $(SIGNOFF_RUNS)/signoff-$(GRADE).status \
-	  || echo 1 > $(SIGNOFF_RUNS)/signoff-$(GRADE).status
-	$(MAKE) -k checks CHECKS_OUT=build/checks-$(GRADE)
-	exit $$(cat $(SIGNOFF_RUNS)/signoff-$(GRADE).status)
+	$(call signoff_run,signoff) --record && echo 0 > $(SIGNOFF_RUNS)/signoff-$(GRADE)$(LAYOUT_SUFFIX).status \
+	  || echo 1 > $(SIGNOFF_RUNS)/signoff-$(GRADE)$(LAYOUT_SUFFIX).status
+	$(MAKE) -k checks CHECKS_OUT=build/checks-$(GRADE)$(LAYOUT_SUFFIX)
+	exit $$(cat $(SIGNOFF_RUNS)/signoff-$(GRADE)$(LAYOUT_SUFFIX).status)
 
-# what CI runs at each landing
+# what CI runs at each landing, one step after another (.ci/run runs them side by side)
 .PHONY: ci
 ci:
 	$(MAKE) test
@@ -206,7 +213,11 @@ ci:
 	$(MAKE) sensor-views
 	$(MAKE) early
 	$(MAKE) equivalence
+	$(MAKE) place LAYOUT=wide
+	$(MAKE) check-floorplan LAYOUT=wide
+	$(MAKE) early LAYOUT=wide
+	$(MAKE) equivalence LAYOUT=wide
 
 .PHONY: clean
 clean:
-	rm -rf build/synth build/equivalence build/equivalence-synth $(SIGNOFF_RUNS)
+	rm -rf build/synth build/equivalence build/equivalence-wide build/equivalence-synth $(SIGNOFF_RUNS)
