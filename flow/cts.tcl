@@ -22,6 +22,22 @@ clock_tree_synthesis {*}$clock_tree_options
 file mkdir $out_dir/reports
 report_cts -out_file $out_dir/reports/4_cts.tree.rpt
 
+# useful skew for the copies, where a layout asks for it: their registers sit at the channels' tops, ahead of the
+# banks' clock pins at the channels' far ends that launch into them, so each copy's gated clock takes a buffer
+if {[info exists copy_clock_buffer]} {
+  set delayed 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {u_copy_gate\.u_gate$} [$inst getName]]} {
+      continue
+    }
+    set gated [[$inst findITerm GCLK] getNet]
+    insert_buffer -buffer_cell $copy_clock_buffer -net [$gated getName] \
+      -buffer_name copy_clock_delay -net_name copy_clock_delay
+    incr delayed
+  }
+  puts "copy clock delays: $delayed"
+}
+
 # port budgets follow the tree's mean arrival from here on
 set clock_tree_built 1
 read_modes

@@ -42,3 +42,6 @@ set table_left 236.0
 
 # depth into the channel and height into the band of each pair's region
 set pair_region {55.0 40.0}
+
+# buffer on each copy's gated clock
+set copy_clock_buffer BUFx2_ASAP7_75t_L
