@@ -1,10 +1,13 @@
-CHECKS_OUT = build/checks
-CHECK_PLACED_DEF ?= build/flow/3_place.def
-CHECK_PLACED_NETLIST ?= build/flow/3_place.v
-CHECK_CTS_DEF ?= build/flow/4_cts.def
-CHECK_FINAL_DEF ?= build/flow/6_final.def
-CHECK_FINAL_GDS ?= build/flow/6_final.gds
-CHECK_FINAL_NETLIST ?= build/flow/6_final.v
+# the layout's databases in FLOW_OUT, which the Makefile sets from LAYOUT before it includes this file
+checks_out_tall = build/checks
+checks_out_wide = build/checks-wide
+CHECKS_OUT = $(checks_out_$(LAYOUT))
+CHECK_PLACED_DEF ?= $(FLOW_OUT)/3_place.def
+CHECK_PLACED_NETLIST ?= $(FLOW_OUT)/3_place.v
+CHECK_CTS_DEF ?= $(FLOW_OUT)/4_cts.def
+CHECK_FINAL_DEF ?= $(FLOW_OUT)/6_final.def
+CHECK_FINAL_GDS ?= $(FLOW_OUT)/6_final.gds
+CHECK_FINAL_NETLIST ?= $(FLOW_OUT)/6_final.v
 CHECK_SYNTH_NETLIST ?= $(NETLIST)
 
 # parasitics of the routed layout: extracted afresh, or a SPEF that the flow wrote
@@ -148,8 +151,9 @@ power-sources:
 check-power-sources: power-sources
 	python3 checks/power_sources_match.py $(CHECKS_OUT)/power_sources.toml $(SIGNOFF_CONFIG)
 
-# insertion delay and skew of each clock at every corner, against the bounds of the stage
-CHECK_CLOCK_BOUNDS ?= checks/clock_bounds.txt
+# insertion delay and skew of each clock at every corner, against the bounds of the layout and stage
+# (checks/clock_bounds.txt or checks/clock_bounds_wide.txt, unless CHECK_CLOCK_BOUNDS names another file)
+CHECK_CLOCK_BOUNDS ?=
 
 define clock_report
 	@mkdir -p $(CHECKS_OUT)/$(4)_$(3)
@@ -175,12 +179,18 @@ check-clock-tree-cts:
 clock-spread:
 	$(call clock_report,$(CHECK_FINAL_DEF),$(CHECK_FINAL_PARASITICS),final,clock_spread)
 
-# pin order of the placed layout and of the committed pin list against the specification's pin table
+# pin order of the placed layout and of the committed pin list against the specification's pin table of the layout
+pin_table_section_tall = Floorplan
+pin_table_section_wide = Wide derivative
+pin_table_list_tall = doc/pins.csv
+pin_table_list_wide = doc/pins_wide.csv
+
 .PHONY: check-pin-table
 check-pin-table: $(FLOW_OUT)/3_place.odb
 	@mkdir -p $(CHECKS_OUT)
 	python3 flow/pin_list.py $(FLOW_OUT)/3_place.def --source "the placed DEF" --out $(CHECKS_OUT)/pins_placed.csv
-	python3 checks/pin_table.py doc/spec.rst $(CHECKS_OUT)/pins_placed.csv doc/pins.csv
+	python3 checks/pin_table.py doc/spec.rst $(CHECKS_OUT)/pins_placed.csv $(pin_table_list_$(LAYOUT)) \
+	  --section "$(pin_table_section_$(LAYOUT))"
 
 floorplan_check: check-pin-table
 

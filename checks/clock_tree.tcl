@@ -1,5 +1,8 @@
 set clocks {clk_core clk_ring}
 
+# each layout's trees have their own bounds; CHECK_CLOCK_BOUNDS names another file in their place
+set layout_bounds {tall clock_bounds.txt wide clock_bounds_wide.txt}
+
 proc fail {message} {
   puts "FAIL clock tree: $message"
   exit 1
@@ -76,14 +79,22 @@ proc read_bounds {path stage corner} {
 }
 
 if {[catch {
-  foreach name {CHECK_OUT CHECK_DEF CHECK_STAGE CHECK_CORNER CHECK_PARASITICS CHECK_CLOCK_BOUNDS TECH_LEF CELL_LEFS
-                MACRO_LEFS SDC_FILE PLATFORM_DIR} {
+  foreach name {CHECK_OUT CHECK_DEF CHECK_STAGE CHECK_CORNER CHECK_PARASITICS TECH_LEF CELL_LEFS MACRO_LEFS SDC_FILE
+                PLATFORM_DIR} {
     if {![info exists ::env($name)]} {
       error "$name is not set"
     }
   }
+  set layout [expr {[info exists ::env(LAYOUT)] ? $::env(LAYOUT) : "tall"}]
+  if {[info exists ::env(CHECK_CLOCK_BOUNDS)] && $::env(CHECK_CLOCK_BOUNDS) != ""} {
+    set bounds_file $::env(CHECK_CLOCK_BOUNDS)
+  } elseif {[dict exists $layout_bounds $layout]} {
+    set bounds_file [file join [file dirname [info script]] [dict get $layout_bounds $layout]]
+  } else {
+    error "no clock tree bounds for the $layout layout"
+  }
   set corner $::env(CHECK_CORNER)
-  set bounds [read_bounds $::env(CHECK_CLOCK_BOUNDS) $::env(CHECK_STAGE) $corner]
+  set bounds [read_bounds $bounds_file $::env(CHECK_STAGE) $corner]
   set parasitics $::env(CHECK_PARASITICS)
   set libraries [dict get {slow SLOW_LIBS typical TYPICAL_LIBS fast FAST_LIBS} $corner]
 
@@ -121,7 +132,7 @@ if {[catch {
   fail "cannot run: $message"
 }
 
-puts "clock trees in $::env(CHECK_DEF), $corner corner, func mode, $::core_grade GHz grade, $source"
+puts "clock trees in $::env(CHECK_DEF), $corner corner, func mode, $::core_grade GHz grade, $source, bounds of $bounds_file"
 set failures {}
 if {[catch {
   foreach clock $clocks {
@@ -157,7 +168,7 @@ if {[catch {
 
     # bounds of this stage and corner
     if {![dict exists $bounds $clock]} {
-      lappend failures "no bounds for $clock at the $::env(CHECK_STAGE) $corner corner in $::env(CHECK_CLOCK_BOUNDS)"
+      lappend failures "no bounds for $clock at the $::env(CHECK_STAGE) $corner corner in $bounds_file"
       continue
     }
     lassign [dict get $bounds $clock] skew_bound early_bound late_bound

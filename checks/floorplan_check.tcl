@@ -100,6 +100,31 @@ proc clock_of {inst} {
   return [dict get $::clock_roots $key]
 }
 
+# min and max of a goal in the specification's limits
+proc limits_goal {figure} {
+  set file [open [file join [file dirname [info script]] .. signoff hornet_lpm.limits.toml]]
+  set lines [split [read $file] "\n"]
+  close $file
+  set table ""
+  set found ""
+  set range {}
+  foreach line $lines {
+    if {[regexp {^\s*\[\[?([^\]]*)\]\]?\s*$} $line -> table]} {
+      set found ""
+      continue
+    }
+    if {$table == "goal" && [regexp {^\s*figure\s*=\s*"(\w+)"} $line -> name]} {
+      set found $name
+    } elseif {$found == $figure && [regexp {^\s*(min|max)\s*=\s*([-0-9.]+)} $line -> key value]} {
+      dict set range $key $value
+    }
+  }
+  if {![dict exists $range min] || ![dict exists $range max]} {
+    error "no min and max of $figure among the goals of the limits"
+  }
+  return [list [dict get $range min] [dict get $range max]]
+}
+
 # scan loads of a net
 proc scan_loads {net} {
   set found {}
@@ -198,6 +223,38 @@ if {[catch {
   set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
   set grid [$tech getManufacturingGrid]
   set pin_layer [$tech findLayer $pin_layer_horizontal]
+
+  # outline: the specification's height over width for the layout, the limits' die area, whole sites and rows
+  set ratio_ranges {tall {1.6 1.8} wide {0.556 0.625}}
+  if {![dict exists $ratio_ranges $layout]} {
+    error "no height over width is given for the $layout layout"
+  }
+  lassign [dict get $ratio_ranges $layout] ratio_low ratio_high
+  lassign [limits_goal die_area_um2] area_low area_high
+  set outline_width [expr {double([$die dx]) / $dbu}]
+  set outline_height [expr {double([$die dy]) / $dbu}]
+  set ratio [expr {$outline_height / $outline_width}]
+  set outline_area [expr {$outline_width * $outline_height}]
+  set problems {}
+  if {$ratio < $ratio_low || $ratio > $ratio_high} {
+    lappend problems "height over width outside $ratio_low to $ratio_high"
+  }
+  if {$outline_area < $area_low || $outline_area > $area_high} {
+    lappend problems "die area outside $area_low to $area_high um2"
+  }
+  if {[$die dx] % $site_width != 0 || [$die dy] % $row_height != 0} {
+    lappend problems "not a whole number of sites and rows"
+  }
+  if {[$core xMin] != [$die xMin] || [$core yMin] != [$die yMin] || [$core xMax] != [$die xMax] || [$core yMax] != [$die yMax]} {
+    lappend problems "core is not the die"
+  }
+  if {abs($outline_width - $die_width) > 0.0005 || abs($outline_height - $die_height) > 0.0005} {
+    lappend problems "settings give $die_width x $die_height um"
+  }
+  verdict outline [expr {[llength $problems] == 0}] \
+    [format "%.3f x %.3f um, %.1f um2, height over width %.3f, %g sites by %g rows%s" $outline_width $outline_height \
+      $outline_area $ratio [expr {double([$die dx]) / $site_width}] [expr {double([$die dy]) / $row_height}] \
+      [expr {[llength $problems] ? "; [join $problems {; }]" : " ($layout layout: $ratio_low to $ratio_high, $area_low to $area_high um2)"}]]
   lassign [[$block findTrackGrid $pin_layer] getGridPatternY 0] track_origin track_count track_pitch
   set bad {}
   foreach inst $blocks {
@@ -268,22 +325,34 @@ if {[catch {
   if {[llength $banks] != 16} {
     error "expected 16 banks of $bank_master, found [llength $banks]"
   }
-  set middle [expr {([$core yMin] + [$core yMax]) / 2}]
-  set lower {}
-  set upper {}
-  foreach inst $banks {
-    set box [$inst getBBox]
-    if {([$box yMin] + [$box yMax]) / 2 < $middle} {
-      lappend lower $inst
-    } else {
-      lappend upper $inst
+  if {$layout eq "wide"} {
+    # one row on the south edge, under a band that reaches the north edge
+    set lower $banks
+    set upper {}
+    set lower_bottom [tcl::mathfunc::min {*}[lmap inst $lower {[$inst getBBox] yMin}]]
+    set lower_lift [expr {[tcl::mathfunc::max {*}[lmap inst $lower {[$inst getBBox] yMin}]] - $lower_bottom}]
+    set band_bottom [tcl::mathfunc::max {*}[lmap inst $lower {[$inst getBBox] yMax}]]
+    set band_top [$core yMax]
+    verdict bank_rows [expr {$lower_lift == 0 && $lower_bottom - [$core yMin] < $row_height}] \
+      "16 banks in one row from [um $lower_bottom] to [um $band_bottom] um, a band from [um $band_bottom] to [um $band_top] um"
+  } else {
+    set middle [expr {([$core yMin] + [$core yMax]) / 2}]
+    set lower {}
+    set upper {}
+    foreach inst $banks {
+      set box [$inst getBBox]
+      if {([$box yMin] + [$box yMax]) / 2 < $middle} {
+        lappend lower $inst
+      } else {
+        lappend upper $inst
+      }
     }
+    set band_bottom [tcl::mathfunc::max {*}[lmap inst $lower {[$inst getBBox] yMax}]]
+    set band_top [tcl::mathfunc::min {*}[lmap inst $upper {[$inst getBBox] yMin}]]
+    set lower_bottom [tcl::mathfunc::min {*}[lmap inst $lower {[$inst getBBox] yMin}]]
+    verdict bank_rows [expr {[llength $lower] == 8 && [llength $upper] == 8 && $band_top > $band_bottom}] \
+      "8 banks above and 8 below a band from [um $band_bottom] to [um $band_top] um"
   }
-  set band_bottom [tcl::mathfunc::max {*}[lmap inst $lower {[$inst getBBox] yMax}]]
-  set band_top [tcl::mathfunc::min {*}[lmap inst $upper {[$inst getBBox] yMin}]]
-  set lower_bottom [tcl::mathfunc::min {*}[lmap inst $lower {[$inst getBBox] yMin}]]
-  verdict bank_rows [expr {[llength $lower] == 8 && [llength $upper] == 8 && $band_top > $band_bottom}] \
-    "8 banks above and 8 below a band from [um $band_bottom] to [um $band_top] um"
 
   # bank orientation
   set bad {}
@@ -321,15 +390,54 @@ if {[catch {
   # channels of the lower row
   set lower_sorted [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $lower]
   set channels {}
-  for {set index 0} {$index < 7} {incr index} {
+  for {set index 0} {$index < [llength $lower_sorted] - 1} {incr index} {
     set left [lindex $lower_sorted $index]
     set right [lindex $lower_sorted [expr {$index + 1}]]
     if {[dict get $pin_edges [$left getName]] == "east" && [dict get $pin_edges [$right getName]] == "west"} {
       lappend channels [list [[$left getBBox] xMax] [[$right getBBox] xMin]]
     }
   }
-  verdict channels [expr {[llength $channels] == 4}] \
-    "[llength $channels] face-to-face channels: [join [lmap c $channels {format %.1f [expr {([lindex $c 1] - [lindex $c 0]) / double($dbu)}]}] {, }] um"
+  if {$layout eq "wide"} {
+    # the last pair's channel is what the outline leaves, as wide as the one before it in the plan
+    set wanted [concat $pair_channels [lindex $pair_channels end]]
+    set widths [lmap c $channels {expr {double([lindex $c 1] - [lindex $c 0]) / $dbu}}]
+    set off {}
+    foreach width $widths want $wanted {
+      if {$width == "" || $want == ""} {
+        lappend off "[llength $widths] channels for [llength $wanted] pairs"
+        break
+      }
+      if {abs($width - $want) > double($site_width) / $dbu} {
+        lappend off "[format %.3f $width] um for [format %.2f $want] um"
+      }
+    }
+    verdict channels [expr {[llength $channels] == [llength $bank_pairs] && [llength $off] == 0}] \
+      "[llength $channels] face-to-face channels: [join [lmap width $widths {format %.2f $width}] {, }] um[expr {[llength $off] ? "; [join $off {; }]" : ", each within a site of the settings"}]"
+
+    # pairs from west to east, west bank R180 and east bank MX
+    set order {}
+    set bad {}
+    foreach inst $lower_sorted column [concat {*}$bank_pairs] {
+      regexp {g_bank\\?\[(\d+)\\?\]} [$inst getName] -> index
+      lappend order $index
+      set want [expr {[llength $order] % 2 == 1 ? "R180" : "MX"}]
+      if {$index != $column} {
+        lappend bad "bank $index where bank $column belongs"
+      }
+      if {[$inst getOrient] != $want} {
+        lappend bad "bank $index is [$inst getOrient], not $want"
+      }
+    }
+    set pairs_text [join [lmap {west east} $order {string cat "($west, $east)"}] " "]
+    verdict bank_pairs [expr {[llength $bad] == 0}] \
+      "west to east $pairs_text[expr {[llength $bad] ? "; [join [lrange $bad 0 3] {; }]" : ", west banks R180 and east banks MX"}]"
+
+    set gap_x1 [[[lindex $lower_sorted [expr {2 * $sensor_gap_after + 1}]] getBBox] xMax]
+    set gap_x2 [[[lindex $lower_sorted [expr {2 * $sensor_gap_after + 2}]] getBBox] xMin]
+  } else {
+    verdict channels [expr {[llength $channels] == 4}] \
+      "[llength $channels] face-to-face channels: [join [lmap c $channels {format %.1f [expr {([lindex $c 1] - [lindex $c 0]) / double($dbu)}]}] {, }] um"
+  }
 
   # sensor and keep-out
   if {$sensor == ""} {
@@ -428,8 +536,38 @@ if {[catch {
   verdict keepout_wires [expr {[llength $shapes] == 0}] \
     [expr {[llength $shapes] ? "[llength $shapes] shapes, such as [lindex $shapes 0]" : "no supply or signal shape on M1 to M$keepout_top"}]
 
-  verdict keepout_row [expr {$y1 >= $lower_bottom && $y2 <= $band_bottom}] \
-    "keep-out from [um $y1] to [um $y2] um, second-level row from [um $lower_bottom] to [um $band_bottom] um"
+  if {$layout eq "wide"} {
+    verdict keepout_row [expr {$y1 >= $lower_bottom && $y2 <= $band_bottom}] \
+      "keep-out from [um $y1] to [um $y2] um, bank row from [um $lower_bottom] to [um $band_bottom] um"
+
+    set gap [expr {double($gap_x2 - $gap_x1) / $dbu}]
+    verdict sensor_gap [expr {abs($gap - $sensor_gap) <= double($site_width) / $dbu && $x1 >= $gap_x1 && $x2 <= $gap_x2}] \
+      [format "%.3f um after pair %d from %s to %s um (settings %.2f um), keep-out from %s to %s um with %.3f and %.3f um beside it" \
+        $gap $sensor_gap_after [um $gap_x1] [um $gap_x2] $sensor_gap [um $x1] [um $x2] \
+        [expr {double($x1 - $gap_x1) / $dbu}] [expr {double($gap_x2 - $x2) / $dbu}]]
+
+    # tables at the top of the band under the update pins, out of the empty edge row
+    set table_insts [lmap inst $blocks {expr {[[$inst getMaster] getName] == $table_master ? $inst : [continue]}}]
+    set bad {}
+    foreach inst $table_insts {
+      set table_box [$inst getBBox]
+      set below_top [expr {[$die yMax] - [$table_box yMax]}]
+      if {[$table_box yMin] < $band_bottom || $below_top < $row_height || $below_top > 2 * $row_height} {
+        lappend bad "[$inst getName] from [um [$table_box yMin]] to [um [$table_box yMax]] um"
+      }
+    }
+    set table_x1 [tcl::mathfunc::min {*}[lmap inst $table_insts {[$inst getBBox] xMin}]]
+    set table_x2 [tcl::mathfunc::max {*}[lmap inst $table_insts {[$inst getBBox] xMax}]]
+    lassign $north_update_span update_x1 update_x2
+    if {$table_x1 < $update_x1 * $dbu || $table_x2 > $update_x2 * $dbu} {
+      lappend bad "the tables from [um $table_x1] to [um $table_x2] um leave the update pins' span of $update_x1 to $update_x2 um"
+    }
+    verdict tables [expr {[llength $bad] == 0}] \
+      [expr {[llength $bad] ? [join $bad {; }] : "[llength $table_insts] tables from [um $table_x1] to [um $table_x2] um under the update pins, their tops [um $below_top] um under the north edge and below its empty row"}]
+  } else {
+    verdict keepout_row [expr {$y1 >= $lower_bottom && $y2 <= $band_bottom}] \
+      "keep-out from [um $y1] to [um $y2] um, second-level row from [um $lower_bottom] to [um $band_bottom] um"
+  }
 
   # pin sides
   set wrong {}
@@ -439,6 +577,29 @@ if {[catch {
     if {$center_x > [lindex $channel 0] && $center_x < [lindex $channel 1]} {
       set sensor_channel $channel
     }
+  }
+  if {$layout eq "wide"} {
+    set pin_spans {}
+    foreach {groups span} {north_ring_pins north_ring_span north_lookup_pins north_lookup_span north_clock_pins
+                           north_clock_span north_update_pins north_update_span west_ring_pins ring_pin_span
+                           east_ring_pins ring_pin_span} {
+      if {[info exists $groups] && [info exists $span]} {
+        foreach group [set $groups] {
+          dict set pin_spans $group [set $span]
+        }
+      }
+    }
+
+    # each core chain's ports at the mouth of the channel or gap nearest the middle of its strip of the width
+    set mouths [concat $channels [list [list $gap_x1 $gap_x2]]]
+    set core_chains [expr {$scan_chains - 1}]
+    set strip [expr {double([$die dx]) / $core_chains}]
+    for {set chain 0} {$chain < $core_chains} {incr chain} {
+      set middle [expr {($chain + 0.5) * $strip}]
+      set distances [lmap mouth $mouths {expr {abs(([lindex $mouth 0] + [lindex $mouth 1]) / 2.0 - $middle)}}]
+      set chain_mouth($chain) [lindex $mouths [lsearch -exact $distances [tcl::mathfunc::min {*}$distances]]]
+    }
+    set heights {}
   }
   foreach term [$block getBTerms] {
     if {[$term getSigType] in {POWER GROUND}} {
@@ -469,6 +630,30 @@ if {[catch {
     set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
     if {$want == "" || $edge != $want} {
       lappend wrong "$name on the [expr {$edge == "" ? "inside" : $edge}] edge, wanted [expr {$want == "" ? "no rule" : $want}]"
+    } elseif {$layout eq "wide"} {
+      # span of its group along the edge, the mouth nearest its strip for a core chain, the sensor gap for the rest
+      regsub {\[\d+\]$} $name {} group
+      set along [expr {$edge in {west east} ? $pin_y : $pin_x}]
+      if {[dict exists $pin_spans $group]} {
+        lassign [dict get $pin_spans $group] low high
+        if {$along < $low * $dbu || $along > $high * $dbu} {
+          lappend wrong "$name at [um $along] um, outside $low to $high um"
+        }
+      } elseif {[regexp {^scan_(?:in|out)\[(\d+)\]$} $name -> chain] && $chain < $core_chains} {
+        lassign $chain_mouth($chain) mouth_x1 mouth_x2
+        if {$pin_x < $mouth_x1 || $pin_x > $mouth_x2} {
+          lappend wrong "$name at [um $pin_x] um, not at the mouth from [um $mouth_x1] to [um $mouth_x2] um nearest its strip"
+        }
+      } elseif {[string match scan_* $name]} {
+        if {$pin_x < $gap_x1 || $pin_x > $gap_x2} {
+          lappend wrong "$name at [um $pin_x] um, not at the mouth of the sensor gap"
+        }
+      } else {
+        lappend wrong "$name has no place in the settings"
+      }
+      if {[string match ring_* $name]} {
+        dict set heights $name $pin_y
+      }
     } elseif {$edge == "west" && ($pin_y < $band_bottom || $pin_y > $band_top)} {
       lappend wrong "$name outside the band"
     } elseif {[string match ring_* $name] || [string match scan_* $name] || [string match *_ring* $name]} {
@@ -477,8 +662,18 @@ if {[catch {
       }
     }
   }
+  if {$layout eq "wide"} {
+    # the ring's output bit for bit at the height of its input, so that slices side by side join by straight wires
+    dict for {name height} $heights {
+      set partner [string map {ring_out_ ring_in_} $name]
+      if {[string match ring_out_* $name] && (![dict exists $heights $partner] || [dict get $heights $partner] != $height)} {
+        lappend wrong "$name at [um $height] um, not at the height of $partner"
+      }
+    }
+  }
+  set placed_text [expr {$layout eq "wide" ? "groups in their spans, scan pins at the mouths nearest their strips and the sensor gap, ring outputs at their inputs' heights" : "lookup pins at the band, ring and scan pins at the sensor's channel"}]
   verdict pin_sides [expr {[llength $wrong] == 0 && $ports > 0}] \
-    [expr {[llength $wrong] ? "[llength $wrong] pins, such as [join [lrange $wrong 0 2] {; }]" : "$ports pins on their edges, lookup pins at the band, ring and scan pins at the sensor's channel"}]
+    [expr {[llength $wrong] ? "[llength $wrong] pins, such as [join [lrange $wrong 0 2] {; }]" : "$ports pins on their edges, $placed_text"}]
 
   # routing layers
   set top_layer ""
