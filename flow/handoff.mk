@@ -1,10 +1,26 @@
 DESIGN_TOP ?= hornet_lpm
+LAYOUT ?= tall
 FLOW_OUT ?= build/flow
-HANDOFF_OUT ?= build/handoff
 # netlist reader of the LVS tool, for the sensor circuit read-back
 NETGEN ?= netgen -noconsole
-HANDOFF_SOURCES ?= signoff/$(DESIGN_TOP).toml
 PYTHON_EXE ?= python3
+
+# each layout hands off into its own folder, with the bump points of its own sign-off configuration and the pin list
+# beside the specification under its own name
+handoff_out_tall = build/handoff
+handoff_out_wide = build/handoff-wide
+handoff_sources_tall = signoff/$(DESIGN_TOP).toml
+handoff_sources_wide = signoff/$(DESIGN_TOP)_wide.toml
+handoff_settings_wide = flow/layout_wide.tcl
+pin_list_tall = doc/pins.csv
+pin_list_wide = doc/pins_wide.csv
+HANDOFF_OUT ?= $(handoff_out_$(LAYOUT))
+HANDOFF_SOURCES ?= $(handoff_sources_$(LAYOUT))
+PIN_LIST ?= $(pin_list_$(LAYOUT))
+ifeq ($(HANDOFF_OUT),)
+$(error LAYOUT is $(LAYOUT), and only tall and wide have a hand-off)
+endif
+handoff_settings = flow/settings.tcl $(handoff_settings_$(LAYOUT))
 
 handoff_corners = ss tt ff
 handoff_modes = func shift
@@ -91,13 +107,13 @@ $(handoff_final)/6_final.odb $(handoff_final)/6_final.def $(handoff_gds) &: $(FL
 
 # parasitics as sign-off extracts them, by the open extractor with the kit's rules and via resistances; the router's
 # own extraction of the same layout gave about 17% more capacitance and no via resistance
-$(handoff_spefs) &: $(handoff_final)/6_final.def flow/handoff_spef.tcl flow/settings.tcl
+$(handoff_spefs) &: $(handoff_final)/6_final.def flow/handoff_spef.tcl $(handoff_settings)
 	$(call handoff_step,spef,$(handoff_env) $(STA) flow/handoff_spef.tcl)
 
 $(handoff_netlists) &: $(handoff_final)/6_final.odb flow/handoff_netlist.tcl
 	$(call handoff_step,netlist,$(handoff_env) $(PNR) flow/handoff_netlist.tcl)
 
-$(handoff_lef): $(handoff_final)/6_final.odb $(HANDOFF_SOURCES) flow/handoff_abstract.tcl flow/settings.tcl
+$(handoff_lef): $(handoff_final)/6_final.odb $(HANDOFF_SOURCES) flow/handoff_abstract.tcl $(handoff_settings)
 	$(call handoff_step,lef,$(handoff_env) $(PNR) flow/handoff_abstract.tcl)
 
 define handoff_sdc_rule
@@ -186,7 +202,7 @@ $(handoff_checked)/timing_supply_tt.ok: $(handoff_netlists) $(filter %.lib,$(han
 
 # pin list for the neighbours, committed beside the specification
 pin-list: $(FLOW_OUT)/6_final.def
-	$(PYTHON_EXE) flow/pin_list.py $< --out doc/pins.csv
+	$(PYTHON_EXE) flow/pin_list.py $< --out $(PIN_LIST)
 
 # the func models at SS against the block with the constraints' input driver replaced; BUFx4 is the constraints' own
 # driver and gives the hand-off's tables again. A report only, since the margins are written for BUFx4.
