@@ -1136,3 +1136,592 @@ layout, on the insertion delay of ``clk_ring`` (213.3 ps at SS against at
 least 230 ps), so ``make signoff`` exited 1. The bounds were restated for this
 layout, and the check then passed at both grades. Only ``SIGNOFF PASS`` of the
 whole sign-off run counts as sign-off.
+
+Wide derivative
+---------------
+
+The wide derivative is the netlist of release 1.2 laid out again in a slot
+that is wide and short, where four slices of a pipeline stand side by side
+under the pipeline's lookup stage. Its function, ports, resets, register ring,
+scan ports, speed grades and constraints are those described above, so this
+section gives only what the layout changes. Its figures are those of run 016,
+which built the derivative's final layout (final DEF SHA-256 ba9c908e...) and
+its hand-off. They are read from that final DEF, from the hand-off views and
+from the sign-off command's timing of both grades on the same DEF. The
+derivative's sign-off verdicts, power and static drop are recorded with its
+sign-off runs and are not repeated here.
+
+Views of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff LAYOUT=wide`` writes the derivative's views into
+``build/handoff-wide/`` and reads each one back, as ``make handoff`` does for
+the tall layout. The views, their file names, the cell name ``hornet_lpm`` and
+the library names of the timing models are those of the tall layout (see
+Views and Speed grades), so a chip that places both layouts must rename one
+of them. The pin list is kept in the repository as ``doc/pins_wide.csv``
+(``make pin-list LAYOUT=wide``). The abstract's read-back checks the
+derivative's own bump points, and ``make handoff-drivers LAYOUT=wide`` writes
+the driver comparison into ``build/handoff-wide/drivers/``. Run 016 built the
+29 views and passed all 17 read-backs:
+
+.. code-block:: text
+
+   PASS handoff compare: 12 views, no port check where the model is optimistic by more than 1.0 ps
+   handoff: 29 views in build/handoff-wide, 17 read back
+   PASS abstract outline: 321 pin shapes and 8 obstruction shapes of hornet_lpm lie inside (0, 0) to (453.978, 268.11)
+
+Outline and floorplan of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The block is a rectangle of 453.978 x 268.11 um (121,716.0 um2, height over
+width 0.591) with its origin at the lower-left corner. The core is the whole
+die, with 993 rows of 0.27 um and 8,407 sites of 0.054 um (run 016, final
+DEF). The orientation rules, the placement grid, the signal and supply layers
+and the obstructions of the abstract are those of the tall layout (see
+Outline). The sensor keeps its place at 40% of the width and 35% of the
+height, so a mirrored instance moves it as in the tall layout.
+
+The block is built in two horizontal regions (run 016, placed macros of the
+final DEF).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 56
+
+   * - Region
+     - y (um)
+     - Contents
+   * - Bank row
+     - 0.032 to 166.632
+     - The 16 banks in eight pairs with their bank ports and lanes in the
+       channels, and the sensor in a gap of its own
+   * - Band
+     - 166.632 to 268.11
+     - Lookup pipeline, sequencer, allocator and its two tables, ring node,
+       the north pins
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 22 22 32
+
+   * - Pair
+     - Banks
+     - West bank x (um)
+     - East bank x (um)
+     - Channel x (um)
+   * - 0
+     - 0, 1
+     - 0 to 20.33
+     - 35.964 to 56.294
+     - 20.33 to 35.964 (15.634)
+   * - 1
+     - 2, 3
+     - 56.376 to 76.706
+     - 92.34 to 112.67
+     - 76.706 to 92.34 (15.634)
+   * - 2
+     - 8, 9
+     - 112.752 to 133.082
+     - 148.716 to 169.046
+     - 133.082 to 148.716 (15.634)
+   * - Sensor gap
+     -
+     -
+     -
+     - 169.046 to 194.022 (24.976)
+   * - 3
+     - 10, 11
+     - 194.022 to 214.352
+     - 225.612 to 245.942
+     - 214.352 to 225.612 (11.26)
+   * - 4
+     - 12, 13
+     - 246.024 to 266.354
+     - 277.614 to 297.944
+     - 266.354 to 277.614 (11.26)
+   * - 5
+     - 14, 15
+     - 298.026 to 318.356
+     - 329.616 to 349.946
+     - 318.356 to 329.616 (11.26)
+   * - 6
+     - 4, 5
+     - 350.028 to 370.358
+     - 381.618 to 401.948
+     - 370.358 to 381.618 (11.26)
+   * - 7
+     - 6, 7
+     - 402.03 to 422.36
+     - 433.62 to 453.95
+     - 422.36 to 433.62 (11.26)
+
+The banks are ``g_bank[0]`` to ``g_bank[15]`` as listed. The west bank of each
+pair is placed R180 and the east bank MX, so that every bank turns its
+read-data pins up to the band. The tables are placed R0 at x 235.98 and
+245.484 um, y 256.512 um, under the update pins. The banks and tables
+obstruct M1 to M4, and the block's own wiring crosses them on M5 to M7.
+
+The sensor is placed R0 with its lower-left corner at (174.582, 87.75) um, so
+its centre lies at (181.582, 93.75) um, 40.0% of the width from the west edge
+and 34.97% of the height from the south (run 016, final DEF). The centre is
+0.09 um below the exact 35% because the corner sits on a row of 0.27 um. The
+keep-out spans x 169.582 to 193.582 um and y 82.75 to 104.75 um. It is a
+placement blockage and a routing blockage on M1 to M5, as in the tall layout,
+and lies inside the bank row and inside the sensor gap, 0.536 um from the bank
+to its west and 0.44 um from the bank to its east.
+
+Pins of the derivative
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every signal pin is a shape 0.084 um deep and 0.024 um wide on the die edge,
+on M5 on the north and south edges and on M4 on the west and east edges
+(run 016, final DEF). ``doc/pins_wide.csv`` gives the coordinates of each pin
+in the same order as this table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 8 8 22 52
+
+   * - Edge
+     - Layer
+     - Pins
+     - Span (um)
+     - Order
+   * - North
+     - M5
+     - 133
+     - x 104.988 to 400.956
+     - From the west end: ``clk_ring``, ``rst_ring_n`` (x 104.988 and
+       109.02), ``lkp_req_valid``, ``lkp_req_key[0:21]``,
+       ``lkp_rsp_valid``, ``lkp_rsp_hit``, ``lkp_rsp_next_hop[0:15]``,
+       ``lkp_rsp_length[0:4]`` (x 115.356 to 220.668), ``clk_core``,
+       ``rst_core_n`` (x 225.66 and 228.348), then ``upd_cmd_valid``,
+       ``upd_cmd_data[0:63]``, ``upd_cmd_ready``, ``upd_cpl_valid``,
+       ``upd_cpl_data[0:15]`` (x 233.052 to 400.956). Low bits first.
+   * - West
+     - M4
+     - 17
+     - y 254.412 down to 180.588
+     - From the north end: ``ring_in_data[15:0]``, ``ring_in_frame``. High
+       bits first.
+   * - East
+     - M4
+     - 17
+     - y 254.412 down to 180.588
+     - From the north end: ``ring_out_data[15:0]``, ``ring_out_frame``, each
+       at the height of the ``ring_in`` pin of the same bit. High bits first.
+   * - South
+     - M5
+     - 33
+     - x 26.364 to 429.804
+     - From the west end, ``scan_in[i]`` with ``scan_out[i]`` 1.2 um east of
+       it, at the mouth of a channel or of the sensor gap: chains 0 and 1
+       from x 26.364, 2 and 3 from x 82.716, 4 at x 140.316, then 5, 6 and
+       15 and ``scan_en`` in the sensor gap (x 177.324 to 185.148), 7 at
+       x 219.372, 8 and 9 from x 270.204, 10 and 11 from x 322.188, 12 at
+       x 375.372, 13 and 14 from x 426.204.
+
+The pins of one interface keep to their neighbour's side. The lookup
+pipeline and the table manager are north of the block, with the lookup pins
+west of the middle and the update pins east of it. The ring's upstream slice
+stands to the west and its downstream slice to the east, and since
+``ring_out`` and ``ring_in`` of one bit stand at the same height, a slice's
+outputs meet its east neighbour's inputs by straight M4 wires. The ring clock
+and reset come from the chip on the north edge, and the tester's scan ports
+are on the south edge, which carries no functional pin. The pitch is 2.304 to
+2.352 um in the lookup group and 2.016 to 2.064 um in the update group on the
+north edge, and 4.608 to 4.656 um on the west and east edges.
+
+Clocks of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 20 50
+
+   * - Clock
+     - Period
+     - Entry
+     - Sinks
+   * - ``clk_core``
+     - 714.29 ps (1.4 GHz) or 833.33 ps (1.2 GHz) in func, 5 ns in shift
+     - North edge, x 225.66 um
+     - Every core register and the clock pins of the 18 RAMs
+   * - ``clk_ring``
+     - 5 ns
+     - North edge, x 104.988 um
+     - The ring-domain registers of the ring node and the sensor's clock pin
+
+The port budgets count from the mean clock arrival at the block's registers,
+as in the tall layout. The sign-off timing takes it as the latency of the
+register nearest to the mean (run 016, the same at both grades), and the chip
+balances each clock pin of the block as a sink with this insertion delay. The
+own clock tree check was not run on this layout in run 016, so the trees'
+insertion delay and skew by corner are not given here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20
+
+   * - Clock
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - ``clk_core``
+     - 316.3
+     - 242.8
+     - 201.2
+   * - ``clk_ring``
+     - 222.7
+     - 168.6
+     - 137.4
+
+Port timing of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The budgets, the driving cell, the load, the uncertainties and the derates
+are those of the tall layout (see Port timing), since both layouts take the
+same constraints. The routed slacks below, in ps, are the worst at each corner
+over the endpoints whose worst path starts or ends at a port of the group
+(run 016, the sign-off command's slack check of each grade on the final DEF
+with extracted parasitics, func mode, shift mode for the scan ports). As in
+the tall layout, only the setup slacks of the lookup, update and reset ports
+depend on the grade.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 19 9 9 9 9 9 9 9 9 9
+
+   * - Ports
+     - Setup SS 1.4 GHz
+     - Setup TT 1.4 GHz
+     - Setup FF 1.4 GHz
+     - Setup SS 1.2 GHz
+     - Setup TT 1.2 GHz
+     - Setup FF 1.2 GHz
+     - Hold SS
+     - Hold TT
+     - Hold FF
+   * - Lookup inputs
+     - 90.2
+     - 185.2
+     - 232.2
+     - 155.7
+     - 250.7
+     - 297.7
+     - 85.3
+     - 49.8
+     - 29.2
+   * - Lookup outputs
+     - 106.8
+     - 173.3
+     - 203.4
+     - 166.7
+     - 233.1
+     - 263.2
+     - 129.5
+     - 90.0
+     - 66.9
+   * - Update inputs
+     - 91.8
+     - 194.7
+     - 255.0
+     - 168.0
+     - 271.0
+     - 331.2
+     - 70.4
+     - 41.3
+     - 22.3
+   * - Update outputs
+     - 142.2
+     - 229.2
+     - 269.1
+     - 218.5
+     - 305.4
+     - 345.3
+     - 130.8
+     - 86.4
+     - 59.9
+   * - Ring inputs
+     - 1,879.6
+     - 2,073.9
+     - 2,182.6
+     - 1,879.6
+     - 2,073.9
+     - 2,182.6
+     - 52.2
+     - 39.6
+     - 30.5
+   * - Ring outputs
+     - 1,722.8
+     - 1,953.5
+     - 2,088.5
+     - 1,722.8
+     - 1,953.5
+     - 2,088.5
+     - 316.9
+     - 220.9
+     - 160.4
+   * - Scan inputs (shift)
+     - 2,182.7
+     - 2,274.9
+     - 2,327.6
+     - 2,182.7
+     - 2,274.9
+     - 2,327.6
+     - 73.1
+     - 42.7
+     - 26.3
+   * - Scan outputs (shift)
+     - 2,196.6
+     - 2,287.3
+     - 2,330.5
+     - 2,196.6
+     - 2,287.3
+     - 2,330.5
+     - 145.1
+     - 101.2
+     - 75.4
+   * - Resets (one core period)
+     - 257.3
+     - 371.9
+     - 434.6
+     - 376.3
+     - 490.9
+     - 553.6
+     -
+     -
+     -
+
+The output times follow from these slacks as in the tall layout (see Port
+timing) and are the same at both grades (run 016). The ring outputs on the
+east edge leave up to 752.2 ps after the mean arrival at SS, against 566.8 ps
+in the tall layout, and keep 1,722.8 ps of setup slack.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Outputs, from the mean arrival
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - Lookup outputs
+     - 137.5 to 226.7
+     - 98.0 to 160.2
+     - 74.9 to 130.1
+   * - Update outputs
+     - 138.8 to 289.9
+     - 94.4 to 202.9
+     - 67.9 to 163.0
+   * - Ring outputs
+     - 324.9 to 752.2
+     - 228.9 to 521.5
+     - 168.4 to 386.5
+
+Timing models of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative's models are written from its routed database and compared
+with its routed block as the tall layout's are (see Timing models). After
+their margins, the released models of run 016 are at most 0.01 ps optimistic
+at any port (the setup of ``lkp_req_key[5]`` in the 1.4 GHz func model at
+TT). The largest margins have these causes (run 016), each the same at both
+grades to within 0.01 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 24 30
+
+   * - Cause
+     - Ports
+     - Margin at SS, TT, FF (ps)
+   * - The reset bound of one core period ignores clock latency, while the
+       model counts its setup from the clock pin
+     - ``rst_core_n``, ``rst_ring_n``
+     - 201.3, 154.0, 126.0
+   * - The crossing bound from ``clk_core`` to ``clk_ring`` ignores clock
+       latency, in shift mode only
+     - ``scan_en``
+     - 201.9, 154.5, 126.3
+   * - The driving ``BUFx4`` sees the pin's whole capacitance in the model
+       (up to 18.7 fF, at ``ring_in_data[5]``), so the model's input arrives
+       late
+     - ``ring_in_data``, ``ring_in_frame``, ``scan_in`` (hold)
+     - 7.7, 7.6, 5.9
+
+In the derivative the largest of these margins are at the ring inputs on the
+west edge, and in the tall layout they were at ``upd_cmd_data`` (4.0 ps at
+SS). The ring clock's pin has 4.5 fF at SS against 9.0 fF in the tall layout,
+and the margins at the ring outputs stay under 1 ps. The same causes leave the
+model's setup at the inputs up to 9.4 ps tighter than the block's
+(``ring_in_data[5]`` at SS), which is left as it is.
+
+``make handoff-drivers LAYOUT=wide`` compared the func models at SS of both
+grades with the block again under constraints with another input driver
+(run 016). With the constraints' own ``BUFx4`` it gave the hand-off's port
+slacks again, with a ``BUFx16f`` the models are at most 0.3 ps optimistic, and
+with a ``BUFx2`` they are 2.6 ps optimistic at the setup of ``rst_core_n`` and
+``rst_ring_n`` and 1.5 ps at the hold of ``ring_in_data[6]``. A chip that
+drives these pins with cells weaker than ``BUFx4`` must add that margin
+itself, as for the tall layout.
+
+Supplies and bumps of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The supplies are those of the tall layout. VDD and VSS enter from the chip's
+bumps on M9, ``VDD_SNS`` comes at core voltage from its own bump, and the
+sensor's ground joins the core ``VSS``. The derivative's analysis feeds each
+rail at the bump points below, which are those of its sign-off
+configurations, and the hand-off read-back found every point on an M9 pin of
+its net (run 016).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 64 12
+
+   * - Net
+     - Bump points (um)
+     - Count
+   * - VDD
+     - x = 11.582 + 40i (i = 0 to 11), y = 20 + 40j (j = 0 to 5), except
+       (171.582, 100)
+     - 71
+   * - VSS
+     - x = 31.582 + 40i (i = 0 to 10), y = 40 + 40j (j = 0 to 5)
+     - 66
+   * - VDD_SNS
+     - (181.582, 92.15)
+     - 1
+
+The VDD columns stand 10 um west of the sensor's centre and every 40 um from
+there, and the VSS sites 20 um further in x and in y. The VDD strap at
+x = 171.582 um is cut around the sensor's own straps, so the VDD site at
+(171.582, 100) has no bump.
+
+The mesh on M8 and M9 is built as in the tall layout, laid out again from the
+sensor's centre. In the abstract every M9 shape of ``VDD``, ``VSS`` and
+``VDD_SNS`` is a pin of its net (121 shapes, 60 for ``VDD``, 60 for ``VSS``
+and 1 for ``VDD_SNS``, run 016), and M8 is an obstruction over the whole
+outline. The straps below are 1.6 um wide, and positions are their centre
+lines from the block origin (run 016, final DEF).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 8 12 10 22 36
+
+   * - Net
+     - Layer
+     - Direction
+     - Pitch (um)
+     - First strap (um)
+     - Extent
+   * - ``VDD``
+     - M9
+     - Vertical
+     - 8
+     - x = 3.582
+     - 57 straps (x = 3.582 + 8k), y 0 to 268.11 um
+   * - ``VSS``
+     - M9
+     - Vertical
+     - 8
+     - x = 7.582
+     - 56 straps (x = 7.582 + 8k), y 0 to 268.11 um
+   * - ``VDD``
+     - M8
+     - Horizontal
+     - 8
+     - y = 4
+     - 33 straps (y = 4 + 8k), x 0 to 453.978 um
+   * - ``VSS``
+     - M8
+     - Horizontal
+     - 8
+     - y = 8
+     - 33 straps (y = 8 + 8k), x 0 to 453.978 um
+   * - ``VDD_SNS``
+     - M9
+     - Vertical
+     - One strap
+     - x = 181.582
+     - y 88.55 to 95.75 um, under the sensor's bump
+   * - ``VDD_SNS``
+     - M8
+     - Horizontal
+     - 5.6
+     - y = 89.35
+     - 2 straps, x 177.014 to 183.702 um, down to the sensor's M7 pins
+   * - ``VSS``
+     - M8
+     - Horizontal
+     - 5.6
+     - y = 92.15
+     - 2 straps of the sensor's ground, x 175.556 to 186.262 um
+
+Over the sensor the core straps are cut to make room for its own. On M9 the
+``VDD`` straps at x = 171.582, 179.582 and 187.582 um and the ``VSS`` straps
+at x = 175.582, 183.582 and 191.582 um stop between y = 86.75 and 100.75 um.
+On M8 the ``VDD`` straps at y = 92 and 100 um are open between x = 164.382 and
+194.782 um, and the ``VSS`` straps at y = 88 and 96 um between x = 168.382
+and 196.31 um. A short ``VSS`` strap on M9 (x 175.556 to 177.156 um, y 91.35
+to 98.55 um) joins the two ground straps of the sensor and is a ``VSS`` pin as
+well. The hand-off read-back found all 10,652 M8 and M9 shapes of the final
+DEF on a pin of their net or under the M8 obstruction, every pin shape on
+metal of its net, and no regular wiring on M8 or M9 (run 016).
+
+The chip's grid meets these straps under the rules of the tall layout (see
+Supply mesh), with the derivative's positions. Its ``VDD`` bumps land at
+(X + 11.582 + 40i, Y + 20 + 40j) for an instance placed R0 at (X, Y), its
+``VSS`` bumps 20 um further in x and in y, and the ``VDD_SNS`` bump at
+(X + 181.582, Y + 92.15). A chip strap on M9 over the block lies on a block
+strap of its net (x = X + 3.582 + 8k for ``VDD``, x = X + 7.582 + 8k for
+``VSS``) and stops at the cuts over the sensor. The origin on the placement
+grid meets a given 40 um bump array exactly at most once in every 1,080 um in
+x and in y, so slices that stand side by side at a smaller pitch need bump
+sites of their own, or a drop analysis at the bump positions they get.
+
+Differences from the tall hand-off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Item
+     - Tall layout
+     - Wide derivative
+   * - Hand-off folder and pin list
+     - ``build/handoff/``, ``doc/pins.csv``
+     - ``build/handoff-wide/``, ``doc/pins_wide.csv``
+   * - Outline
+     - 268.326 x 453.6 um, height over width 1.69
+     - 453.978 x 268.11 um, height over width 0.591
+   * - Banks
+     - Two rows of eight, the band between them
+     - One row of 16 on the south edge, the band above it
+   * - Lookup pins, ``clk_core``, ``rst_core_n``
+     - West edge
+     - North edge
+   * - ``ring_in``, ``ring_out``
+     - North edge, south edge
+     - West edge, east edge, at equal heights
+   * - ``clk_ring``, ``rst_ring_n``
+     - North edge, with the ring inputs
+     - North edge, west of the lookup pins
+   * - Scan pins
+     - South edge, beside the ring outputs under the sensor channel
+     - South edge, at the channel mouths and the sensor gap
+   * - M9 straps
+     - ``VDD`` x = 1.332 + 8k, ``VSS`` x = 5.332 + 8k
+     - ``VDD`` x = 3.582 + 8k, ``VSS`` x = 7.582 + 8k
+   * - Bump points
+     - 77 ``VDD``, 59 ``VSS``, ``VDD_SNS`` at (107.332, 157.22)
+     - 71 ``VDD``, 66 ``VSS``, ``VDD_SNS`` at (181.582, 92.15)
+   * - Mean arrival of ``clk_core`` at SS
+     - 304.7 ps
+     - 316.3 ps
+   * - Largest model margin from pin capacitance
+     - 4.0 ps at ``upd_cmd_data`` (hold, SS)
+     - 7.7 ps at ``ring_in_data`` (hold, SS)
