@@ -1624,8 +1624,8 @@ pitch from the VDD grid in both directions. The VDD columns stand 10 um west of
 the sensor's center and every 40 um from there (11.582 um from the west edge,
 modulo 40), the VSS columns 20 um east of each, and the VDD rows at 20 um from
 the south edge and every 40 um. The chip places the slices so that these sites
-meet its bumps, which for four slices side by side is a slice pitch of a
-multiple of 40 um (for example 480 um). ``VDD_SNS`` has its own bump on M9 over
+meet its bumps, which for four slices side by side is a slice pitch that is a
+multiple of 40 um. ``VDD_SNS`` has its own bump on M9 over
 the sensor's center, as in the tall layout, and its own straps down to the
 sensor's pins. It displaces the VDD site at (171.582, 100), whose M9 strap is
 cut around the sensor's straps. ``make power-sources LAYOUT=wide`` writes the bump points of

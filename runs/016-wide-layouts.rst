@@ -102,5 +102,16 @@ because ``runs/signoff.csv`` had no row yet for the new configuration::
     ir drop/VDD 2.8401 % (at most 3), 19.9 mV at clkbuf_4_6__f_clk_core (352.674, 167.67)
     ir drop/VSS 2.3423 % (at most 3), 16.4 mV at u_allocator.u_free_list.u_ram (238.735, 261.936)
 
+The hand-off of this layout (``make handoff LAYOUT=wide`` on a copy of its final database, with the GDS merged
+again from the same final stage because the flow's GDS record predated a rebuild of that stage; the two GDS are
+equal in content) gave 29 views, 17 read back, in 2,288 s on a shared machine::
+
+    handoff: 29 views in build/handoff-wide, 17 read back
+    PASS abstract outline: 321 pin shapes and 8 obstruction shapes of hornet_lpm lie inside (0, 0) to (453.978, 268.11)
+
+The models were at most 0.01 ps optimistic against the routed block after their margins (``lkp_req_key[5]``, 1.4 GHz
+func at TT). With a BUFx2 driver in place of the constraints' BUFx4 the func models at SS are 2.61 ps optimistic at
+the reset setups, and 0.31 ps with a BUFx16f (``make handoff-drivers LAYOUT=wide``, 695 s).
+
 This layout is the one of release 1.3, whose whole sign-off from a clean checkout is run 017. Not run here: the
 1.2 GHz grade and the own checks, which run 017 covers.

@@ -12,3 +12,10 @@ run,record,stage reached,setup WNS (ns),setup TNS (ns),hold WNS (ns),overflow,DR
 012,012-fast-grade.rst,GDS at 1.4 GHz (third of three layouts; timing checks of sign-off only),0.0386,0.000,0.0118,0,0,,,18.3
 013,013-release.rst,whole sign-off at 1.4 GHz (pass) and 1.2 GHz on one GDS,0.0356,0.000,0.0117,0,0,8953,47524,20.7
 014,014-clean-checkout.rst,clean checkout: whole sign-off at 1.4 GHz (pass) and 1.2 GHz (pass) on one GDS and hand-off,0.0356,0.000,0.0117,0,0,8953,47524,20.7
+015,015-tall-rebuilt.rst,tall layout of release 1.2 rebuilt (final DEF cabc99d6...) and make release-1.2,0.0333,0.000,0.0124,0,0,,,20.7
+016,016-wide-layouts.rst,wide: placement without pair regions,-0.0471,-8.884,,,,,,
+016,016-wide-layouts.rst,wide: placement with pair regions kept through legalization,-0.2829,-103.050,,,,,,
+016,016-wide-layouts.rst,wide: first routed layout (final report),0.0080,0.000,0.0116,0,0,,,
+016,016-wide-layouts.rst,wide: first routed layout (whole sign-off at 1.4 GHz: pass),0.0060,0.000,0.0111,0,0,9214,47524,
+016,016-wide-layouts.rst,wide: revised floorplan after review (final report),0.0031,0.000,0.0117,0,0,,,
+016,016-wide-layouts.rst,wide: copies' clocks delayed (whole sign-off at 1.4 GHz: all but record),0.0177,0.000,0.0107,0,0,9373,47524,27.3
