@@ -19,3 +19,4 @@ run,record,stage reached,setup WNS (ns),setup TNS (ns),hold WNS (ns),overflow,DR
 016,016-wide-layouts.rst,wide: first routed layout (whole sign-off at 1.4 GHz: pass),0.0060,0.000,0.0111,0,0,9214,47524,
 016,016-wide-layouts.rst,wide: revised floorplan after review (final report),0.0031,0.000,0.0117,0,0,,,
 016,016-wide-layouts.rst,wide: copies' clocks delayed (whole sign-off at 1.4 GHz: all but record),0.0177,0.000,0.0107,0,0,9373,47524,27.3
+017,017-clean-checkout.rst,clean checkout: both layouts signed off at 1.4 and 1.2 GHz (four passes) and the wide hand-off; figures of the wide layout at 1.4 GHz,0.0177,0.000,0.0107,0,0,9373,47524,27.3

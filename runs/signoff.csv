@@ -53,3 +53,39 @@ hornet_lpm_fast,synth_cells,47524
 hornet_lpm_fast,timed_endpoints,47194
 hornet_lpm_fast,update_interval_lanes,188.8
 hornet_lpm_fast,wire_length_um,539320
+hornet_lpm_wide,bench_clear_cycles,2055
+hornet_lpm_wide,bench_lookup_latency_cycles,9
+hornet_lpm_wide,bench_update_interval_cycles,13.8
+hornet_lpm_wide,bench_writer_lanes,16
+hornet_lpm_wide,cell_area_um2,9372.97
+hornet_lpm_wide,core_area_um2,121716
+hornet_lpm_wide,die_area_um2,121716
+hornet_lpm_wide,excepted_endpoints,152
+hornet_lpm_wide,exceptions,8
+hornet_lpm_wide,hold_slack_ns,0.010737
+hornet_lpm_wide,max_delays_ns,0.83333
+hornet_lpm_wide,period_ns,0.83333
+hornet_lpm_wide,power_mw,140.689
+hornet_lpm_wide,setup_slack_ns,0.099394
+hornet_lpm_wide,synth_cells,47524
+hornet_lpm_wide,timed_endpoints,47194
+hornet_lpm_wide,update_interval_lanes,220.8
+hornet_lpm_wide,wire_length_um,1.01003e+06
+hornet_lpm_wide_fast,bench_clear_cycles,2055
+hornet_lpm_wide_fast,bench_lookup_latency_cycles,9
+hornet_lpm_wide_fast,bench_update_interval_cycles,11.8
+hornet_lpm_wide_fast,bench_writer_lanes,16
+hornet_lpm_wide_fast,cell_area_um2,9372.97
+hornet_lpm_wide_fast,core_area_um2,121716
+hornet_lpm_wide_fast,die_area_um2,121716
+hornet_lpm_wide_fast,excepted_endpoints,152
+hornet_lpm_wide_fast,exceptions,8
+hornet_lpm_wide_fast,hold_slack_ns,0.010737
+hornet_lpm_wide_fast,max_delays_ns,0.71429
+hornet_lpm_wide_fast,period_ns,0.71429
+hornet_lpm_wide_fast,power_mw,164.292
+hornet_lpm_wide_fast,setup_slack_ns,0.017666
+hornet_lpm_wide_fast,synth_cells,47524
+hornet_lpm_wide_fast,timed_endpoints,47194
+hornet_lpm_wide_fast,update_interval_lanes,188.8
+hornet_lpm_wide_fast,wire_length_um,1.01003e+06
