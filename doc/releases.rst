@@ -2,7 +2,7 @@ HORNET-LPM releases
 ===================
 
 Releases 1.0 to 1.2 of HORNET-LPM share one outline, the tall slot of 268.326
-by 453.6 um. Releases 1.0 and 1.0.1 are the first layout, signed off at 1.2
+by 453.6 um, which release 1.3 keeps beside a wide derivative. Releases 1.0 and 1.0.1 are the first layout, signed off at 1.2
 GHz. Release 1.1 is an ECO on that layout, which changes ``DBE_INDEX`` and
 trims the M9 supply straps. Release 1.2 is a new layout of release 1.1's
 function, signed off at 1.4 GHz and at 1.2 GHz on one GDS. Releases 1.0.1, 1.1
@@ -12,7 +12,90 @@ is that of release 1.0.1 (see Rebuilding releases).
 Release 1.3
 -----------
 
-Release 1.3 adds the wide derivative; its record follows its sign-off.
+Release 1.3 adds the wide derivative: the release 1.2 netlist laid out again for a slot of height over width 0.556
+to 0.625 with the same die area, where four slices stand side by side beneath the pipeline's lookup stage. The
+function, the netlist, both speed grades and every limit are those of release 1.2, and release 1.2's tall layout
+stays as released. The plan is in the specification (Wide derivative) and its review in the design review
+(Release 1.3). The layout is built with ``LAYOUT=wide`` and signed off by ``signoff/hornet_lpm_wide_fast.toml``
+(1.4 GHz) and ``signoff/hornet_lpm_wide.toml`` (1.2 GHz), whose ``[frozen]`` table keeps the ports of release 1.2's
+final DEF. ``make signoff`` built both layouts from a clean checkout and signed each off at both grades (run 017).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 16 16 18
+
+   * - Figure (run 017)
+     - Tall 1.4 GHz
+     - Tall 1.2 GHz
+     - Wide 1.4 GHz
+     - Wide 1.2 GHz
+   * - Sign-off
+     - PASS
+     - SIGNOFF PASS
+     - PASS
+     - SIGNOFF PASS
+   * - Setup at SS
+     - +35.6 ps
+     - +119.5 ps
+     - +17.7 ps
+     - +99.4 ps
+   * - Hold at FF
+     - +11.7 ps
+     - +11.7 ps
+     - +10.7 ps
+     - +10.7 ps
+   * - Port registers from the mean
+     - 13.8 ps
+     - 13.8 ps
+     - 17.6 ps
+     - 17.6 ps
+   * - IR drop VDD, VSS
+     - 2.21%, 2.70%
+     - 1.90%, 2.32%
+     - 2.84%, 2.34%
+     - 2.43%, 2.02%
+   * - Power at TT
+     - 163.1 mW
+     - 139.6 mW
+     - 164.3 mW
+     - 140.7 mW
+
+The final DEF of the tall layout is cabc99d6..., release 1.2's, and ``make release-1.2`` rebuilt it from commit
+820103f (run 015). The final DEF of the wide layout is ba9c908e.... The two floorplans compare as follows (run 017,
+1.4 GHz).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Tall
+     - Wide
+   * - Routed wire length
+     - 539,320 um
+     - 1,010,026 um
+   * - Cells after layout (47,524 after synthesis)
+     - 59,004
+     - 63,743
+   * - Cell area
+     - 8,952.8 um2
+     - 9,373.0 um2
+   * - SLVT cells
+     - 12,187 (20.7%)
+     - 17,422 (27.3%)
+   * - Worst setup path at SS
+     - lane write data to a bank, +35.6 ps
+     - bank read data to a copy, +17.7 ps
+   * - Wire capacitance at SS
+     - 74.1 pF
+     - 156.6 pF
+
+The wide layout carries nearly twice the wire, because every lookup, update and lane bus runs along a band 454 um
+long, where the tall layout stacks the two bank rows around a band of 268 um. Layout added 4,739 more cells to it
+than to the tall layout, the buffers and inverters of the repair steps and the clock trees, and repair gave 5,235
+more cells the SLVT threshold. Its worst path is the bank read to a
+lookup copy, since the banks' clock pins lie at the far ends of 166 um channels. Each copy's gated clock takes one
+buffer to make up for it (run 016).
 
 Release 1.2
 -----------

@@ -8,62 +8,68 @@ hold the free-block list and the block owners, and the analog team's thermal and
 inside the block on its own supply `VDD_SNS`. The block is one flat level, `hornet_lpm`, in ASAP7, with `clk_core`
 at 1.4 GHz and at 1.2 GHz as a second speed grade, and the register ring on `clk_ring` at 200 MHz.
 
-The netlist of release 1.2 is laid out twice. The tall layout (height over width 1.69) is release 1.2 as it was
-signed off. The wide layout places the same netlist in a slot of height over width 0.556 to 0.625 with the same die
-area. It is not signed off yet, and its columns in the targets table are filled after its sign-off at both grades.
+Release 1.3 lays the netlist of release 1.2 out twice. The tall layout (268.326 x 453.6 um, height over width
+1.69) is release 1.2, unchanged: two rows of eight banks with the lookup band between them. The wide layout
+(453.978 x 268.11 um, height over width 0.591, the same die area) is the derivative for a slot where four slices
+stand side by side: one row of 16 banks on the south edge, the band above it, lookups and updates on the north
+edge and the ring passing from west to east. Both are signed off at both grades.
 
-<img src="runs/layout_1p2.png" width="240" alt="routed layout of release 1.2, M3 to M7: two rows of eight banks, the lookup band between them, the tables in the north strip and the sensor in the second channel of the lower row">
+<img src="runs/layout_wide.png" width="320" alt="routed wide layout, M3 to M7: one row of sixteen banks along the south edge, the band above it, the sensor in its gap between the third and fourth pairs">
 
-The specification is in `doc/spec.rst`, the ports and registers in `doc/interface.rst`, the reviews of the plan, of
-the first full pass and of releases 1.1 and 1.2 in `doc/design_review.rst`, and the notes for the chip team in
+The specification is in `doc/spec.rst` (the wide floorplan in its section Wide derivative), the ports and
+registers in `doc/interface.rst`, the reviews in `doc/design_review.rst`, and the notes for the chip team in
 `doc/integration.rst`. The releases, with their figures and what each closed and left open, are recorded in
 `doc/releases.rst`.
 
 ## Targets
 
-The tall figures are those of release 1.2 (run 013, and the same again from a clean checkout in run 014).
+Every figure is from run 017, the whole sign-off of both layouts at both grades from a clean checkout. The tall
+figures are the same as those of release 1.2 (run 013).
 
 | Target | Specification | Tall 1.4 GHz | Tall 1.2 GHz | Wide 1.4 GHz | Wide 1.2 GHz |
 |---|---|---|---|---|---|
-| Core clock | 1.4 GHz or 1.2 GHz by grade | 714.29 ps, run 013 | 833.33 ps, run 013 | to come | to come |
-| Setup slack at SS, 5% OCV | at least 0 | +35.6 ps, run 013 | +119.5 ps, run 013 | to come | to come |
-| Hold slack at FF, every mode | at least 0 | +11.7 ps, run 013 | +11.7 ps, run 013 | to come | to come |
-| Port registers from the mean arrival, at SS | at most 5% of the period (35.7 ps at 1.4 GHz, 41.7 ps at 1.2 GHz) | 13.8 ps, run 013 | 13.8 ps, run 013 | to come | to come |
-| Static IR drop on VDD | at most 3%, with 4.7 and 0.35 mW macros at 1.4 GHz, 4 and 0.3 mW at 1.2 GHz | 2.21% (15.5 mV), run 013 | 1.90% (13.3 mV), run 013 | to come | to come |
-| Static IR drop on VSS | at most 3% | 2.70% (18.9 mV), run 013 | 2.32% (16.2 mV), run 013 | to come | to come |
-| Static IR drop on VDD_SNS | at most 3% on the rail, 1% at the sensor pins | 0.07% on the rail, 0.160% (1.007 mV) at the sensor pins, run 013 | 0.07% on the rail, within 1% at the sensor pins (own check PASS), run 013 | to come | to come |
-| SLVT share | at most 28% of logic cells | 20.7% (12,187 of 59,004), run 013 | 20.7%, run 013 | to come | to come |
-| Utilization | 52%, held to 1 point | 52.47% final, run 013 | 52.47% final, run 013 | to come | to come |
-| Outline and die area | height over width 1.6 to 1.8 (tall) or 0.556 to 0.625 (wide), 121,700 to 121,725 um2 | 268.326 x 453.6 um, ratio 1.69, 121,712.7 um2, run 013 | 268.326 x 453.6 um, ratio 1.69, 121,712.7 um2, run 013 | to come | to come |
-| Lookup latency | at most 9 cycles | 9 cycles, run 013 | 9 cycles, run 013 | to come | to come |
-| Update interval x writer lanes | at most 1,024 | 188.8 (11.8 x 16), run 013 | 220.8 (13.8 x 16), run 013 | to come | to come |
-| Power, workload at TT | no limit | 163.1 mW (macros 146.4 mW), run 013 | 139.6 mW (macros 125.3 mW), run 013 | to come | to come |
-| Mutants caught | 85% overall, 70% in control | 96.7%, 100% in control, run 013 | 96.7%, 100% in control, run 013 | to come | to come |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, run 013 | SIGNOFF PASS, 28 checks passed, run 013 | to come | to come |
+| Core clock | 1.4 GHz or 1.2 GHz by grade | 714.29 ps | 833.33 ps | 714.29 ps | 833.33 ps |
+| Setup slack at SS, 5% OCV | at least 0 | +35.6 ps | +119.5 ps | +17.7 ps | +99.4 ps |
+| Hold slack at FF, every mode | at least 0 | +11.7 ps | +11.7 ps | +10.7 ps | +10.7 ps |
+| Port registers from the mean arrival, at SS | at most 5% of the period (35.7 ps at 1.4 GHz, 41.7 ps at 1.2 GHz) | 13.8 ps | 13.8 ps | 17.6 ps | 17.6 ps |
+| Static IR drop on VDD | at most 3%, with 4.7 and 0.35 mW macros at 1.4 GHz, 4 and 0.3 mW at 1.2 GHz | 2.21% | 1.90% | 2.84% | 2.43% |
+| Static IR drop on VSS | at most 3% | 2.70% | 2.32% | 2.34% | 2.02% |
+| Drop at the sensor's `VDD_SNS` pin | at most 1% | 0.160% | 0.160% | 0.160% | 0.160% |
+| SLVT share | at most 28% of logic cells | 20.7% (12,187 of 59,004) | 20.7% | 27.3% (17,422 of 63,743) | 27.3% |
+| Utilization | 52%, held to 1 point | 52.47% final | 52.47% | 52.83% final | 52.83% |
+| Outline and die area | height over width 1.6 to 1.8 (tall) or 0.556 to 0.625 (wide), 121,700 to 121,725 um2 | 268.326 x 453.6 um, 1.69, 121,712.7 um2 | the same | 453.978 x 268.11 um, 0.591, 121,716.0 um2 | the same |
+| Lookup latency | at most 9 cycles | 9 cycles | 9 cycles | 9 cycles | 9 cycles |
+| Update interval x writer lanes | at most 1,024 | 188.8 (11.8 x 16) | 220.8 (13.8 x 16) | 188.8 (11.8 x 16) | 220.8 (13.8 x 16) |
+| Power, workload at TT | no limit | 163.1 mW | 139.6 mW | 164.3 mW | 140.7 mW |
+| Mutants caught | 85% overall, 70% in control | 96.7%, 100% in control | 96.7%, 100% | 96.7%, 100% | 96.7%, 100% |
+| Own checks | every check passes | 19 of 19 PASS | 19 of 19 PASS | 19 of 19 PASS | 19 of 19 PASS |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
 
 The RAM and sensor views are typical only, so every timing, power and IR figure that rests on them is an estimate.
+The sensor drop is the project's own check at 0.63 V; the sign-off command reads 0.07% on the `VDD_SNS` rail.
 
 ## Closed and open
 
-Release 1.2 signed off the 1.4 GHz and 1.2 GHz grades on one GDS with every supply shape inside the outline,
-folded release 1.1's patches into the sources, and rebuilt releases 1.1 and 1.0.1 from their commits. These items
-stay open:
+Release 1.3 adds the wide derivative, signed off at both grades beside release 1.2, whose final DEF is unchanged
+(SHA-256 cabc99d6..., rebuilt from its commit by `make release-1.2`). These items stay open:
 
-- The clock tree check's bounds were restated for this layout, whose trees are shorter than release 1.1's, so they
-  catch a later change of the tree but did not judge this one (runs 013 and 014).
-- With a `BUFx2` in place of the constraints' `BUFx4` at the inputs, the func models at SS are 5.0 ps optimistic at
-  the setup of `rst_core_n` (run 014). The chip must add that margin itself.
+- The wide layout has little margin in three figures: VDD drop 2.84% at 1.4 GHz, SLVT 27.3% of cells and
+  `clk_core` skew 77.5 ps against the plan's bound of 80 ps at SS (run 017).
+- The bump map is the one releases 1.0 to 1.2 were signed off with (each net on its own 40 um grid, the VSS grid
+  half a pitch from the VDD one). The chip must confirm this reading of its bump array, and place the wide slices
+  at a pitch that is a multiple of 40 um (design review, W2 and W3).
+- The clock tree check's bounds of the tall layout were restated from the layout that they judged (runs 013 and
+  014). The wide layout's bounds were set from its plan before its first routed run.
+- With a `BUFx2` in place of the constraints' `BUFx4` at the inputs, the func models at SS are optimistic at the
+  reset setups by 5.0 ps (tall, run 014) and 2.6 ps (wide, run 016). The chip must add that margin itself.
 - The port cases bench cannot check the same-cycle rules at the ports, because the specification leaves the order
   free there. The slot rule when a classification and a flip meet, and the ring side's done outcome of design review
   E4, cannot be reached from the ports in RTL simulation.
-- VSS has 0.30 points of IR margin at 1.4 GHz, on estimated RAM power.
-- The sign-off command's drc runs on 249 of the die's 1,242 windows.
-- Mutant 10 survives, as in release 1.0.
+- The sign-off command's drc runs on a sample of the die's windows. Mutant 10 survives, as in release 1.0.
 - The router takes no slew on nets under case analysis, so the ECO stage repairs the scan enable's tree with
   `scan_en` freed.
 
-The items still open from releases 1.1 and 1.0.1 stay open, apart from the supply shapes past the outline, and are
-listed in `doc/releases.rst`.
+The items still open from earlier releases are listed in `doc/releases.rst`.
 
 ## Build, check and hand off
 
@@ -82,23 +88,28 @@ the same netlist, which builds into `build/flow-wide` (for example `make final L
 | `make final gds` | clock tree, routing, ECO, final database and GDS |
 | `make final LAYOUT=wide` | the same stages for the wide layout |
 | `make power-sources` | the bump feed points for the IR analysis, from the final DEF |
+| `make leakage` | leakage at TT by threshold, from the final netlist |
 | `make picture-final` | the routed layout picture |
 | `make check-floorplan`, `make checks` | the project's own checks |
 | `make clock-spread` | clock arrival by sink class and region, from the routed database |
 | `make early`, `make equivalence` | early sign-off and equivalence of the placed design |
 | `make model` | the two protocol models of the update path (outside CI) |
-| `make signoff` | both layouts to GDS, then for each layout and grade, one after the other, the whole sign-off run (with `--record`) and the project's checks |
-| `make handoff` | the hand-off views of the final layout for both grades, each read back, the models against the block and the abstract inside the outline |
+| `make signoff` | the netlist, then the tall and the wide layout side by side, each to GDS and signed off at 1.4 GHz and then 1.2 GHz (the whole sign-off run with `--record`, then the project's checks); run 017 took it with `SIGNOFF_CORES=6` |
+| `make handoff`, `make handoff LAYOUT=wide` | the hand-off views of the final layout for both grades, each read back, the models against the block and the abstract inside the outline, in `build/handoff/` or `build/handoff-wide/` |
 | `make handoff-drivers` | the func models at SS against the block with the input driver replaced (BUFx2, BUFx4, BUFx16f), a report |
-| `make pin-list` | `doc/pins.csv` from the final DEF |
+| `make pin-list` | `doc/pins.csv` (`doc/pins_wide.csv` with `LAYOUT=wide`) from the final DEF |
 | `make release-1.2`, `make release-1.1`, `make release-1.0.1` | each released layout rebuilt from its own commit in a worktree under `build/releases/` and compared with the released final DEF (`doc/releases.rst`, Rebuilding releases) |
 
 `make handoff` writes the views into `build/handoff/`: the GDS (with the RAMs and the sensor as black boxes), an
 abstract LEF whose supply pins are the block's M9 straps, the netlists with and without supply pins, a SPEF per
 corner, the sensor's LEF, Liberty and CDL views, and for each grade its SDC per mode and its Liberty models per mode
 and corner. The models are compared with the routed block (`build/handoff/model_compare.rst`). The pin list for the
-neighbours is `doc/pins.csv`. `doc/integration.rst` describes each view and how the chip uses it.
+neighbours is `doc/pins.csv`. The wide layout's views have the same names in `build/handoff-wide/`, and its pin
+list is `doc/pins_wide.csv`. `doc/integration.rst` describes each view and how the chip uses it, with a section for
+the wide derivative.
 
-CI runs `.ci/run`: the test command, synthesis and placement, the floorplan check, the sensor view check, the early
-sign-off on the placed DEF at both grades and the equivalence of the placed netlist with the RTL. It passed on a
-fresh clone with an empty HOME in 1,413 s at commit ac71289.
+CI runs `.ci/run`: synthesis, then three lanes side by side. One runs the test command. The tall lane runs placement,
+the floorplan check, the early sign-off on the placed DEF at both grades, the sensor view check and the
+equivalence of the placed netlist with the RTL. The wide lane runs placement, its floorplan check, its early
+sign-off at both grades and its equivalence. It passed on a fresh clone with an empty HOME in 478 s at
+commit cade238 (run 017).
