@@ -148,6 +148,7 @@ module hornet_lpm (
     lpm_sram_2048x39 u_sram (
       .clk(clk_core),
       .ce(sram_ce),
+      .test_enable(scan_en),
       .we(sram_we),
       .address(sram_address),
       .write_data(sram_write_data),

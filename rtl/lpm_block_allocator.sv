@@ -45,6 +45,7 @@ module lpm_block_allocator
   lpm_sram_64x21 u_free_list (
     .clk(clk),
     .ce(free_ce),
+    .test_enable(scan_en),
     .we(free_we),
     .address(free_address),
     .write_data(free_write_data),
@@ -54,6 +55,7 @@ module lpm_block_allocator
   lpm_sram_64x21 u_owner_table (
     .clk(clk),
     .ce(owner_ce),
+    .test_enable(scan_en),
     .we(owner_we),
     .address(owner_address),
     .write_data(owner_write_data),
