@@ -92,9 +92,11 @@ include releases.mk
 # the project's own checks: sensor views, scan shift, four-state reset, thresholds, sensor timing and drop
 include checks/sensor_views.mk
 include checks/checks.mk
+include checks/memory_access.mk
 
 # port cases beside the locked bench
 include tests/port_cases.mk
+include tests/memory_clock.mk
 
 # protocol models, outside CI
 ifneq ($(wildcard model/murphi/model.mk),)
