@@ -17,10 +17,37 @@ set port_register_share 0.05
 set clock_skew_bound 30
 
 set clock_tree_options [list -buf_list $clock_buffers -root_buf $clock_root_buffer]
+
+# memory clock gates, one at each bank and table
+set memory_gates {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[regexp {\.u_clock_gate\.u_gate$} [$inst getName]]} {
+    lappend memory_gates $inst
+  }
+}
+if {[llength $memory_gates] != 18} {
+  error "[llength $memory_gates] memory clock gates, where the 16 banks and 2 tables have one each"
+}
+
 layout_hook clock_tree
 clock_tree_synthesis {*}$clock_tree_options
 file mkdir $out_dir/reports
 report_cts -out_file $out_dir/reports/4_cts.tree.rpt
+
+# the tree builder puts a buffer between each memory gate and its one clock pin, and its estimate of that branch
+# left the memory's clock up to 60 ps after the registers' at SS; the gate drives the pin alone instead
+set memory_clock_buffers {}
+foreach gate $memory_gates {
+  foreach term [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$term isInputSignal] && [[[$term getInst] getMaster] getType] ne "BLOCK"} {
+      lappend memory_clock_buffers [[$term getInst] getName]
+    }
+  }
+}
+puts "memory clock buffers: [llength $memory_clock_buffers]"
+if {[llength $memory_clock_buffers] > 0} {
+  remove_buffers {*}$memory_clock_buffers
+}
 
 # useful skew for the copies, where a layout asks for it: their registers sit at the channels' tops, ahead of the
 # banks' clock pins at the channels' far ends that launch into them, so each copy's gated clock takes a buffer

@@ -407,6 +407,41 @@ if {$layout eq "wide"} {
     }
   }
   puts "pair regions: $grouped registers"
+
+  # and the logic from each bank's read pins to the first registers, which corrects the word for the copies, the
+  # lookup and the lane; left out, it was drawn into the band and the read path to the copies ran there and back
+  set corrected 0
+  dict for {bank pair} $pair_of {
+    set memory [$block findInst "g_bank\[$bank\].u_sram.u_ram"]
+    set nets {}
+    foreach term [$memory getITerms] {
+      if {[$term isOutputSignal] && [$term getNet] != "NULL"} {
+        lappend nets [$term getNet]
+      }
+    }
+    while {[llength $nets] > 0} {
+      set next {}
+      foreach net $nets {
+        foreach term [$net getITerms] {
+          set inst [$term getInst]
+          set master [$inst getMaster]
+          if {![$term isInputSignal] || [$master getType] != "CORE" || [$master isSequential]
+              || [$inst getRegion] != "NULL"} {
+            continue
+          }
+          $pair_region_db($pair) addInst $inst
+          incr corrected
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] != "NULL"} {
+              lappend next [$output getNet]
+            }
+          }
+        }
+      }
+      set nets $next
+    }
+  }
+  puts "pair regions: $corrected cells of the read paths"
 }
 
 save_stage 1_floorplan
