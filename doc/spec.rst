@@ -603,8 +603,10 @@ that start a transfer (``upd_cmd_ready``, ``upd_cpl_valid`` and
 ANDed with stage 2, and the data outputs are forced to zero with them. All
 other logic takes a synchronous reset from stage 3, so the ports close one
 cycle before the logic resets and open only after the logic runs. No output is
-gated by stage 1, which may be metastable. Clock gates are held open while
-stage 3 is low, so that gated registers see their reset.
+gated by stage 1, which may be metastable. The registers' clock gates are
+held open while stage 3 is low, so that gated registers see their reset. The
+memories hold no reset state, so their clock gates follow the access alone
+(Power, Memory clock gates).
 
 With E1 the first rising edge of the domain's clock after release, and E2, E3
 and E4 the edges that follow, stage 1 is high after E1, stage 2 after E2 and
@@ -1800,6 +1802,283 @@ static drop is at most 3% on each rail, taking 4 mW for each
 and 0.35 mW at 1.4 GHz), and at most 1% on
 ``VDD_SNS`` at the sensor pins. The RAM models have a typical view only, so
 every power and IR figure that rests on them is an estimate.
+
+Memory activity
+~~~~~~~~~~~~~~~
+
+The RAM models charge 1.345 pJ at each rising and each falling edge of their
+clock pin, with no condition on ``ce_in`` (Liberty of ``fakeram7_2048x39`` and
+``fakeram7_64x21``, internal power of ``clk``). With free-running clocks the 18
+memories take 3.77 mW each at 1.4 GHz, 67.8 mW in all, in every cycle. A lookup
+reads one first-level bank and at most one second-level bank, a lane reads and
+writes only the banks of its ranges, and the tables are used by the allocator
+alone, so most memories are idle in most cycles.
+
+``make memory-access`` runs the workload of the top-level testbench on the RTL
+in the simulator, at the period of each grade, and counts for each memory the
+core cycles in which its ``ce`` is high at the clock edge, by phase of the run
+(``checks/memory_access.py``, with ``checks/memory_access_tb.sv`` bound into
+the testbench). The phases are read from the ports: the clear after reset ends
+when ``upd_cmd_ready`` rises, the first-level updates end with the first
+command longer than /16, the stream of second-level updates ends with the last
+completion, and the sweep is the run of back-to-back lookups that follows the
+register accesses. The table gives the 1.4 GHz run (21,958 cycles, run 018).
+First-level and second-level banks are each given as the mean over their
+eight banks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 14 14 12 14 12
+
+   * - Phase
+     - Cycles
+     - First-level bank
+     - Second-level bank
+     - Free list
+     - Owner table
+     - Share
+   * - Reset and clear
+     - 2,067
+     - 2,048
+     - 2,048
+     - 73
+     - 73
+     - 9.4%
+   * - First-level updates
+     - 509
+     - 420
+     - 0
+     - 0
+     - 0
+     - 2.3%
+   * - Second-level stream
+     - 6,295
+     - 701
+     - 5,166
+     - 116
+     - 116
+     - 28.7%
+   * - Registers and tail
+     - 799
+     - 16
+     - 17
+     - 0
+     - 0
+     - 3.6%
+   * - Lookup sweep
+     - 12,288
+     - 11
+     - 1,407
+     - 0
+     - 0
+     - 56.0%
+   * - Whole run
+     - 21,958
+     - 3,200
+     - 8,629
+     - 193
+     - 193
+     -
+
+The share is that of the run's cycles. Each memory is clocked in 14.4% to
+14.8% of the cycles for a first-level bank, 39.0% to 39.5% for a second-level
+bank and 0.9% for a table. The count includes the four cycles before the reset
+reaches the logic, in which ``ce`` is unknown. The cycle counts differ slightly
+between grades, because the ring phases run on the 200 MHz clock (21,846
+cycles at 1.2 GHz), and between simulators, whose random sequences differ
+(the sign-off's run gave 21,776 cycles at 1.4 GHz). A run of the same harness
+in Verilator reproduced the sign-off's 21,776 cycles and predicted 16.34 mW
+where the simulator's run gives 16.30 mW.
+
+Memory clock gates
+~~~~~~~~~~~~~~~~~~
+
+Each memory's clock passes through a clock gate of its own
+(``lpm_clock_gate`` in the memory's wrapper), enabled by exactly that
+memory's access in the cycle, the ``ce`` that also drives ``ce_in``. The test
+enable is ``scan_en``, so in shift every memory sees every edge of
+``clk_core``, as it did before the gates. A memory therefore sees the same
+edges in every cycle in which it is used, and none in the others. The gates are
+not held open in reset, unlike the registers' gates, because the memories hold
+no reset state and the clear after reset writes them through ``ce``.
+
+From the counts above, the predicted clock-pin power of the 18 memories falls
+from 67.8 mW to 16.3 mW at 1.4 GHz and from 58.1 mW to 14.0 mW at 1.2 GHz. The
+18 gates add 0.12 mW at their clock pins at 1.4 GHz (``ICGx8DC`` at TT, as
+the layout sizes them, at the highest energy of its table). Release 1.3 measured 164.3 mW at 1.4 GHz in the wide layout and 163.1 mW
+in the tall one, and 140.7 mW and 139.6 mW at 1.2 GHz (run 017). With the
+saving of 51.4 mW and 43.9 mW, the block is predicted at about 113 mW at
+1.4 GHz and 96 mW at 1.2 GHz, under the ceilings of 135 mW and 117 mW that the
+sign-off configurations carry as goals. The fixed power per memory that the
+limits add (75.9 mW at 1.4 GHz and 64.6 mW at 1.2 GHz) is not changed by the
+gates.
+
+Gate placement
+~~~~~~~~~~~~~~
+
+The clock pin of each RAM is at the far end of its long pin edge, 164.7 um
+from the read-data end, with ``ce_in`` 1.8 um from it. In both layouts the
+placed stage puts each memory's gate beside the memory's clock pin, in the
+channel at the far end of the bank (in the north strip for the two tables),
+and legalizes it there. The gate then drives one short wire into the pin, and
+the enable runs down the channel on the route that ``ce_in`` took before. A
+gate left where the placer put it, near its enable's source, drove the pin over
+the channel's length in 196 ps at SS (run 018).
+
+The pin takes 25 fF, which the kit's one-drive gate charges in 182 ps at SS.
+The layout sizes the memory gates to ``ICGx8DC_ASAP7_75t_L``, which charges it
+in 35 ps, about the delay of a clock buffer, so that the tree can take the
+gate as one of its own levels. The tree builder puts a buffer between each
+memory gate and its single pin. Its estimate of that branch left the memory's
+clock up to 60 ps after the registers' at SS, so the clock tree stage removes
+those 18 buffers.
+
+Enable and bank paths
+~~~~~~~~~~~~~~~~~~~~~
+
+The enable (``lookup_read | lane_req_valid`` in the bank port) comes from the
+registers of the bank port, the copies and the lane at the read-data end of
+the channel, and runs about 166 um to the gate. It must arrive a setup time of
+the gate (95 ps at SS for ``ICGx8DC``) before the gate's clock, which arrives
+about one gate delay ahead of the registers' clocks. Of the 714.3 ps period,
+this leaves about 560 ps for the register, the logic and the wire. At the clock
+tree stage
+the worst enable has 58.4 ps of slack in the tall layout and 46.7 ps in the
+wide one, both from a copy's address compare (run 018). Hold at the enables is
+met by 122 ps or more at FF.
+
+The memory's clock pin stays balanced with the registers, because the tree
+times the pin through the gate. Read data therefore leaves at the same time as
+before, and the read-to-copy path (+17.7 ps in the wide layout in run 017)
+keeps its margin. At the clock tree stage of run 018 the worst setup slack is
++4.8 ps in the tall layout and +18.5 ps in the wide one, against +4.2 ps and
+-0.4 ps at the same stage of release 1.3. The paths into the banks keep their
+setup and hold at the pins, which see the same clock.
+
+In the wide layout the pair regions of global placement now hold the logic
+between each bank's read pins and the first registers as well as the pair's
+registers (5,711 cells). That logic has no name of its own, and left out it was
+drawn into the band, so that bank 12's read path to its copies ran 100 um up
+the channel and back. Placed WNS went from -30.1 ps without the read logic in
+the regions to +28.5 ps with it (run 018).
+
+Clock tree bounds
+~~~~~~~~~~~~~~~~~
+
+The clock tree check's bounds of release 1.4 were set before its first routed
+run, from the clock tree stage of each layout in run 018 against the same
+stage of release 1.3. The stage's own figures, with a margin of 10%, bound the
+stage. For the routed layout, each figure of release 1.3 was scaled by the
+ratio of the stage's figures of the two releases and given a margin of 10%,
+and no bound was made tighter than release 1.3's. At SS the stage gave
+``clk_core`` 417.4 to 577.9 ps with 160.5 ps of skew in the tall layout (355.6
+to 513.2 ps and 157.6 ps in release 1.3), and 423.9 to 567.0 ps with 143.2 ps in
+the wide layout (367.4 to 542.1 ps and 174.7 ps). The whole tree comes later at
+this stage, and the memory pins are the latest sinks of the tall layout. The
+routed bounds are given below, and ``checks/clock_bounds.txt`` and
+``checks/clock_bounds_wide.txt`` hold them with the stage's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 10 16 18 18
+
+   * - Layout
+     - Clock
+     - Corner
+     - Skew at most (ps)
+     - Insertion at least (ps)
+     - Insertion at most (ps)
+   * - Tall
+     - ``clk_core``
+     - SS
+     - 85
+     - 240
+     - 425
+   * - Tall
+     - ``clk_core``
+     - TT
+     - 65
+     - 180
+     - 320
+   * - Tall
+     - ``clk_core``
+     - FF
+     - 60
+     - 145
+     - 260
+   * - Tall
+     - ``clk_ring``
+     - SS
+     - 45
+     - 185
+     - 280
+   * - Tall
+     - ``clk_ring``
+     - TT
+     - 35
+     - 135
+     - 210
+   * - Tall
+     - ``clk_ring``
+     - FF
+     - 30
+     - 110
+     - 170
+   * - Wide
+     - ``clk_core``
+     - SS
+     - 80
+     - 240
+     - 415
+   * - Wide
+     - ``clk_core``
+     - TT
+     - 65
+     - 180
+     - 315
+   * - Wide
+     - ``clk_core``
+     - FF
+     - 60
+     - 145
+     - 260
+   * - Wide
+     - ``clk_ring``
+     - SS
+     - 45
+     - 135
+     - 280
+   * - Wide
+     - ``clk_ring``
+     - TT
+     - 35
+     - 105
+     - 210
+   * - Wide
+     - ``clk_ring``
+     - FF
+     - 30
+     - 85
+     - 170
+
+The wide layout's ``clk_ring`` tree came 63 ps earlier at the stage than in
+release 1.3, with 32 buffers against 60, so its lower bounds fall furthest.
+
+Threshold recovery
+~~~~~~~~~~~~~~~~~~
+
+Synthesis and repair choose thresholds by timing alone (Speed grades,
+Threshold choice), and release 1.3's wide layout ended with 27.3% SLVT. A
+stage on the routed database, after detailed routing and before the ECO stage,
+gives the leakage back where slack allows. It swaps an SLVT cell to LVT or RVT,
+or an LVT cell to RVT, of the same footprint, so no wire changes. A cell is
+swapped only where every path through it keeps a setup slack of at least 40 ps
+at SS after the swap, the margin to which the ECO stage repairs, so the
+recovery leaves it no work. Clock tree cells, clock gates and registers keep
+their threshold. A slower data cell only adds delay at FF, so hold can only
+gain. The stage fails when the worst setup slack of any mode at SS, or the
+worst hold slack at FF, is lower after it than before. The aim is at most 22%
+SLVT in each layout.
 
 Verification
 ------------
