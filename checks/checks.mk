@@ -101,7 +101,8 @@ check-utilization-placed:
 	@mkdir -p $(CHECKS_OUT)
 	@$(call run_check,checks/utilization.tcl,$(CHECKS_OUT)/utilization_placed.log,CHECK_DEF=$(CHECK_PLACED_DEF) CHECK_STAGE=placed)
 
-# sensor pin timing in every mode at both corners
+# sensor pin timing in every mode at every corner; the placed layout is judged on setup alone, since hold is
+# repaired with the clock tree
 define sensor_timing
 	@mkdir -p $(CHECKS_OUT)/sensor_timing_$(3)
 	@status=0; \
@@ -109,7 +110,7 @@ define sensor_timing
 	  for corner in $(CHECK_CORNERS); do \
 	    log=$(CHECKS_OUT)/sensor_timing_$(3)/$${mode}_$${corner}.log; \
 	    CHECK_DEF=$(1) CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_PARASITICS=$(2) CHECK_CLOCKS=$(4) \
-	      CHECK_OUT=$(CHECKS_OUT)/sensor_timing_$(3) \
+	      CHECK_JUDGE="$(5)" CHECK_OUT=$(CHECKS_OUT)/sensor_timing_$(3) \
 	      $(STA) checks/sensor_timing.tcl > $$log 2>&1 || status=1; \
 	    grep -v -E '^\[(INFO|WARNING) ' $$log || true; \
 	  done; \
@@ -119,13 +120,13 @@ endef
 
 .PHONY: check-sensor-timing check-sensor-timing-cts check-sensor-timing-placed
 check-sensor-timing:
-	$(call sensor_timing,$(CHECK_FINAL_DEF),$(CHECK_FINAL_PARASITICS),final,propagated)
+	$(call sensor_timing,$(CHECK_FINAL_DEF),$(CHECK_FINAL_PARASITICS),final,propagated,setup hold)
 
 check-sensor-timing-cts:
-	$(call sensor_timing,$(CHECK_CTS_DEF),placement,cts,propagated)
+	$(call sensor_timing,$(CHECK_CTS_DEF),placement,cts,propagated,setup hold)
 
 check-sensor-timing-placed:
-	$(call sensor_timing,$(CHECK_PLACED_DEF),placement,placed,ideal)
+	$(call sensor_timing,$(CHECK_PLACED_DEF),placement,placed,ideal,setup)
 
 # static drop on VDD_SNS at the sensor, fed at its bump
 .PHONY: check-sensor-drop check-sensor-drop-placed

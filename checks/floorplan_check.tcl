@@ -717,11 +717,14 @@ if {[catch {
   verdict scan_flops [expr {[llength $plain] == 0 && [llength $flops] > 0}] \
     [expr {[llength $plain] ? "[llength $plain] flops without scan, such as [lindex $plain 0]" : "[llength $flops] scan flops, no other flop"}]
 
+  # scan_en tree: SE pins reached through buffers and inverters, and how many of them see it inverted
   set enable_loads 0
+  set enable_inverted 0
+  set enable_inverters 0
   set enable_worst 0
-  set pending [list [[$block findBTerm scan_en] getNet]]
+  set pending [list [list [[$block findBTerm scan_en] getNet] 0]]
   while {[llength $pending] > 0} {
-    set net [lindex $pending 0]
+    lassign [lindex $pending 0] net inverted
     set pending [lrange $pending 1 end]
     set fanout 0
     foreach term [$net getITerms] {
@@ -732,8 +735,11 @@ if {[catch {
       set inst [$term getInst]
       if {[[$term getMTerm] getName] == "SE"} {
         incr enable_loads
-      } elseif {[single_input $inst] != "" && [output_of $inst] != ""} {
-        lappend pending [[output_of $inst] getNet]
+        incr enable_inverted $inverted
+      } elseif {[single_input $inst] != "" && [output_of $inst] != "" && [[output_of $inst] getNet] != "NULL"} {
+        set inverter [regexp {^(INV|CKINV)} [[$inst getMaster] getName]]
+        incr enable_inverters $inverter
+        lappend pending [list [[output_of $inst] getNet] [expr {$inverted ^ $inverter}]]
       }
     }
     set enable_worst [expr {max($enable_worst, $fanout)}]
@@ -744,9 +750,31 @@ if {[catch {
       incr gates
     }
   }
-  set tree_ok [expr {$stage == "floorplan" || $enable_worst <= $max_fanout}]
-  verdict scan_enable [expr {$enable_loads == $gates && $tree_ok}] \
-    "scan_en reaches $enable_loads of $gates SE pins, largest fanout in its tree $enable_worst (settings $max_fanout[expr {$stage == "floorplan" ? ", the tree comes with placement" : ""}])"
+
+  # The settings' fanout bound is the one that placement builds the tree to. The clock tree, routing and ECO
+  # stages repair timing without it and merge or rebuild parts of the tree, so once the clock trees are built
+  # the tree is judged on its reach and polarity only, and the sign-off command's electrical checks judge its nets.
+  set clock_tree_built 0
+  foreach clock [lsort -unique $scan_chain_clocks] {
+    set port_loads [lmap term [[[$block findBTerm $clock] getNet] getITerms] {
+      expr {[$term isInputSignal] ? [[[$term getInst] getMaster] getName] : [continue]}
+    }]
+    if {[llength $port_loads] > 0 && [llength [lsearch -all -inline -not -regexp $port_loads {^(BUF|HB|INV|CKINV)}]] == 0} {
+      set clock_tree_built 1
+    }
+  }
+  if {$stage == "floorplan"} {
+    set tree_ok 1
+    set bound_text "settings $max_fanout, the tree comes with placement"
+  } elseif {$clock_tree_built} {
+    set tree_ok 1
+    set bound_text "not judged: the settings' $max_fanout binds the placed tree, and this layout has clock trees, so timing repair since placement has reshaped it"
+  } else {
+    set tree_ok [expr {$enable_worst <= $max_fanout}]
+    set bound_text "settings $max_fanout"
+  }
+  verdict scan_enable [expr {$enable_loads == $gates && $enable_inverted == 0 && $tree_ok}] \
+    "scan_en reaches $enable_loads of $gates SE pins through $enable_inverters inverters, $enable_inverted SE pins inverted; largest fanout in its tree $enable_worst ($bound_text)"
 
   if {$stage == "floorplan"} {
     puts "NOTE chains: not judged before the chains are stitched (CHECK_STAGE=floorplan)"

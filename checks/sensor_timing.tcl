@@ -46,6 +46,9 @@ proc judge {pin_name check slack} {
 # setup and hold at an input, with the library's own figures
 proc check_input {pin_name} {
   foreach {delay check limit} [list max setup $::setup_ps min hold $::hold_ps] {
+    if {$check ni $::judged} {
+      continue
+    }
     set path [worst_path -to [get_pins $pin_name] -path_delay $delay]
     if {$path == ""} {
       lappend ::failures "no $check path to $pin_name"
@@ -66,6 +69,9 @@ proc check_input {pin_name} {
 # the path from the sensor's clock through an output to its register
 proc check_output {pin_name} {
   foreach {delay check} {max setup min hold} {
+    if {$check ni $::judged} {
+      continue
+    }
     set path [worst_path -through [get_pins $pin_name] -path_delay $delay]
     if {$path == ""} {
       lappend ::failures "no $check path from $pin_name"
@@ -98,6 +104,12 @@ if {[catch {
   }
   set mode $::env(CHECK_MODE)
   set corner $::env(CHECK_CORNER)
+
+  # a layout before hold repair is judged on setup alone
+  set judged [expr {[info exists ::env(CHECK_JUDGE)] ? $::env(CHECK_JUDGE) : "setup hold"}]
+  if {$judged ni {setup {setup hold}}} {
+    error "CHECK_JUDGE is \"$judged\", neither \"setup\" nor \"setup hold\""
+  }
   set parasitics $::env(CHECK_PARASITICS)
   if {$mode ni {func shift}} {
     error "no mode $mode"
@@ -148,6 +160,9 @@ if {[catch {
   }
 
   puts "sensor pin timing in $::env(CHECK_DEF), $mode mode, $corner corner, $::core_grade GHz grade, $source"
+  if {"hold" ni $judged} {
+    puts "hold not judged: this layout is before hold repair, and hold is judged on the layouts after it (clock tree and routed)"
+  }
   set failures {}
   array set worst {setup 1e9 hold 1e9}
   foreach pin $inputs {
@@ -164,5 +179,6 @@ if {[llength $failures] > 0} {
   puts "FAIL sensor pin timing ($mode, $corner): [llength $failures] problems, first: [lindex $failures 0]"
   exit 1
 }
-puts [format "PASS sensor pin timing (%s, %s): %d pins, worst setup slack %.1f ps, worst hold slack %.1f ps" \
-  $mode $corner [expr {[llength $inputs] + [llength $outputs]}] $worst(setup) $worst(hold)]
+set hold_text [expr {"hold" in $judged ? [format "worst hold slack %.1f ps" $worst(hold)] : "hold not judged before hold repair"}]
+puts [format "PASS sensor pin timing (%s, %s): %d pins, worst setup slack %.1f ps, %s" \
+  $mode $corner [expr {[llength $inputs] + [llength $outputs]}] $worst(setup) $hold_text]
