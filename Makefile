@@ -144,13 +144,16 @@ unit-bench:
 	@grep -E '^(edge [0-9]+:|PASS|FAIL) ' $(UNIT_BENCH_OUT)/run.log || true
 	@tail -n 1 $(UNIT_BENCH_OUT)/run.log | grep -q '^PASS '
 
-# the test command: the bench with coverage and mutants at 1.4 GHz, the bench at 1.2 GHz, the unit bench and the
-# port cases
+# the test command: the bench with coverage and mutants at 1.4 GHz, the bench at 1.2 GHz, the unit bench, the
+# port cases, the memory clock bench with its faulty copies, and the workload's memory accesses
 test:
 	$(MAKE) bench GRADE=1.4 BENCH_CHECKS=lock,design,bench,coverage,mutants
 	$(MAKE) bench GRADE=1.2 BENCH_CHECKS=lock,design,bench
 	$(MAKE) unit-bench
 	$(MAKE) port-cases
+	$(MAKE) memory-clock
+	$(MAKE) memory-clock-faults
+	$(MAKE) memory-access
 
 # equivalence of the placed netlist with the RTL
 PLACED_DEF = $(FLOW_OUT)/3_place.def
