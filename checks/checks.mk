@@ -81,10 +81,12 @@ check-xstate-netlist: $(CELL_MODELS)
 	@grep -E '^(unknown|PASS|FAIL) ' $(CHECKS_OUT)/xstate_netlist/run.log || true
 	@grep -q '^PASS reset x-check' $(CHECKS_OUT)/xstate_netlist/run.log
 
-# share of super-low-threshold cells
+# share of super-low-threshold cells: the specification's 28% everywhere, and the final layouts held to the 22% that
+# the threshold recovery aims at
+THRESHOLD_AIM ?= 22
 .PHONY: check-threshold check-threshold-placed
 check-threshold:
-	tclsh checks/threshold_share.tcl $(CHECK_FINAL_DEF)
+	tclsh checks/threshold_share.tcl $(CHECK_FINAL_DEF) $(THRESHOLD_AIM)
 
 check-threshold-placed:
 	tclsh checks/threshold_share.tcl $(CHECK_PLACED_DEF)
@@ -201,18 +203,26 @@ check-supply-outline: $(TECH_LEF)
 	$(PYTHON_EXE) checks/supply_outline.py --def $(CHECK_FINAL_DEF) --gds $(CHECK_FINAL_GDS) \
 	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
 
-# leakage at TT by threshold and of the macros, from the final netlist; a report beside the checks, so not in
-# make checks. The timer alone links a netlist without LEF.
+# leakage by threshold and of the macros, from the final netlist or any stage's (LEAKAGE_NETLIST), at TT and, with
+# LEAKAGE_CORNERS="TT SS", at the slow corner too; a report beside the checks, so not in make checks. The timer alone
+# links a netlist without LEF.
 LEAKAGE_TIMER = sta -no_init -no_splash -exit
+LEAKAGE_NETLIST ?= $(CHECK_FINAL_NETLIST)
+LEAKAGE_CORNERS ?= TT
+LEAKAGE_OUT ?= $(CHECKS_OUT)
 
 .PHONY: leakage
 leakage:
-	@mkdir -p $(CHECKS_OUT)
-	@status=0; CHECK_NETLIST=$(CHECK_FINAL_NETLIST) TYPICAL_LIBS="$(TYPICAL_LIBS)" \
-	  $(LEAKAGE_TIMER) checks/leakage_by_threshold.tcl > $(CHECKS_OUT)/leakage.log 2>&1 || status=$$?; \
-	  grep -v '^Warning ' $(CHECKS_OUT)/leakage.log || true; \
-	  grep -q '^PASS leakage by threshold' $(CHECKS_OUT)/leakage.log || status=1; \
-	  exit $$status
+	@mkdir -p $(LEAKAGE_OUT)
+	@status=0; \
+	for corner in $(LEAKAGE_CORNERS); do \
+	  log=$(LEAKAGE_OUT)/leakage$$(test $$corner = TT || echo _$$corner).log; \
+	  CHECK_NETLIST=$(LEAKAGE_NETLIST) LEAKAGE_CORNER=$$corner TYPICAL_LIBS="$(TYPICAL_LIBS)" SLOW_LIBS="$(SLOW_LIBS)" \
+	    $(LEAKAGE_TIMER) checks/leakage_by_threshold.tcl > $$log 2>&1 || status=1; \
+	  grep -v '^Warning ' $$log || true; \
+	  grep -q '^PASS leakage by threshold' $$log || status=1; \
+	done; \
+	exit $$status
 
 # every check on the placed layout, and every check on the finished one (make -k runs all of them)
 .PHONY: checks-placed checks

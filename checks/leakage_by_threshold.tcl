@@ -11,10 +11,19 @@ if {![info exists ::env(CHECK_NETLIST)] || ![file isfile $::env(CHECK_NETLIST)]}
   fail "netlist [expr {[info exists ::env(CHECK_NETLIST)] ? $::env(CHECK_NETLIST) : {(CHECK_NETLIST unset)}}] is missing"
 }
 set netlist $::env(CHECK_NETLIST)
-if {![info exists ::env(TYPICAL_LIBS)] || [llength $::env(TYPICAL_LIBS)] == 0} {
-  fail "TYPICAL_LIBS names no library"
+
+# the corner: TT from the typical libraries, or SS from the slow ones
+set corner [expr {[info exists ::env(LEAKAGE_CORNER)] ? $::env(LEAKAGE_CORNER) : "TT"}]
+set corner_libs {TT TYPICAL_LIBS SS SLOW_LIBS}
+if {![dict exists $corner_libs $corner]} {
+  fail "corner $corner is neither TT nor SS"
 }
-foreach lib $::env(TYPICAL_LIBS) {
+set libs_variable [dict get $corner_libs $corner]
+if {![info exists ::env($libs_variable)] || [llength $::env($libs_variable)] == 0} {
+  fail "$libs_variable names no library"
+}
+set libs $::env($libs_variable)
+foreach lib $libs {
   if {![file isfile $lib]} {
     fail "library $lib is missing"
   }
@@ -73,7 +82,7 @@ proc read_stated_leakage {path} {
 
 set stated_sum {}
 set stated_total {}
-foreach lib $::env(TYPICAL_LIBS) {
+foreach lib $libs {
   if {[catch {read_stated_leakage $lib} message]} {
     fail "$lib: $message"
   }
@@ -161,7 +170,7 @@ if {$design_timer <= 0.0 || abs($design_timer - $timer_total) > 1e-3 * $design_t
 }
 
 # report
-puts "leakage at TT of $netlist: as the libraries state it, and the timer's without an activity file"
+puts "leakage at $corner of $netlist: as the libraries state it, and the timer's without an activity file"
 puts [format "%-18s %7s %12s %12s %14s %12s" class cells "logic share" "leakage uW" "per cell nW" "timer uW"]
 set names [dict create R RVT L LVT SL SLVT]
 foreach class $classes {
@@ -186,6 +195,6 @@ puts [format "%-18s %7d %12s %12.3f %14s %12.3f" macros $macro_cells - [expr {1e
   [expr {1e6 * $macro_timer}]]
 puts [format "%-18s %7d %12s %12.3f %14s %12.3f" total [expr {$logic_cells + $macro_cells}] - \
   [expr {1e6 * ($logic_leakage + $macro_leakage)}] - [expr {1e6 * $timer_total}]]
-puts [format "PASS leakage by threshold: %d logic cells, SLVT %.1f%%, %.1f uW in logic cells and %.1f uW in macros at TT" \
+puts [format "PASS leakage by threshold: %d logic cells, SLVT %.1f%%, %.1f uW in logic cells and %.1f uW in macros at %s" \
   $logic_cells [expr {100.0 * [dict get $count SL] / $logic_cells}] [expr {1e6 * $logic_leakage}] \
-  [expr {1e6 * $macro_leakage}]]
+  [expr {1e6 * $macro_leakage}] $corner]

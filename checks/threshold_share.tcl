@@ -3,11 +3,20 @@
 set limit 28.0
 set physical {^(FILLER|FILLERxp5|DECAP|TAPCELL)}
 
-if {[llength $argv] != 1} {
-    puts stderr "usage: threshold_share.tcl NETLIST.v|LAYOUT.def"
+# an optional tighter aim, such as the 22% that the threshold recovery gives the final layouts
+if {[llength $argv] ni {1 2}} {
+    puts stderr "usage: threshold_share.tcl NETLIST.v|LAYOUT.def ?AIM_PERCENT?"
     exit 2
 }
 set path [lindex $argv 0]
+if {[llength $argv] == 2} {
+    set aim [lindex $argv 1]
+    if {![string is double -strict $aim] || $aim <= 0 || $aim > $limit} {
+        puts "FAIL threshold share: the aim '$aim' is not a share above 0 and at most $limit%"
+        exit 1
+    }
+    set limit $aim
+}
 set is_def [string match *.def $path]
 
 # kit cells by threshold, one instance a line
@@ -50,7 +59,7 @@ if {$total == 0} {
 set share [expr {100.0 * $count(SL) / $total}]
 puts [format "cells %d: RVT %d, LVT %d, SLVT %d (%.1f%%), SRAM %d" $total $count(R) $count(L) $count(SL) $share $count(SRAM)]
 if {$share > $limit} {
-    puts [format "FAIL threshold share: SLVT %.1f%% of cells, over %.0f%%" $share $limit]
+    puts [format "FAIL threshold share: SLVT %.1f%% of cells, over %g%%" $share $limit]
     exit 1
 }
-puts [format "PASS threshold share: SLVT %.1f%% of cells, at most %.0f%%" $share $limit]
+puts [format "PASS threshold share: SLVT %.1f%% of cells, at most %g%%" $share $limit]
