@@ -118,22 +118,26 @@ module hornet_lpm_memory_clock_tb;
   logic [MEMORIES-1:0] memory_enable;
   logic [MEMORIES-1:0] wrapper_enable;
   logic [MEMORIES-1:0] memory_write;
+  logic [MEMORIES-1:0] read_unknown;
 
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank_pins
     assign memory_clock[bank] = dut.g_bank[bank].u_sram.u_ram.clk;
     assign memory_enable[bank] = dut.g_bank[bank].u_sram.u_ram.ce_in;
     assign wrapper_enable[bank] = dut.g_bank[bank].u_sram.ce;
     assign memory_write[bank] = dut.g_bank[bank].u_sram.u_ram.we_in;
+    assign read_unknown[bank] = dut.g_bank[bank].u_sram.u_ram.rd_out === {39{1'bx}};
   end
 
   assign memory_clock[FREE_LIST] = dut.u_allocator.u_free_list.u_ram.clk;
   assign memory_enable[FREE_LIST] = dut.u_allocator.u_free_list.u_ram.ce_in;
   assign wrapper_enable[FREE_LIST] = dut.u_allocator.u_free_list.ce;
   assign memory_write[FREE_LIST] = dut.u_allocator.u_free_list.u_ram.we_in;
+  assign read_unknown[FREE_LIST] = dut.u_allocator.u_free_list.u_ram.rd_out === {21{1'bx}};
   assign memory_clock[OWNER_TABLE] = dut.u_allocator.u_owner_table.u_ram.clk;
   assign memory_enable[OWNER_TABLE] = dut.u_allocator.u_owner_table.u_ram.ce_in;
   assign wrapper_enable[OWNER_TABLE] = dut.u_allocator.u_owner_table.ce;
   assign memory_write[OWNER_TABLE] = dut.u_allocator.u_owner_table.u_ram.we_in;
+  assign read_unknown[OWNER_TABLE] = dut.u_allocator.u_owner_table.u_ram.rd_out === {21{1'bx}};
 
   function automatic string memory_name(int memory);
     if (memory < BANKS)
@@ -189,6 +193,8 @@ module hornet_lpm_memory_clock_tb;
   longint accessed_cycles[MEMORIES];
   longint traffic_accesses[MEMORIES];
   longint read_cycles[MEMORIES];
+  longint idle_cycles[MEMORIES];
+  longint held_cycles[MEMORIES];
   longint pulses_seen[MEMORIES];
   longint shift_cycles[MEMORIES];
   longint shift_idle_cycles[MEMORIES];
@@ -257,6 +263,8 @@ module hornet_lpm_memory_clock_tb;
           accessed_cycles[memory] += longint'(accessed);
           traffic_accesses[memory] += longint'(accessed && traffic_sample);
           read_cycles[memory] += longint'(accessed && sampled_write[memory] === 1'b0);
+          idle_cycles[memory] += longint'(!accessed);
+          held_cycles[memory] += longint'(!accessed && !read_unknown[memory]);
         end
       end
       pulse_count[memory] = 0;
@@ -279,6 +287,8 @@ module hornet_lpm_memory_clock_tb;
       accessed_cycles[memory] = 0;
       traffic_accesses[memory] = 0;
       read_cycles[memory] = 0;
+      idle_cycles[memory] = 0;
+      held_cycles[memory] = 0;
       pulses_seen[memory] = 0;
       shift_cycles[memory] = 0;
       shift_idle_cycles[memory] = 0;
@@ -546,12 +556,13 @@ module hornet_lpm_memory_clock_tb;
     int agent_failures;
     $display("memory clocks: %0d core cycles, %0d blocks taken and %0d given back in command order", core_cycle,
              blocks_taken, blocks_given);
-    $display("%0s %9s %9s %9s %9s %9s %9s %9s %9s %9s", padded("memory"), "accessed", "reads", "traffic", "cycles",
-             "pulses", "shift", "shift ce0", "shift pls", "faults");
+    $display("%0s %9s %9s %9s %9s %9s %9s %9s %9s %9s %9s", padded("memory"), "accessed", "reads", "traffic",
+             "cycles", "pulses", "shift", "shift ce0", "shift pls", "held", "faults");
     for (int memory = 0; memory < MEMORIES; memory++)
-      $display("%0s %9d %9d %9d %9d %9d %9d %9d %9d %9d", padded(memory_name(memory)), accessed_cycles[memory],
+      $display("%0s %9d %9d %9d %9d %9d %9d %9d %9d %9d %9d", padded(memory_name(memory)), accessed_cycles[memory],
                read_cycles[memory], traffic_accesses[memory], function_cycles[memory], pulses_seen[memory],
-               shift_cycles[memory], shift_idle_cycles[memory], shift_pulses[memory], mismatch_count[memory]);
+               shift_cycles[memory], shift_idle_cycles[memory], shift_pulses[memory], held_cycles[memory],
+               mismatch_count[memory]);
     $display("lookups: %0d checked, %0d dropped at a reset; commands: %0d accepted, %0d completed, %0d lost at a reset",
              core.response_count, core.dropped_lookups, core.accepted_count, core.completed_count,
              core.lost_commands);
@@ -569,6 +580,9 @@ module hornet_lpm_memory_clock_tb;
         reason = $sformatf("%0s was not seen both read and written", memory_name(memory));
       else if (shift_cycles[memory] == 0 || shift_idle_cycles[memory] == 0)
         reason = $sformatf("%0s had no shift cycle with ce low", memory_name(memory));
+      else if (held_cycles[memory] != 0)
+        reason = $sformatf("%0s kept a known word on rd_out after %0d of its %0d idle cycles", memory_name(memory),
+                           held_cycles[memory], idle_cycles[memory]);
     end
     agent_failures = core.failures + ring.failures;
     if (reason == "" && failures + agent_failures != 0)

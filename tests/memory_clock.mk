@@ -1,6 +1,10 @@
 # clock gates of the 18 memories: the clock pin of each macro against its ce, over traffic at the ports and in shift
 MEMORY_CLOCK_OUT ?= build/memory-clock
 MEMORY_CLOCK_RTL ?= $(RTL_FILES)
+# the RAMs' models that make read data unknown in every core cycle but the one after a read, whether or not the
+# gated clock pin rose. They take the bench's clk_core by a hierarchical reference.
+MEMORY_CLOCK_MODELS ?= tests/fakeram7_2048x39_idle_x.v tests/fakeram7_64x21_idle_x.v \
+  $(filter-out sim/fakeram7_%,$(MACRO_MODELS))
 MEMORY_CLOCK_BENCH = tb/lpm_bench_pkg.sv tb/lpm_core_agent.sv tb/lpm_ring_agent.sv tests/hornet_lpm_memory_clock_tb.sv
 MEMORY_CLOCK_PERIOD_NS := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
 CHECK_SIMULATE ?= bash tools/check_simulation.sh
@@ -10,7 +14,7 @@ CHECK_SIMULATE ?= bash tools/check_simulation.sh
 memory-clock:
 	@mkdir -p $(MEMORY_CLOCK_OUT)
 	@rm -f $(MEMORY_CLOCK_OUT)/run.log
-	@printf '%s\n' $(MEMORY_CLOCK_RTL) sim/ICGx1_ASAP7_75t_R.v $(MACRO_MODELS) $(MEMORY_CLOCK_BENCH) \
+	@printf '%s\n' $(MEMORY_CLOCK_RTL) sim/ICGx1_ASAP7_75t_R.v $(MEMORY_CLOCK_MODELS) $(MEMORY_CLOCK_BENCH) \
 	  > $(MEMORY_CLOCK_OUT)/files.f
 	$(CHECK_SIMULATE) hornet_lpm_memory_clock_tb $(MEMORY_CLOCK_OUT)/files.f $(MEMORY_CLOCK_OUT)/run.log \
 	  +period_ns=$(MEMORY_CLOCK_PERIOD_NS) > /dev/null || true
@@ -57,7 +61,7 @@ define memory_clock_fault
 	  test "$$(grep -c '#(.GATE_FAULT(' $(fault_file_$(1)))" = 1 || \
 	    { echo "FAIL memory clock faults: $(fault_file_$(1)) did not take the faulty instance"; exit 1; }
 	@printf '%s\n' $(addprefix $(MEMORY_CLOCK_FAULTS_OUT)/$(1)/rtl/,$(notdir $(MEMORY_CLOCK_RTL))) \
-	  sim/ICGx1_ASAP7_75t_R.v $(MACRO_MODELS) $(MEMORY_CLOCK_BENCH) > $(MEMORY_CLOCK_FAULTS_OUT)/$(1)/files.f
+	  sim/ICGx1_ASAP7_75t_R.v $(MEMORY_CLOCK_MODELS) $(MEMORY_CLOCK_BENCH) > $(MEMORY_CLOCK_FAULTS_OUT)/$(1)/files.f
 	$(CHECK_SIMULATE) hornet_lpm_memory_clock_tb $(MEMORY_CLOCK_FAULTS_OUT)/$(1)/files.f \
 	  $(MEMORY_CLOCK_FAULTS_OUT)/$(1)/run.log +period_ns=$(MEMORY_CLOCK_PERIOD_NS) > /dev/null || true
 	@log=$(MEMORY_CLOCK_FAULTS_OUT)/$(1)/run.log; \
@@ -71,6 +75,37 @@ define memory_clock_fault
 	  fi
 endef
 
+# a faulty copy whose owner search decides on the owner table's word a cycle late, from its second cycle after
+# the read. The gated table sees no edge in between and keeps the word, so the committed models catch this copy
+# only when an owner write falls in that cycle. It must fail the bench, first by a result at the ports.
+late_search_edits = -e 's/^  logic        search_read_wait;/&\n  logic        search_read_late;/' \
+  -e 's/^      search_read_wait <= 1.b0;/&\n      search_read_late <= 1'"'"'b0;/' \
+  -e 's/^      search_read_wait <= search_read;/&\n      search_read_late <= search_read_wait;/' \
+  -e 's/^      end else if (search_read_wait & (search_hit/      end else if (search_read_late \& (search_hit/' \
+  -e 's/^    if (search_read_wait & search_hit) begin/    if (search_read_late \& search_hit) begin/'
+
+define memory_clock_late_search
+	@rm -rf $(MEMORY_CLOCK_FAULTS_OUT)/search-late
+	@mkdir -p $(MEMORY_CLOCK_FAULTS_OUT)/search-late/rtl
+	@cp $(MEMORY_CLOCK_RTL) $(MEMORY_CLOCK_FAULTS_OUT)/search-late/rtl/
+	@cd $(MEMORY_CLOCK_FAULTS_OUT)/search-late/rtl && \
+	  sed -i $(late_search_edits) lpm_block_allocator.sv && \
+	  test "$$(grep -c 'search_read_late' lpm_block_allocator.sv)" = 5 || \
+	    { echo "FAIL memory clock faults: lpm_block_allocator.sv did not take the late search"; exit 1; }
+	@printf '%s\n' $(addprefix $(MEMORY_CLOCK_FAULTS_OUT)/search-late/rtl/,$(notdir $(MEMORY_CLOCK_RTL))) \
+	  sim/ICGx1_ASAP7_75t_R.v $(MEMORY_CLOCK_MODELS) $(MEMORY_CLOCK_BENCH) > $(MEMORY_CLOCK_FAULTS_OUT)/search-late/files.f
+	$(CHECK_SIMULATE) hornet_lpm_memory_clock_tb $(MEMORY_CLOCK_FAULTS_OUT)/search-late/files.f \
+	  $(MEMORY_CLOCK_FAULTS_OUT)/search-late/run.log +period_ns=$(MEMORY_CLOCK_PERIOD_NS) > /dev/null || true
+	@log=$(MEMORY_CLOCK_FAULTS_OUT)/search-late/run.log; \
+	  caught=$$(grep -m 1 '^ERROR' $$log | grep -F 'core edge ' | sed 's/.*core edge /core edge /' || true); \
+	  if [ "$$(tail -n 1 $$log)" = "BENCH FAIL" ] && [ -n "$$caught" ]; then \
+	    echo "caught search-late (owner search decided a cycle late): $$caught"; \
+	  else \
+	    echo "MISSED search-late: the bench did not fail first by a result at the ports (last line: $$(tail -n 1 $$log))"; \
+	    touch $(MEMORY_CLOCK_FAULTS_OUT)/missed; \
+	  fi
+endef
+
 .PHONY: memory-clock-faults
 memory-clock-faults:
 	@rm -f $(MEMORY_CLOCK_FAULTS_OUT)/missed
@@ -78,5 +113,6 @@ memory-clock-faults:
 	$(call memory_clock_fault,bank-shut)
 	$(call memory_clock_fault,table-open)
 	$(call memory_clock_fault,table-shut)
+	$(call memory_clock_late_search)
 	@test ! -e $(MEMORY_CLOCK_FAULTS_OUT)/missed || { echo "FAIL memory clock faults"; exit 1; }
 	@echo "PASS memory clock faults: every faulty copy failed the bench"
