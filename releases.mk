@@ -18,6 +18,11 @@ RELEASE_1.1_ECO_DEF_SHA256 = e7b320e7556b74a43d2e3b00e980048d4a543ef48b9be28a801
 RELEASE_1.2_COMMIT = 820103f0ab1567dafaa69c15a50de4afb1490137
 RELEASE_1.2_DEF_SHA256 = cabc99d62a4063ef49e1179e3dd0cae3ac801468e309f6b7407051d1907cc1b7
 
+# release 1.3: the tall layout of release 1.2 and the wide derivative, both from one netlist
+RELEASE_1.3_COMMIT = 7772e79f5722e1be8b32b0a54a18170a1730aae5
+RELEASE_1.3_DEF_SHA256 = cabc99d62a4063ef49e1179e3dd0cae3ac801468e309f6b7407051d1907cc1b7
+RELEASE_1.3_WIDE_DEF_SHA256 = ba9c908eb519600c37753e0e3a6aa628fbf9ae0694a19de1ad72786e2632add8
+
 # The release's own make runs with an empty environment apart from the installed tools' paths, and with an empty
 # HOME inside the worktree. Variables that this tree exports or takes on the command line, such as the thread
 # counts, would otherwise reach the release's flow, and its layout repeats only at that commit's default counts.
@@ -57,7 +62,7 @@ if [ -f $(2) ]; then actual=$$(sha256sum < $(2) | cut -c1-64); else actual=missi
   echo "$$verdict release $(1): $(2) sha256 $$actual, released $(3)" | tee -a $(RELEASE_DIR)/$(1)/build/release.log
 endef
 
-.PHONY: release-1.0.1 release-1.1 release-1.2
+.PHONY: release-1.0.1 release-1.1 release-1.2 release-1.3
 
 release-1.0.1:
 	$(call release_build,1.0.1,$(RELEASE_1.0.1_COMMIT),final)
@@ -77,4 +82,16 @@ release-1.2:
 	$(call release_build,1.2,$(RELEASE_1.2_COMMIT),final)
 	@status=0; \
 	  $(call release_compare,1.2,$(RELEASE_DIR)/1.2/build/flow/6_final.def,$(RELEASE_1.2_DEF_SHA256)); \
+	  exit $$status
+
+# the wide layout is built second, in the same worktree, from the netlist that the tall one built
+release-1.3:
+	$(call release_build,1.3,$(RELEASE_1.3_COMMIT),final)
+	@log=$(RELEASE_DIR)/1.3/build/release.log; start=$$(date +%s); \
+	  if ! $(call release_env,$(RELEASE_DIR)/1.3) make -C $(RELEASE_DIR)/1.3 final LAYOUT=wide 2>&1 | tee -a $$log; then \
+	    echo "FAIL release 1.3: make final LAYOUT=wide failed, log in $$log"; exit 1; fi; \
+	  echo "release 1.3: make final LAYOUT=wide took $$(( $$(date +%s) - start )) s" | tee -a $$log
+	@status=0; \
+	  $(call release_compare,1.3,$(RELEASE_DIR)/1.3/build/flow/6_final.def,$(RELEASE_1.3_DEF_SHA256)); \
+	  $(call release_compare,1.3,$(RELEASE_DIR)/1.3/build/flow-wide/6_final.def,$(RELEASE_1.3_WIDE_DEF_SHA256)); \
 	  exit $$status

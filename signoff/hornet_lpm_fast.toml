@@ -18,12 +18,12 @@ name = "shift"
 sdc = ["constraints/hornet_lpm.sdc"]
 vars = { sdc_mode = "shift", core_grade = "1.4" }
 
-# the slot of release 1.1: ports, pins, their order and the outline, against the outline, macros and pins of release
-# 1.1's final DEF (SHA-256 e7b320e7...), which flow/outline_def.py wrote
+# the slot of release 1.2: ports, pins, their order and the outline, against the outline, macros and pins of release
+# 1.2's final DEF (SHA-256 cabc99d6...), which flow/outline_def.py wrote
 [frozen]
-start = "signoff/hornet_lpm_1p1_outline.def"
+start = "signoff/hornet_lpm_1p2_outline.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "the 1.4 GHz grade drops into the slot of release 1.1, so its outline, ports and pins stay those of 1.1"
+reason = "the 1.4 GHz grade drops into the slot of release 1.2, so its outline, ports, pins and pin order stay those of 1.2"
 
 # macros
 [[macro]]
@@ -77,6 +77,11 @@ scheme = "qualified"
 from = ["u_ring_node.u_core.u_read_data.q"]
 to = ["u_ring_node.u_core_read_result.q"]
 reason = "read data, held while the acknowledge is high and captured once the synchronized acknowledge is seen"
+
+# power ceiling at TT on the workload, with each memory's clock gated by its access
+[[goal]]
+figure = "power_mw"
+max = 135
 
 # bump feed points of the plan, written by 'make power-sources' (checks/power_sources.tcl) from the final DEF
 [power]

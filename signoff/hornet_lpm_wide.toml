@@ -17,12 +17,12 @@ name = "shift"
 sdc = ["constraints/hornet_lpm.sdc"]
 vars = { sdc_mode = "shift", core_grade = "1.2" }
 
-# the wide slot takes the same ports as release 1.2, against the outline, macros and pins of release 1.2's final DEF
-# (SHA-256 cabc99d6...), which flow/outline_def.py wrote; its pins, their order and the outline are new
+# the wide slot of release 1.3: ports, pins, their order and the outline, against the outline, macros and pins of
+# release 1.3's wide final DEF (SHA-256 ba9c908e...), which flow/outline_def.py wrote
 [frozen]
-start = "signoff/hornet_lpm_1p2_outline.def"
-keep = ["ports"]
-reason = "the wide derivative is the release 1.2 netlist in a new slot, so its port list and directions stay those of release 1.2"
+start = "signoff/hornet_lpm_1p3_wide_outline.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "the wide layout at 1.2 GHz drops into the wide slot of release 1.3, so its outline, ports, pins and pin order stay those of 1.3"
 
 # macros
 [[macro]]
@@ -76,6 +76,11 @@ scheme = "qualified"
 from = ["u_ring_node.u_core.u_read_data.q"]
 to = ["u_ring_node.u_core_read_result.q"]
 reason = "read data, held while the acknowledge is high and captured once the synchronized acknowledge is seen"
+
+# power ceiling at TT on the workload, with each memory's clock gated by its access
+[[goal]]
+figure = "power_mw"
+max = 117
 
 # bump feed points of the plan, written by 'make power-sources LAYOUT=wide' (checks/power_sources.tcl) from the final DEF
 [power]
