@@ -478,3 +478,99 @@ changes below.
        and the lookup request has a whole cycle. Its slack is in the path
        group table of the run.
      - Path groups of run 017
+
+Release 1.4: memory clock gates and threshold recovery
+------------------------------------------------------
+
+Before the first routed layout of release 1.4, the requirements and the
+specification, with its Power section, were read to break the plan, without
+the scripts or the layout. The power arithmetic (free-running and gated clock
+pins, the gates' own energy, the predicted block power against release 1.3's
+breakdown), the enable path's budget at 714.3 ps, hold at the gates' enables,
+glitch freedom of the latch-based gate, shift, capture and the mode change,
+reset entry and exit with the clear, and the read-data sampling in function
+were recomputed or worked through and held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 34 30 22
+
+   * - Case
+     - Severity
+     - Finding
+     - Change
+     - Covered by
+   * - P1
+     - moderate
+     - The threshold recovery judged only setup slack. A ``BUFx2`` into 50 fF
+       is inside the 320 ps slew limit at SS as SLVT (253 ps) and over it as
+       RVT (359 ps). The scan enable's buffers, which have no timed path in
+       either mode, would all pass the rule. A smaller input capacitance can
+       also speed a driver's other loads, so hold is not safe by argument.
+     - The stage leaves the scan enable's tree out, undoes a swapped cell at
+       a new slew, capacitance or fanout fault, and fails when the count of
+       such pins rises. Hold is timed after every batch in every scene, and
+       the stage fails when any scene's worst hold falls.
+     - Threshold recovery stage log, sign-off electrical and slack, run 019
+   * - P2
+     - moderate
+     - The 22% SLVT aim had no check, and the ECO stage after the recovery
+       may add SLVT again.
+     - The threshold check holds the final layout of each layout to 22% as
+       well as the limit of 28%, and the run records give the share after
+       the recovery and after the ECO stage.
+     - ``make check-threshold``, run 019
+   * - P3
+     - moderate
+     - With gated clocks a RAM model sees no edge in an idle cycle and keeps
+       its last word, so a user that sampled read data a cycle late would
+       pass the benches, where the unknown word used to fail them.
+     - The memory clock bench runs with models that make the word unknown at
+       every core edge without a read, and a faulty copy that samples a
+       bank's read data a cycle late is seen to fail it.
+     - ``make memory-clock``, ``make memory-clock-faults``
+   * - P4
+     - moderate
+     - The specification held three sets of clock tree bounds that disagree,
+       and run 018's clock tree stage already exceeds the older stage bounds
+       of both layouts. Release 1.4's bounds are predictions, where the
+       older text defines a bound as a measured figure with 10% margin.
+     - The older tables are marked as those of releases 1.2 and 1.3. Power,
+       Clock tree bounds gives the current bounds, how they were derived and
+       the stage figures behind them.
+     - ``make check-clock-tree``, ``make check-clock-tree-cts``, run 019
+   * - P5
+     - minor
+     - Only the slow corner's tall bounds could be recomputed, since the
+       other stage figures were not given.
+     - The stage figures of both releases at every corner are given.
+     - Specification, Power, Clock tree bounds
+   * - P6
+     - minor
+     - The activity table's phases did not add up to its totals.
+     - The second-level stream and tail rows are corrected, and the four
+       cycles of unknown ``ce`` before reset are stated apart.
+     - ``make memory-access``
+   * - P7
+     - minor
+     - The workload's lookup sweep reads the first-level banks only 11 times
+       in 12,288 lookups, far from uniformly spread keys.
+     - None to the workload, which is the testbench's. The specification
+       states it, and states that a run like the second-level stream
+       throughout would give about 125 mW, still under the ceiling.
+     - Sign-off power, run 019
+   * - P8
+     - minor
+     - The memory gates' enables and the logic that forms ``ce`` are
+       observed only through the RAMs, which are not scanned.
+     - None to the design. The specification states the memory-sequential
+       pattern that such a test needs and that the functional benches cover
+       the gates otherwise.
+     - ``make memory-clock``
+   * - P9
+     - minor
+     - Sentences of earlier releases still placed the tables' gates in a
+       north strip of the wide layout, gave the clock gate as ``ICGx1`` only,
+       and said that clock gates sit beside their registers.
+     - The sentences are corrected.
+     - Specification

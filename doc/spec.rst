@@ -912,7 +912,9 @@ Clocking and test
 small tree over the ring-domain registers of the ring node and the sensor's
 clock pin. The two clocks are asynchronous. Register groups of 16 bits or more
 with a common enable are clock gated through ``lpm_clock_gate``, the library's
-integrated gate ``ICGx1_ASAP7_75t_R``.
+integrated gate ``ICGx1_ASAP7_75t_R``. Each RAM's clock also passes through
+an ``lpm_clock_gate`` of its own, which the layout sizes up (Power, Gate
+placement).
 
 The clock trees follow the floorplan. ``clk_core`` enters on the west edge at
 the height of the lookup band, where most registers sit, and its tree reaches
@@ -1142,7 +1144,9 @@ At the clock tree stage, before routing, the tree builder gave the tree's own
 skew as 13.0 ps on estimated parasitics (run 014, log of the stage).
 
 The clock tree check fails when a clock's skew or insertion delay leaves the
-bounds below. Each bound is the measured figure with a margin of 10%,
+bounds below. These bounds served releases 1.2 and 1.3. Release 1.4 restated
+them for both layouts before its first routed run, and its bounds are given in
+Power, Clock tree bounds. Each bound is the measured figure with a margin of 10%,
 rounded outward to 5 ps. The bounds hold the tree to its measured figures and
 catch a tree whose delay or balance has grown by more than a tenth. They are
 not timing limits, which the setup, hold and port-register checks set. The
@@ -1641,16 +1645,19 @@ Clock trees
 ``clk_core`` has one tree over every core register and the 18 RAMs, with a
 ``BUFx24`` root at the port in the middle of the north edge. It reaches down
 the channels to the banks' clock pins at the channels' south ends and along
-the band to both ends. Clock gates sit beside their registers, which the
-placer puts at each pair's read-data end for the bank ports' copies, and are
-not sinks of the tree. ``clk_ring`` has its root at its port on the north
+the band to both ends. The registers' clock gates sit beside their registers,
+which the placer puts at each pair's read-data end for the bank ports' copies,
+and are not sinks of the tree. The memories' gates stand at the banks' far
+ends (Power, Gate placement). ``clk_ring`` has its root at its port on the north
 edge, about 105 um from the west edge, and serves the ring node in the band
 and the sensor's clock pin.
 
 The outline is the tall one turned by a quarter turn, and the ``clk_core``
 root stands in the middle of a long edge in both layouts, so the reach from
 the root to the farthest sink is the same, about 495 um. The clock tree check
-therefore keeps the tall layout's ``clk_core`` bounds for the derivative. The
+therefore kept the tall layout's ``clk_core`` bounds for the derivative in
+release 1.3, and release 1.4 restated both layouts' bounds (Power, Clock tree
+bounds). The
 ``clk_ring`` tree reaches about 250 um from its root, to the sensor's clock
 pin and the ring node's farthest registers, about 50 um less than the tall
 one, so its lower insertion bounds are 15 ps lower. These bounds were set from
@@ -1853,15 +1860,15 @@ eight banks.
      - 2.3%
    * - Second-level stream
      - 6,295
-     - 701
-     - 5,166
+     - 700
+     - 5,154
      - 116
      - 116
      - 28.7%
    * - Registers and tail
      - 799
      - 16
-     - 17
+     - 16
      - 0
      - 0
      - 3.6%
@@ -1874,16 +1881,23 @@ eight banks.
      - 56.0%
    * - Whole run
      - 21,958
-     - 3,200
-     - 8,629
-     - 193
-     - 193
+     - 3,196
+     - 8,625
+     - 189
+     - 189
      -
 
-The share is that of the run's cycles. Each memory is clocked in 14.4% to
+The share is that of the run's cycles. The table leaves out the four cycles
+before the reset reaches the logic, in which ``ce`` is unknown, and the
+prediction counts them as clocked. Each memory is then clocked in 14.4% to
 14.8% of the cycles for a first-level bank, 39.0% to 39.5% for a second-level
-bank and 0.9% for a table. The count includes the four cycles before the reset
-reaches the logic, in which ``ce`` is unknown. The cycle counts differ slightly
+bank and 0.9% for a table. The workload's lookup sweep steps through
+consecutive keys, which the last-read copies mostly answer, so each
+first-level bank is read only 11 times in its 12,288 lookups, where uniformly
+spread keys would read it about 1,536 times. Such keys would add about 2 mW. If
+every cycle of the run were like the second-level stream, the memories' clock
+pins would take 28.2 mW at 1.4 GHz and the block about 125 mW, still under the
+ceiling. The cycle counts differ slightly
 between grades, because the ring phases run on the 200 MHz clock (21,846
 cycles at 1.2 GHz), and between simulators, whose random sequences differ
 (the sign-off's run gave 21,776 cycles at 1.4 GHz). A run of the same harness
@@ -1902,6 +1916,22 @@ edges in every cycle in which it is used, and none in the others. The gates are
 not held open in reset, unlike the registers' gates, because the memories hold
 no reset state and the clear after reset writes them through ``ce``.
 
+The RAMs are not scanned, so the memory gates' enables, their latches and the
+logic that forms ``ce`` are observed only through a RAM. Scan load clocks every
+RAM on each shift edge with whatever the shifted controls give, so a test
+pattern cannot rely on contents written before the load. A test of these
+paths needs a memory-sequential pattern of at least three capture pulses
+(write, read, and capture into the bank port), with ``ce`` high from the
+functional state in the first two. The 18 gates are otherwise covered by the
+functional benches only.
+
+The RAM models give read data only in the cycle after a read, and an unknown
+word in every other cycle in which their clock rises. With gated clocks a
+memory sees no edge in an idle cycle, so its model keeps the last word, and a
+user that sampled read data a cycle late would no longer read an unknown word.
+The memory clock bench therefore runs with models that also make the word
+unknown at each edge of ``clk_core`` without a read (``make memory-clock``).
+
 From the counts above, the predicted clock-pin power of the 18 memories falls
 from 67.8 mW to 16.3 mW at 1.4 GHz and from 58.1 mW to 14.0 mW at 1.2 GHz. The
 18 gates add 0.12 mW at their clock pins at 1.4 GHz (``ICGx8DC`` at TT, as
@@ -1916,11 +1946,12 @@ gates.
 Gate placement
 ~~~~~~~~~~~~~~
 
-The clock pin of each RAM is at the far end of its long pin edge, 164.7 um
-from the read-data end, with ``ce_in`` 1.8 um from it. In both layouts the
-placed stage puts each memory's gate beside the memory's clock pin, in the
-channel at the far end of the bank (in the north strip for the two tables),
-and legalizes it there. The gate then drives one short wire into the pin, and
+The clock pin of each RAM is at the far end of its long pin edge from the read
+data, 164.7 um from the read-data end of a bank, with ``ce_in`` 1.8 um from
+it. In both layouts the placed stage puts each memory's gate beside the
+memory's clock pin, in the channel at the far end of each bank, and beside
+each table's clock pin in the north strip of the tall layout and at the top of
+the band in the wide one, and legalizes it there. The gate then drives one short wire into the pin, and
 the enable runs down the channel on the route that ``ce_in`` took before. A
 gate left where the placer put it, near its enable's source, drove the pin over
 the channel's length in 196 ps at SS (run 018).
@@ -1976,7 +2007,104 @@ to 513.2 ps and 157.6 ps in release 1.3), and 423.9 to 567.0 ps with 143.2 ps in
 the wide layout (367.4 to 542.1 ps and 174.7 ps). The whole tree comes later at
 this stage, and the memory pins are the latest sinks of the tall layout. The
 routed bounds are given below, and ``checks/clock_bounds.txt`` and
-``checks/clock_bounds_wide.txt`` hold them with the stage's.
+``checks/clock_bounds_wide.txt`` hold them with the stage's. The bounds of the
+stage are its own figures in run 018 with a margin of 10%. These are
+predictions and not measured figures, and the routed run shows how close they
+came.
+
+.. list-table:: ``clk_core`` at the clock tree stage, insertion and skew (ps)
+   :header-rows: 1
+   :widths: 10 10 20 20 20 20
+
+   * - Layout
+     - Corner
+     - Release 1.3
+     - Run 018
+     - Release 1.3 routed
+     - Prediction routed
+   * - Tall
+     - SS
+     - 355.6 to 513.2, 157.6
+     - 417.4 to 577.9, 160.5
+     - 270.6 to 342.1, 71.5
+     - 317.6 to 385.2, 72.8
+   * - Tall
+     - TT
+     - 281.9 to 431.4, 149.4
+     - 332.4 to 477.6, 145.2
+     - 203.4 to 260.0, 56.6
+     - 239.8 to 287.8, 55.0
+   * - Tall
+     - FF
+     - 238.3 to 384.6, 146.3
+     - 282.5 to 418.6, 136.2
+     - 163.3 to 214.8, 51.4
+     - 193.6 to 233.8, 47.9
+   * - Wide
+     - SS
+     - 367.4 to 542.1, 174.7
+     - 423.9 to 567.0, 143.2
+     - 282.3 to 359.8, 77.5
+     - 325.7 to 376.3, 63.5
+   * - Wide
+     - TT
+     - 292.2 to 457.7, 165.5
+     - 343.2 to 472.1, 128.9
+     - 215.1 to 276.2, 61.1
+     - 252.6 to 284.9, 47.6
+   * - Wide
+     - FF
+     - 249.8 to 409.6, 159.8
+     - 298.2 to 422.9, 124.7
+     - 174.9 to 228.8, 53.9
+     - 208.8 to 236.2, 42.1
+
+.. list-table:: ``clk_ring`` at the clock tree stage, insertion and skew (ps)
+   :header-rows: 1
+   :widths: 10 10 20 20 20 20
+
+   * - Layout
+     - Corner
+     - Release 1.3
+     - Run 018
+     - Release 1.3 routed
+     - Prediction routed
+   * - Tall
+     - SS
+     - 298.5 to 349.4, 50.8
+     - 291.1 to 342.3, 51.2
+     - 213.3 to 253.1, 39.8
+     - 208.0 to 248.0, 40.1
+   * - Tall
+     - TT
+     - 235.8 to 279.2, 43.5
+     - 231.0 to 273.5, 42.6
+     - 157.7 to 188.4, 30.7
+     - 154.5 to 184.6, 30.1
+   * - Tall
+     - FF
+     - 200.5 to 239.8, 39.3
+     - 197.0 to 234.9, 37.8
+     - 126.7 to 152.1, 25.4
+     - 124.5 to 149.0, 24.4
+   * - Wide
+     - SS
+     - 275.2 to 328.0, 52.8
+     - 212.3 to 258.1, 45.7
+     - 200.7 to 240.5, 39.8
+     - 154.8 to 189.2, 34.4
+   * - Wide
+     - TT
+     - 218.8 to 260.8, 42.0
+     - 170.8 to 209.5, 38.7
+     - 151.0 to 182.8, 31.8
+     - 117.9 to 146.8, 29.3
+   * - Wide
+     - FF
+     - 186.6 to 222.1, 35.5
+     - 147.3 to 181.9, 34.7
+     - 122.3 to 149.0, 26.7
+     - 96.5 to 122.0, 26.1
 
 .. list-table::
    :header-rows: 1
@@ -2069,16 +2197,34 @@ Threshold recovery
 
 Synthesis and repair choose thresholds by timing alone (Speed grades,
 Threshold choice), and release 1.3's wide layout ended with 27.3% SLVT. A
-stage on the routed database, after detailed routing and before the ECO stage,
-gives the leakage back where slack allows. It swaps an SLVT cell to LVT or RVT,
-or an LVT cell to RVT, of the same footprint, so no wire changes. A cell is
-swapped only where every path through it keeps a setup slack of at least 40 ps
-at SS after the swap, the margin to which the ECO stage repairs, so the
-recovery leaves it no work. Clock tree cells, clock gates and registers keep
-their threshold. A slower data cell only adds delay at FF, so hold can only
-gain. The stage fails when the worst setup slack of any mode at SS, or the
-worst hold slack at FF, is lower after it than before. The aim is at most 22%
-SLVT in each layout.
+stage on the routed database (``5_2_threshold``, after detailed routing and
+before the ECO stage) gives the leakage back where slack allows. It swaps an
+SLVT cell to LVT, then an LVT cell to RVT, of the same footprint and pins, so
+no wire changes and the routed stage's extraction still holds.
+
+A cell is swapped only where every path through it keeps a setup slack of at
+least 50 ps in every scene. The ECO stage repairs setup to 40 ps, and the
+other 10 ps cover what its rerouting and fresh extraction take from a path, so
+the recovery leaves it no work. The swaps go in rounds, first of the cells with
+the most slack, and each round is timed again. A swapped cell that fell under
+the margin, or one near a path whose slack fell, is put back. Registers, clock
+gates, clock tree cells, the hold buffers and the scan enable's tree keep their
+masters. The last is held by case analysis in both modes, so the timer gives
+its nets no slew. A slower data cell delays arrivals, but its smaller input
+capacitance speeds its driver's other loads and its slower edge can lengthen a
+register's hold time, so hold is timed in every scene after every round, and
+an endpoint under the ECO's hold margin of 8 ps may lose no slack. A cell that
+brings a new slew, capacitance or fanout fault is put back as well. The stage
+fails, before it saves, when the worst setup or hold slack of any scene is
+lower after it than before, or when the count of pins over the slew,
+capacitance or fanout limits has risen.
+
+The aim is at most 22% SLVT in each layout, and ``make check-threshold`` holds
+each final layout to it as well as to the specification's 28%. The ECO stage
+may still choose SLVT for the cells that it repairs, so the run records give
+the share after the recovery and after the ECO stage. ``make leakage`` gives
+the logic cells' leakage by threshold at TT and at SS (``LEAKAGE_CORNERS="TT
+SS"``) for any netlist.
 
 Verification
 ------------
