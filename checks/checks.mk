@@ -231,3 +231,17 @@ checks-placed: check-xstate check-scan-placed check-threshold-placed check-utili
 
 checks: check-xstate check-xstate-netlist check-scan check-threshold check-utilization check-sensor-timing \
   check-sensor-drop check-clock-tree check-power-sources check-supply-outline
+
+# leakage at TT and SS before and after the threshold recovery, from the netlists of the stages around it
+LEAKAGE_STAGES = 5_2_drt 5_2_threshold
+.PHONY: leakage-recovery
+leakage-recovery: $(FLOW_OUT)/5_2_threshold.odb
+	@status=0; \
+	for stage in $(LEAKAGE_STAGES); do \
+	  STAGE=$$stage $(PNR) flow/stage_netlist.tcl > $(FLOW_OUT)/logs/$$stage.netlist.log 2>&1 \
+	    || { tail -n 20 $(FLOW_OUT)/logs/$$stage.netlist.log; exit 1; }; \
+	  $(MAKE) --no-print-directory leakage LEAKAGE_NETLIST=$(FLOW_OUT)/$$stage.v LEAKAGE_CORNERS="TT SS" \
+	    LEAKAGE_OUT=$(CHECKS_OUT)/leakage_$$stage || status=1; \
+	done; \
+	exit $$status
+
