@@ -7,7 +7,73 @@ GHz. Release 1.1 is an ECO on that layout, which changes ``DBE_INDEX`` and
 trims the M9 supply straps. Release 1.2 is a new layout of release 1.1's
 function, signed off at 1.4 GHz and at 1.2 GHz on one GDS. Releases 1.0.1, 1.1
 and 1.2 can each be rebuilt from its own commit, and release 1.0's final DEF
-is that of release 1.0.1 (see Rebuilding releases).
+is that of release 1.0.1 (see Rebuilding releases). Release 1.4 keeps both
+slots of release 1.3 and gates the memories' clocks.
+
+Release 1.4
+-----------
+
+Release 1.4 is a change of the RTL after freeze, made for power. Each of the 18
+memories takes its clock through a clock gate enabled by its own access, and a
+stage on the routed database gives back SLVT cells where slack allows. The
+function, the ports, the pins and their order, both outlines, both grades and
+every limit are those of release 1.3. The plan is in the specification (Power)
+and its review in the design review (Release 1.4). The tall configurations are
+frozen to release 1.2's slot and the wide ones to release 1.3's, and each
+configuration carries its power ceiling as a goal. ``make signoff`` built both
+layouts from a clean checkout and signed each off at both grades (run 019).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 16 16 18
+
+   * - Figure (run 019)
+     - Tall 1.4 GHz
+     - Tall 1.2 GHz
+     - Wide 1.4 GHz
+     - Wide 1.2 GHz
+   * - Sign-off
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+   * - Setup at SS
+     - +33.1 ps
+     - +97.8 ps
+     - +31.1 ps
+     - +98.3 ps
+   * - Hold at FF
+     - +11.6 ps
+     - +11.6 ps
+     - +12.2 ps
+     - +12.2 ps
+   * - Port registers from the mean
+     - 21.1 ps
+     - 21.1 ps
+     - 14.6 ps
+     - 14.6 ps
+   * - IR drop VDD, VSS
+     - 1.03%, 1.87%
+     - 0.88%, 1.60%
+     - 1.46%, 1.78%
+     - 1.25%, 1.52%
+   * - Power at TT (ceiling)
+     - 110.8 mW (135)
+     - 94.8 mW (117)
+     - 111.4 mW (135)
+     - 95.3 mW (117)
+   * - SLVT share
+     - 12.0%
+     - 12.0%
+     - 12.8%
+     - 12.8%
+
+The memories' clock pins fell from 67.9 mW to 16.4 mW at 1.4 GHz, within 0.1
+mW of the prediction from the workload's access counts. The threshold recovery
+brought the SLVT share from 19.5% to 12.2% (tall) and from 20.9% to 12.7%
+(wide) with no scene's worst slack lower, and the logic cells' leakage at TT
+from 181.5 to 131.3 uW (tall) and from 204.0 to 147.8 uW (wide). The final
+DEFs are c5a779e8... (tall) and fd0e4a4d... (wide).
 
 Release 1.3
 -----------

@@ -20,3 +20,7 @@ run,record,stage reached,setup WNS (ns),setup TNS (ns),hold WNS (ns),overflow,DR
 016,016-wide-layouts.rst,wide: revised floorplan after review (final report),0.0031,0.000,0.0117,0,0,,,
 016,016-wide-layouts.rst,wide: copies' clocks delayed (whole sign-off at 1.4 GHz: all but record),0.0177,0.000,0.0107,0,0,9373,47524,27.3
 017,017-clean-checkout.rst,clean checkout: both layouts signed off at 1.4 and 1.2 GHz (four passes) and the wide hand-off; figures of the wide layout at 1.4 GHz,0.0177,0.000,0.0107,0,0,9373,47524,27.3
+018,018-memory-clocks.rst,tall: memory clock gates and threshold recovery (flow final report),0.0288,0.000,0.0117,0,0,,47698,12.0
+018,018-memory-clocks.rst,wide: memory clock gates and threshold recovery (flow final report),0.0375,0.000,0.0124,0,0,,47698,12.8
+019,019-clean-checkout.rst,clean checkout: tall layout signed off at 1.4 GHz (figures) and 1.2 GHz,0.0331,0.000,0.0116,0,0,8906,47698,12.0
+019,019-clean-checkout.rst,clean checkout: wide layout signed off at 1.4 GHz (figures) and 1.2 GHz; own clock tree check fails at SS,0.0311,0.000,0.0122,0,0,9037,47698,12.8

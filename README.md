@@ -8,66 +8,75 @@ hold the free-block list and the block owners, and the analog team's thermal and
 inside the block on its own supply `VDD_SNS`. The block is one flat level, `hornet_lpm`, in ASAP7, with `clk_core`
 at 1.4 GHz and at 1.2 GHz as a second speed grade, and the register ring on `clk_ring` at 200 MHz.
 
-Release 1.3 lays the netlist of release 1.2 out twice. The tall layout (268.326 x 453.6 um, height over width
-1.69) is release 1.2, unchanged: two rows of eight banks with the lookup band between them. The wide layout
-(453.978 x 268.11 um, height over width 0.591, the same die area) is the derivative for a slot where four slices
-stand side by side: one row of 16 banks on the south edge, the band above it, lookups and updates on the north
-edge and the ring passing from west to east. Both are signed off at both grades.
+Release 1.4 gates the clock of each of the 18 memories by its own access and gives back SLVT cells after routing,
+in both layouts of release 1.3 and at both grades, with the function, the ports, the pins and both outlines
+unchanged. The tall layout (268.326 x 453.6 um, height over width 1.69) has two rows of eight banks with the lookup
+band between them. The wide layout (453.978 x 268.11 um, height over width 0.591, the same die area) is the
+derivative for a slot where four slices stand side by side: one row of 16 banks on the south edge, the band above it,
+lookups and updates on the north edge and the ring passing from west to east.
 
-<img src="runs/layout_wide.png" width="320" alt="routed wide layout, M3 to M7: one row of sixteen banks along the south edge, the band above it, the sensor in its gap between the third and fourth pairs">
+<img src="runs/layout_1p4_wide.png" width="320" alt="routed wide layout of release 1.4, M3 to M7: one row of sixteen banks along the south edge, the band above it">
 
-The specification is in `doc/spec.rst` (the wide floorplan in its section Wide derivative), the ports and
-registers in `doc/interface.rst`, the reviews in `doc/design_review.rst`, and the notes for the chip team in
-`doc/integration.rst`. The releases, with their figures and what each closed and left open, are recorded in
-`doc/releases.rst`.
+The specification is in `doc/spec.rst` (the memory clock gates and the threshold recovery in its section Power,
+the wide floorplan in Wide derivative), the ports and registers in `doc/interface.rst`, the reviews in
+`doc/design_review.rst`, and the notes for the chip team in `doc/integration.rst`. The releases, with their figures
+and what each closed and left open, are recorded in `doc/releases.rst`.
 
 ## Targets
 
-Every figure is from run 017, the whole sign-off of both layouts at both grades from a clean checkout. The tall
-figures are the same as those of release 1.2 (run 013).
+Every figure is from run 019, the whole sign-off of both layouts at both grades from a clean checkout.
 
 | Target | Specification | Tall 1.4 GHz | Tall 1.2 GHz | Wide 1.4 GHz | Wide 1.2 GHz |
 |---|---|---|---|---|---|
 | Core clock | 1.4 GHz or 1.2 GHz by grade | 714.29 ps | 833.33 ps | 714.29 ps | 833.33 ps |
-| Setup slack at SS, 5% OCV | at least 0 | +35.6 ps | +119.5 ps | +17.7 ps | +99.4 ps |
-| Hold slack at FF, every mode | at least 0 | +11.7 ps | +11.7 ps | +10.7 ps | +10.7 ps |
-| Port registers from the mean arrival, at SS | at most 5% of the period (35.7 ps at 1.4 GHz, 41.7 ps at 1.2 GHz) | 13.8 ps | 13.8 ps | 17.6 ps | 17.6 ps |
-| Static IR drop on VDD | at most 3%, with 4.7 and 0.35 mW macros at 1.4 GHz, 4 and 0.3 mW at 1.2 GHz | 2.21% | 1.90% | 2.84% | 2.43% |
-| Static IR drop on VSS | at most 3% | 2.70% | 2.32% | 2.34% | 2.02% |
+| Setup slack at SS, 5% OCV | at least 0 | +33.1 ps | +97.8 ps | +31.1 ps | +98.3 ps |
+| Hold slack at FF, every mode | at least 0 | +11.6 ps | +11.6 ps | +12.2 ps | +12.2 ps |
+| Port registers from the mean arrival, at SS | at most 5% of the period (35.7 ps at 1.4 GHz, 41.7 ps at 1.2 GHz) | 21.1 ps | 21.1 ps | 14.6 ps | 14.6 ps |
+| Power, workload at TT | at most 135 mW at 1.4 GHz, 117 mW at 1.2 GHz (goals of this release) | 110.8 mW | 94.8 | 111.4 mW | 95.3 |
+| Static IR drop on VDD | at most 3%, with 4.7 and 0.35 mW macros at 1.4 GHz, 4 and 0.3 mW at 1.2 GHz | 1.03% | 0.88% | 1.46% | 1.25% |
+| Static IR drop on VSS | at most 3% | 1.87% | 1.60% | 1.78% | 1.52% |
 | Drop at the sensor's `VDD_SNS` pin | at most 1% | 0.160% | 0.160% | 0.160% | 0.160% |
-| SLVT share | at most 28% of logic cells | 20.7% (12,187 of 59,004) | 20.7% | 27.3% (17,422 of 63,743) | 27.3% |
-| Utilization | 52%, held to 1 point | 52.47% final | 52.47% | 52.83% final | 52.83% |
+| SLVT share | at most 28% of logic cells, 22% aimed at in this release | 12.0% (7,013 of 58,484) | 12.0% | 12.8% (7,729 of 60,304) | 12.8% |
+| Utilization | 52%, held to 1 point | 52.43% final | 52.43% | 52.55% final | 52.55% |
 | Outline and die area | height over width 1.6 to 1.8 (tall) or 0.556 to 0.625 (wide), 121,700 to 121,725 um2 | 268.326 x 453.6 um, 1.69, 121,712.7 um2 | the same | 453.978 x 268.11 um, 0.591, 121,716.0 um2 | the same |
 | Lookup latency | at most 9 cycles | 9 cycles | 9 cycles | 9 cycles | 9 cycles |
 | Update interval x writer lanes | at most 1,024 | 188.8 (11.8 x 16) | 220.8 (13.8 x 16) | 188.8 (11.8 x 16) | 220.8 (13.8 x 16) |
-| Power, workload at TT | no limit | 163.1 mW | 139.6 mW | 164.3 mW | 140.7 mW |
 | Mutants caught | 85% overall, 70% in control | 96.7%, 100% in control | 96.7%, 100% | 96.7%, 100% | 96.7%, 100% |
-| Own checks | every check passes | 19 of 19 PASS | 19 of 19 PASS | 19 of 19 PASS | 19 of 19 PASS |
+| Own checks | every check passes | 19 of 19 PASS | 19 of 19 PASS | 18 of 19 PASS (clock tree at SS, pending) | 18 of 19 PASS (the same) |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
 
 The RAM and sensor views are typical only, so every timing, power and IR figure that rests on them is an estimate.
 The sensor drop is the project's own check at 0.63 V; the sign-off command reads 0.07% on the `VDD_SNS` rail.
+Release 1.3 read 163.1 and 139.6 mW (tall) and 164.3 and 140.7 mW (wide) at the two grades; the memories' clock pins
+fell from 67.9 to 16.4 mW at 1.4 GHz (runs 018 and 019).
 
 ## Closed and open
 
-Release 1.3 adds the wide derivative, signed off at both grades beside release 1.2, whose final DEF is unchanged
-(SHA-256 cabc99d6..., rebuilt from its commit by `make release-1.2`). These items stay open:
+Release 1.4 meets its power ceilings and its SLVT aim in both layouts at both grades, and both layouts are signed
+off. The tall configurations keep release 1.2's slot and the wide ones release 1.3's, by their `[frozen]` tables,
+and `make release-1.3` rebuilt both of release 1.3's final DEFs (run 019). These items stay open:
 
-- The wide layout has little margin in three figures: VDD drop 2.84% at 1.4 GHz, SLVT 27.3% of cells and
-  `clk_core` skew 77.5 ps against the plan's bound of 80 ps at SS (run 017).
-- The bump map is the one releases 1.0 to 1.2 were signed off with (each net on its own 40 um grid, the VSS grid
-  half a pitch from the VDD one). The chip must confirm this reading of its bump array, and place the wide slices
-  at a pitch that is a multiple of 40 um (design review, W2 and W3).
-- The clock tree check's bounds of the tall layout were restated from the layout that they judged (runs 013 and
-  014). The wide layout's bounds were set from its plan before its first routed run.
+- The wide layout's clock tree check fails at SS: `clk_core` skew 88.3 ps against the bound of 80 ps that was set
+  before the first routed run. The flops alone span 84.1 ps, from bank 9's snapshot registers to the copies of pair
+  12-13 behind their delay buffers, and the owner table's clock pin is the earliest sink. Timing, hold and port skew
+  pass at every corner. The item is listed in `signoff/pending` (run 019).
+- The ECO stage may choose SLVT again for the cells that it repairs. The final shares are 12.0% (tall) and 12.8%
+  (wide), against 12.2% and 12.7% after the recovery. The final tall setup slack at 1.4 GHz is 2.5 ps below release
+  1.3's, and the flow's final report reads 28.8 ps against 33.7 ps for the same layout without the recovery (run
+  018).
+- The RAMs are not scanned, so the memory gates' enables are observed only through the RAMs; the functional benches
+  cover them (design review, P8).
+- The bump map is the one releases 1.0 to 1.3 were signed off with. The chip must confirm this reading of its bump
+  array, and place the wide slices at a pitch that is a multiple of 40 um (design review, W2 and W3).
 - With a `BUFx2` in place of the constraints' `BUFx4` at the inputs, the func models at SS are optimistic at the
   reset setups by 5.0 ps (tall, run 014) and 2.6 ps (wide, run 016). The chip must add that margin itself.
 - The port cases bench cannot check the same-cycle rules at the ports, because the specification leaves the order
   free there. The slot rule when a classification and a flip meet, and the ring side's done outcome of design review
   E4, cannot be reached from the ports in RTL simulation.
-- The sign-off command's drc runs on a sample of the die's windows. Mutant 10 survives, as in release 1.0.
+- The sign-off command's drc runs on a sample of the die's windows. Mutant 10 (a clock inverted at a register
+  group's gate) survives, as in release 1.0.
 - The router takes no slew on nets under case analysis, so the ECO stage repairs the scan enable's tree with
-  `scan_en` freed.
+  `scan_en` freed, and the threshold recovery leaves that tree alone.
 
 The items still open from earlier releases are listed in `doc/releases.rst`.
 
@@ -81,24 +90,26 @@ the same netlist, which builds into `build/flow-wide` (for example `make final L
 
 | Command | What it does |
 |---|---|
-| `make test` | the test command: `signoff run signoff/hornet_lpm_fast.toml --only lock,design,bench,coverage,mutants`, the bench at 1.2 GHz (`signoff/hornet_lpm.toml --only lock,design,bench`), the unit bench and the port cases |
+| `make test` | the test command: `signoff run signoff/hornet_lpm_fast.toml --only lock,design,bench,coverage,mutants`, the bench at 1.2 GHz (`signoff/hornet_lpm.toml --only lock,design,bench`), the unit bench, the port cases, the memory clock bench with its faulty copies and the access count |
 | `make bench GRADE=1.4` or `GRADE=1.2`, `make unit-bench`, `make port-cases` | the parts of the test command one at a time |
 | `make synth` | synthesis at the slow corner |
 | `make place` | floorplan, power grid, scan, placement |
-| `make final gds` | clock tree, routing, ECO, final database and GDS |
+| `make final gds` | clock tree, routing, threshold recovery, ECO, final database and GDS |
 | `make final LAYOUT=wide` | the same stages for the wide layout |
 | `make power-sources` | the bump feed points for the IR analysis, from the final DEF |
-| `make leakage` | leakage at TT by threshold, from the final netlist |
+| `make leakage`, `make leakage-recovery` | leakage by threshold at TT (and SS with `LEAKAGE_CORNERS="TT SS"`) from the final netlist, or before and after the threshold recovery |
+| `make memory-clock`, `make memory-clock-faults` | the memory clock bench, and its faulty copies, each of which must fail it |
+| `make memory-access` | each memory's accessed cycles in the workload run by phase, and the clock pin power that they predict |
 | `make picture-final` | the routed layout picture |
 | `make check-floorplan`, `make checks` | the project's own checks |
 | `make clock-spread` | clock arrival by sink class and region, from the routed database |
 | `make early`, `make equivalence` | early sign-off and equivalence of the placed design |
 | `make model` | the two protocol models of the update path (outside CI) |
-| `make signoff` | the netlist, then the tall and the wide layout side by side, each to GDS and signed off at 1.4 GHz and then 1.2 GHz (the whole sign-off run with `--record`, then the project's checks); run 017 took it with `SIGNOFF_CORES=6` |
+| `make signoff` | the netlist, then the tall and the wide layout side by side, each to GDS and signed off at 1.4 GHz and then 1.2 GHz (the whole sign-off run with `--record`, then the project's checks); run 019 took it with `SIGNOFF_CORES=6` |
 | `make handoff`, `make handoff LAYOUT=wide` | the hand-off views of the final layout for both grades, each read back, the models against the block and the abstract inside the outline, in `build/handoff/` or `build/handoff-wide/` |
 | `make handoff-drivers` | the func models at SS against the block with the input driver replaced (BUFx2, BUFx4, BUFx16f), a report |
 | `make pin-list` | `doc/pins.csv` (`doc/pins_wide.csv` with `LAYOUT=wide`) from the final DEF |
-| `make release-1.2`, `make release-1.1`, `make release-1.0.1` | each released layout rebuilt from its own commit in a worktree under `build/releases/` and compared with the released final DEF (`doc/releases.rst`, Rebuilding releases) |
+| `make release-1.3`, `make release-1.2`, `make release-1.1`, `make release-1.0.1` | each released layout rebuilt from its own commit in a worktree under `build/releases/` and compared with the released final DEF (`doc/releases.rst`, Rebuilding releases) |
 
 `make handoff` writes the views into `build/handoff/`: the GDS (with the RAMs and the sensor as black boxes), an
 abstract LEF whose supply pins are the block's M9 straps, the netlists with and without supply pins, a SPEF per
