@@ -2226,6 +2226,50 @@ the share after the recovery and after the ECO stage. ``make leakage`` gives
 the logic cells' leakage by threshold at TT and at SS (``LEAKAGE_CORNERS="TT
 SS"``) for any netlist.
 
+Clock balance
+~~~~~~~~~~~~~
+
+The tree builder balances ``clk_core`` on placement estimates. Routed and
+extracted, the wide layout's tree of run 019 read 88.3 ps of skew at SS
+against the bound of 80 ps above: the owner table's clock pin (293.4 ps, derated
+early) and bank 9's snapshot registers came first, and the copies of pair
+12-13, behind their delay buffers, came last (381.7 ps, derated late). The
+flops of that pair's channel sat about 15 ps later than those of the other
+channels. The bounds stand as they were set before the first routed run.
+
+A stage on the routed database (``5_2_clock``, after the threshold recovery
+and before the ECO stage) moves the extremes toward the middle. It changes
+only the threshold of clock tree cells (buffers and clock gates), to a twin
+of the same footprint and pins, so no wire changes and the routed stage's
+extraction still holds. It reads the tree from ``clk_core``'s port and times
+the derated arrival at every register and memory clock pin at SS. For the
+sinks within 2 ps of the latest arrival it takes, on each sink's path to the
+root, the tree cell nearest the root whose sinks all have room to come a third
+of its delay earlier without becoming the earliest, and gives it the next
+faster threshold (RVT to LVT, LVT to SLVT); for the earliest sinks it does the
+same toward a slower threshold. The cells are tried together, then one at a
+time. The skew is judged at all three corners, as the clock tree check judges
+it, and a change is kept only if it lowers the worst distance to the bounds
+by at least 0.2 ps. The constraints set the port budgets from the tree's mean
+arrival when they are read, so they are read again after each change before
+the slacks are judged. A change is undone when a scene's worst setup slack
+falls under 50 ps (or at all where it lies under it, as at SS) or its worst
+hold slack falls under 15 ps (or at all where it lies under it, as at FF), or
+when a pin goes over a slew, capacitance or fanout limit. The stage stops when
+every corner's skew lies 7 ps under its bound (5 ps of margin and the 2 ps by
+which the ECO and the final extraction moved the skew in run 019), or when no
+cell is left to try. It fails before it saves when a scene's worst slack ends
+under its floor or when electrical faults were added.
+
+A faster threshold in a clock cell shifts its delay by a different share at
+each corner, which is why all three corners are judged. Only the late side
+moved in run 020. The tall layout reached the aim with two changes. In the
+wide layout the earliest sink is the owner table's clock pin, and both slower
+twins tried in front of it (its gate, and the buffer that drives the gate)
+lowered the worst hold slack at FF, which lies under the floor (11.34 ps), so
+both were undone and the stage ended 5.3 ps under the bound at SS when no cell
+was left to try. The figures of each layout are in the run records.
+
 Verification
 ------------
 

@@ -1,10 +1,10 @@
 source [file join [file dirname [info script]] scenes.tcl]
 
 set clock_tree_built 1
-load_scenes 5_2_threshold
+load_scenes 5_2_clock
 
 # the routed stage's own extraction, since a new one here would drop the router's patches before the save
-read_parasitics 5_2_threshold
+read_parasitics 5_2_clock
 report_scenes 5_3_eco_routed
 
 proc cell_places {} {

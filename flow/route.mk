@@ -12,13 +12,15 @@ $(eval $(call stage,4_cts,$(ROUTE_COMMON),3_place,flow/cts.tcl))
 $(eval $(call stage,5_1_grt,$(ROUTE_COMMON),4_cts,flow/grt.tcl))
 $(eval $(call stage,5_2_drt,$(ROUTE_COMMON),5_1_grt,flow/drt.tcl))
 $(eval $(call stage,5_2_threshold,$(ROUTE_COMMON),5_2_drt,flow/threshold_recovery.tcl))
-$(eval $(call stage,5_3_eco,$(ROUTE_COMMON),5_2_threshold,flow/eco.tcl))
+$(eval $(call stage,5_2_clock,$(ROUTE_COMMON) $(TYPICAL_LIBS) checks/clock_bounds.txt checks/clock_bounds_wide.txt,5_2_threshold,flow/clock_balance.tcl))
+$(eval $(call stage,5_3_eco,$(ROUTE_COMMON),5_2_clock,flow/eco.tcl))
 $(eval $(call stage,6_final,$(ROUTE_COMMON),5_3_eco,flow/finish.tcl))
 
 cts: $(FLOW_OUT)/4_cts.odb
 grt: $(FLOW_OUT)/5_1_grt.odb
 drt: $(FLOW_OUT)/5_2_drt.odb
 threshold: $(FLOW_OUT)/5_2_threshold.odb
+clock-balance: $(FLOW_OUT)/5_2_clock.odb
 eco: $(FLOW_OUT)/5_3_eco.odb
 
 # the final layout with the kit's cell layouts; the banks and the sensor have none and stay black boxes
@@ -40,7 +42,7 @@ $(FLOW_OUT)/6_final.gds: $(FLOW_OUT)/6_final.gds.hash | $(FLOW_OUT)/6_final.odb
 gds: $(FLOW_OUT)/6_final.gds
 final: $(FLOW_OUT)/6_final.odb $(FLOW_OUT)/6_final.gds
 
-.PHONY: cts grt drt threshold eco final gds
+.PHONY: cts grt drt threshold clock-balance eco final gds
 
 # picture of the routed layout: M3 to M7, with the rails and the upper mesh hidden
 $(FLOW_OUT)/layout_final.png: $(FLOW_OUT)/6_final.odb flow/picture.tcl

@@ -94,7 +94,7 @@ the same netlist, which builds into `build/flow-wide` (for example `make final L
 | `make bench GRADE=1.4` or `GRADE=1.2`, `make unit-bench`, `make port-cases` | the parts of the test command one at a time |
 | `make synth` | synthesis at the slow corner |
 | `make place` | floorplan, power grid, scan, placement |
-| `make final gds` | clock tree, routing, threshold recovery, ECO, final database and GDS |
+| `make final gds` | clock tree, routing, threshold recovery, clock balance, ECO, final database and GDS |
 | `make final LAYOUT=wide` | the same stages for the wide layout |
 | `make power-sources` | the bump feed points for the IR analysis, from the final DEF |
 | `make leakage`, `make leakage-recovery` | leakage by threshold at TT (and SS with `LEAKAGE_CORNERS="TT SS"`) from the final netlist, or before and after the threshold recovery |
