@@ -538,7 +538,10 @@ were recomputed or worked through and held.
      - The older tables are marked as those of releases 1.2 and 1.3. Power,
        Clock tree bounds gives the current bounds, how they were derived and
        the stage figures behind them.
-     - ``make check-clock-tree``, ``make check-clock-tree-cts``, run 019
+     - ``make check-clock-tree``, ``make check-clock-tree-cts``, run 019;
+       the wide layout's bound at SS was missed there (88.3 ps against 80)
+       and met in run 020 (76.3 ps) after the clock balance stage
+       (specification, Power, Clock balance)
    * - P5
      - minor
      - Only the slow corner's tall bounds could be recomputed, since the

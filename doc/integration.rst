@@ -37,16 +37,19 @@ those of their own runs and do not describe release 1.2.
 
 Release 1.4 changes neither the ports, the pins and their order, nor either
 outline. Each memory's clock passes through a clock gate of its own, and a
-stage after routing gives back SLVT cells, so the cells, the clock trees, the
-timing models and the power differ from release 1.3, while the figures of this
-manual that rest on the outline, the pins, the macros and the supply mesh
-still hold. The workload at TT takes 111.4 mW at 1.4 GHz and 95.3 mW at
-1.2 GHz in the wide layout, and 110.8 mW and 94.8 mW in the tall one,
-against 164.3 mW and 163.1 mW at 1.4 GHz in release 1.3. The static drop is at
-most 1.87% on either rail (run 019). Run 019 built the hand-off views of both
-layouts again in the same clean checkout. Where this manual gives a timing,
-power or drop figure of release 1.2 or 1.3, the run that made it is named, and
-the figures of release 1.4 are those of run 019 (runs/019-clean-checkout.rst).
+stage after routing gives back SLVT cells, and another makes a few clock tree
+cells faster to balance the tree, so the cells, the clock trees, the timing
+models and the power differ from release 1.3, while the figures of this manual
+that rest on the outline, the pins, the macros and the supply mesh still hold.
+The workload at TT takes 111.4 mW at 1.4 GHz and 95.4 mW at 1.2 GHz in the
+wide layout, and 110.8 mW and 94.8 mW in the tall one, against 164.3 mW and
+163.1 mW at 1.4 GHz in release 1.3. The static drop is at most 1.87% on either
+rail. ``clk_core`` arrives at the registers with a mean latency of 352.9 ps
+(tall) and 333.6 ps (wide) at SS, which the sign-off timing takes for the port
+budgets. Run 020 built the hand-off views of both layouts again in the same
+clean checkout. Where this manual gives a timing, power or drop figure of
+release 1.2 or 1.3, the run that made it is named, and the figures of release
+1.4 are those of run 020 (runs/020-clock-balance.rst).
 
 The corners are SS (0.63 V, 100 C), TT (0.7 V, 25 C) and FF (0.77 V, 0 C).
 The behaviour at the ports is specified in the HORNET-LPM interface and the

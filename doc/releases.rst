@@ -22,12 +22,16 @@ and its review in the design review (Release 1.4). The tall configurations are
 frozen to release 1.2's slot and the wide ones to release 1.3's, and each
 configuration carries its power ceiling as a goal. ``make signoff`` built both
 layouts from a clean checkout and signed each off at both grades (run 019).
+Run 019's wide layout missed its own clock tree bound at SS (88.3 ps against
+80 ps), so a clock balance stage was added after the threshold recovery, and
+run 020 built and signed off both layouts again from a clean checkout, with
+every own check passing.
 
 .. list-table::
    :header-rows: 1
    :widths: 34 16 16 16 18
 
-   * - Figure (run 019)
+   * - Figure (run 020)
      - Tall 1.4 GHz
      - Tall 1.2 GHz
      - Wide 1.4 GHz
@@ -38,30 +42,30 @@ layouts from a clean checkout and signed each off at both grades (run 019).
      - SIGNOFF PASS
      - SIGNOFF PASS
    * - Setup at SS
-     - +33.1 ps
-     - +97.8 ps
-     - +31.1 ps
-     - +98.3 ps
+     - +33.9 ps
+     - +115.0 ps
+     - +30.2 ps
+     - +95.0 ps
    * - Hold at FF
      - +11.6 ps
      - +11.6 ps
-     - +12.2 ps
-     - +12.2 ps
+     - +11.9 ps
+     - +11.9 ps
    * - Port registers from the mean
-     - 21.1 ps
-     - 21.1 ps
-     - 14.6 ps
-     - 14.6 ps
+     - 18.5 ps
+     - 18.5 ps
+     - 9.8 ps
+     - 9.8 ps
    * - IR drop VDD, VSS
-     - 1.03%, 1.87%
-     - 0.88%, 1.60%
+     - 1.12%, 1.87%
+     - 0.96%, 1.60%
      - 1.46%, 1.78%
      - 1.25%, 1.52%
    * - Power at TT (ceiling)
      - 110.8 mW (135)
      - 94.8 mW (117)
      - 111.4 mW (135)
-     - 95.3 mW (117)
+     - 95.4 mW (117)
    * - SLVT share
      - 12.0%
      - 12.0%
@@ -72,8 +76,12 @@ The memories' clock pins fell from 67.9 mW to 16.4 mW at 1.4 GHz, within 0.1
 mW of the prediction from the workload's access counts. The threshold recovery
 brought the SLVT share from 19.5% to 12.2% (tall) and from 20.9% to 12.7%
 (wide) with no scene's worst slack lower, and the logic cells' leakage at TT
-from 181.5 to 131.3 uW (tall) and from 204.0 to 147.8 uW (wide). The final
-DEFs are c5a779e8... (tall) and fd0e4a4d... (wide).
+from 181.5 to 131.3 uW (tall) and from 204.0 to 147.8 uW (wide) (run 019).
+The clock balance stage made two clock buffers of the tall layout and ten
+clock cells of the wide one faster, and the clock tree check read ``clk_core``
+skew at SS of 79.4 ps (tall, bound 85) and 76.3 ps (wide, bound 80), against
+82.1 and 88.3 ps in run 019. The final DEFs are 744b1464... (tall) and
+7ff96cd9... (wide) (run 020).
 
 Release 1.3
 -----------

@@ -24,3 +24,5 @@ run,record,stage reached,setup WNS (ns),setup TNS (ns),hold WNS (ns),overflow,DR
 018,018-memory-clocks.rst,wide: memory clock gates and threshold recovery (flow final report),0.0375,0.000,0.0124,0,0,,47698,12.8
 019,019-clean-checkout.rst,clean checkout: tall layout signed off at 1.4 GHz (figures) and 1.2 GHz,0.0331,0.000,0.0116,0,0,8906,47698,12.0
 019,019-clean-checkout.rst,clean checkout: wide layout signed off at 1.4 GHz (figures) and 1.2 GHz; own clock tree check fails at SS,0.0311,0.000,0.0122,0,0,9037,47698,12.8
+020,020-clock-balance.rst,clean checkout with the clock balance stage: tall layout signed off at 1.4 GHz (figures) and 1.2 GHz; every own check passes,0.0339,0.000,0.0116,0,0,8907,47698,12.0
+020,020-clock-balance.rst,clean checkout with the clock balance stage: wide layout signed off at 1.4 GHz (figures) and 1.2 GHz; every own check passes,0.0302,0.000,0.0119,0,0,9036,47698,12.8

@@ -17,53 +17,55 @@ lookups and updates on the north edge and the ring passing from west to east.
 
 <img src="runs/layout_1p4_wide.png" width="320" alt="routed wide layout of release 1.4, M3 to M7: one row of sixteen banks along the south edge, the band above it">
 
-The specification is in `doc/spec.rst` (the memory clock gates and the threshold recovery in its section Power,
-the wide floorplan in Wide derivative), the ports and registers in `doc/interface.rst`, the reviews in
+The specification is in `doc/spec.rst` (the memory clock gates, the threshold recovery and the clock balance in its
+section Power, the wide floorplan in Wide derivative), the ports and registers in `doc/interface.rst`, the reviews in
 `doc/design_review.rst`, and the notes for the chip team in `doc/integration.rst`. The releases, with their figures
 and what each closed and left open, are recorded in `doc/releases.rst`.
 
 ## Targets
 
-Every figure is from run 019, the whole sign-off of both layouts at both grades from a clean checkout.
+Every figure is from run 020, the whole sign-off of both layouts at both grades from a clean checkout.
 
 | Target | Specification | Tall 1.4 GHz | Tall 1.2 GHz | Wide 1.4 GHz | Wide 1.2 GHz |
 |---|---|---|---|---|---|
 | Core clock | 1.4 GHz or 1.2 GHz by grade | 714.29 ps | 833.33 ps | 714.29 ps | 833.33 ps |
-| Setup slack at SS, 5% OCV | at least 0 | +33.1 ps | +97.8 ps | +31.1 ps | +98.3 ps |
-| Hold slack at FF, every mode | at least 0 | +11.6 ps | +11.6 ps | +12.2 ps | +12.2 ps |
-| Port registers from the mean arrival, at SS | at most 5% of the period (35.7 ps at 1.4 GHz, 41.7 ps at 1.2 GHz) | 21.1 ps | 21.1 ps | 14.6 ps | 14.6 ps |
-| Power, workload at TT | at most 135 mW at 1.4 GHz, 117 mW at 1.2 GHz (goals of this release) | 110.8 mW | 94.8 | 111.4 mW | 95.3 |
-| Static IR drop on VDD | at most 3%, with 4.7 and 0.35 mW macros at 1.4 GHz, 4 and 0.3 mW at 1.2 GHz | 1.03% | 0.88% | 1.46% | 1.25% |
+| Setup slack at SS, 5% OCV | at least 0 | +33.9 ps | +115.0 ps | +30.2 ps | +95.0 ps |
+| Hold slack at FF, every mode | at least 0 | +11.6 ps | +11.6 ps | +11.9 ps | +11.9 ps |
+| Port registers from the mean arrival, at SS | at most 5% of the period (35.7 ps at 1.4 GHz, 41.7 ps at 1.2 GHz) | 18.5 ps | 18.5 ps | 9.8 ps | 9.8 ps |
+| Power, workload at TT | at most 135 mW at 1.4 GHz, 117 mW at 1.2 GHz (goals of this release) | 110.8 mW | 94.8 | 111.4 mW | 95.4 |
+| Static IR drop on VDD | at most 3%, with 4.7 and 0.35 mW macros at 1.4 GHz, 4 and 0.3 mW at 1.2 GHz | 1.12% | 0.96% | 1.46% | 1.25% |
 | Static IR drop on VSS | at most 3% | 1.87% | 1.60% | 1.78% | 1.52% |
 | Drop at the sensor's `VDD_SNS` pin | at most 1% | 0.160% | 0.160% | 0.160% | 0.160% |
-| SLVT share | at most 28% of logic cells, 22% aimed at in this release | 12.0% (7,013 of 58,484) | 12.0% | 12.8% (7,729 of 60,304) | 12.8% |
+| SLVT share | at most 28% of logic cells, 22% aimed at in this release | 12.0% (7,013 of 58,494) | 12.0% | 12.8% (7,742 of 60,285) | 12.8% |
 | Utilization | 52%, held to 1 point | 52.43% final | 52.43% | 52.55% final | 52.55% |
 | Outline and die area | height over width 1.6 to 1.8 (tall) or 0.556 to 0.625 (wide), 121,700 to 121,725 um2 | 268.326 x 453.6 um, 1.69, 121,712.7 um2 | the same | 453.978 x 268.11 um, 0.591, 121,716.0 um2 | the same |
 | Lookup latency | at most 9 cycles | 9 cycles | 9 cycles | 9 cycles | 9 cycles |
 | Update interval x writer lanes | at most 1,024 | 188.8 (11.8 x 16) | 220.8 (13.8 x 16) | 188.8 (11.8 x 16) | 220.8 (13.8 x 16) |
 | Mutants caught | 85% overall, 70% in control | 96.7%, 100% in control | 96.7%, 100% | 96.7%, 100% | 96.7%, 100% |
-| Own checks | every check passes | 19 of 19 PASS | 19 of 19 PASS | 18 of 19 PASS (clock tree at SS, pending) | 18 of 19 PASS (the same) |
+| Own checks | every check passes | 19 of 19 PASS | 19 of 19 PASS | 19 of 19 PASS | 19 of 19 PASS |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
 
 The RAM and sensor views are typical only, so every timing, power and IR figure that rests on them is an estimate.
 The sensor drop is the project's own check at 0.63 V; the sign-off command reads 0.07% on the `VDD_SNS` rail.
 Release 1.3 read 163.1 and 139.6 mW (tall) and 164.3 and 140.7 mW (wide) at the two grades; the memories' clock pins
-fell from 67.9 to 16.4 mW at 1.4 GHz (runs 018 and 019).
+fell from 67.9 to 16.4 mW at 1.4 GHz (runs 018 to 020).
 
 ## Closed and open
 
-Release 1.4 meets its power ceilings and its SLVT aim in both layouts at both grades, and both layouts are signed
-off. The tall configurations keep release 1.2's slot and the wide ones release 1.3's, by their `[frozen]` tables,
-and `make release-1.3` rebuilt both of release 1.3's final DEFs (run 019). These items stay open:
+Release 1.4 meets its power ceilings and its SLVT aim in both layouts at both grades, both layouts are signed off,
+and every own check passes for the four configurations (run 020). The tall configurations keep release 1.2's slot
+and the wide ones release 1.3's, by their `[frozen]` tables, and `make release-1.3` rebuilt both of release 1.3's
+final DEFs (run 019). These items stay open:
 
-- The wide layout's clock tree check fails at SS: `clk_core` skew 88.3 ps against the bound of 80 ps that was set
-  before the first routed run. The flops alone span 84.1 ps, from bank 9's snapshot registers to the copies of pair
-  12-13 behind their delay buffers, and the owner table's clock pin is the earliest sink. Timing, hold and port skew
-  pass at every corner. The item is listed in `signoff/pending` (run 019).
+- The clock trees meet their bounds with thin margins. Run 019's wide layout read 88.3 ps of `clk_core` skew at SS
+  against 80 ps; the clock balance stage (specification, Power, Clock balance) now gives 76.3 ps (wide, bound 80)
+  and 79.4 ps (tall, bound 85) at SS, and 58.6 and 61.6 ps at TT (bound 65), in the clock tree check (run 020). The
+  wide layout's earliest sink, the owner table's clock pin, cannot come later without lowering the worst hold slack
+  at FF, so the stage stopped 5.3 ps under the bound in its own timing, short of its 7 ps aim.
 - The ECO stage may choose SLVT again for the cells that it repairs. The final shares are 12.0% (tall) and 12.8%
-  (wide), against 12.2% and 12.7% after the recovery. The final tall setup slack at 1.4 GHz is 2.5 ps below release
-  1.3's, and the flow's final report reads 28.8 ps against 33.7 ps for the same layout without the recovery (run
-  018).
+  (wide), against 12.2% and 12.7% after the recovery (runs 019 and 020). The final tall setup slack at 1.4 GHz
+  is 1.7 ps below release 1.3's (+33.9 against +35.6 ps, run 020), and the flow's final report read 28.8 ps against
+  33.7 ps for the same layout without the recovery (run 018).
 - The RAMs are not scanned, so the memory gates' enables are observed only through the RAMs; the functional benches
   cover them (design review, P8).
 - The bump map is the one releases 1.0 to 1.3 were signed off with. The chip must confirm this reading of its bump
@@ -105,7 +107,7 @@ the same netlist, which builds into `build/flow-wide` (for example `make final L
 | `make clock-spread` | clock arrival by sink class and region, from the routed database |
 | `make early`, `make equivalence` | early sign-off and equivalence of the placed design |
 | `make model` | the two protocol models of the update path (outside CI) |
-| `make signoff` | the netlist, then the tall and the wide layout side by side, each to GDS and signed off at 1.4 GHz and then 1.2 GHz (the whole sign-off run with `--record`, then the project's checks); run 019 took it with `SIGNOFF_CORES=6` |
+| `make signoff` | the netlist, then the tall and the wide layout side by side, each to GDS and signed off at 1.4 GHz and then 1.2 GHz (the whole sign-off run with `--record`, then the project's checks); run 020 took 8,560 s with `SIGNOFF_CORES=6` |
 | `make handoff`, `make handoff LAYOUT=wide` | the hand-off views of the final layout for both grades, each read back, the models against the block and the abstract inside the outline, in `build/handoff/` or `build/handoff-wide/` |
 | `make handoff-drivers` | the func models at SS against the block with the input driver replaced (BUFx2, BUFx4, BUFx16f), a report |
 | `make pin-list` | `doc/pins.csv` (`doc/pins_wide.csv` with `LAYOUT=wide`) from the final DEF |
