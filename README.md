@@ -124,5 +124,5 @@ the wide derivative.
 CI runs `.ci/run`: synthesis, then three lanes side by side. One runs the test command. The tall lane runs placement,
 the floorplan check, the early sign-off on the placed DEF at both grades, the sensor view check and the
 equivalence of the placed netlist with the RTL. The wide lane runs placement, its floorplan check, its early
-sign-off at both grades and its equivalence. It passed on a fresh clone with an empty HOME in 468 s at
-commit fb98961 (run 019).
+sign-off at both grades and its equivalence. It passed on a fresh clone with an empty HOME in 404 s at
+commit adf6e27 (run 020).
