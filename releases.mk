@@ -23,6 +23,11 @@ RELEASE_1.3_COMMIT = 7772e79f5722e1be8b32b0a54a18170a1730aae5
 RELEASE_1.3_DEF_SHA256 = cabc99d62a4063ef49e1179e3dd0cae3ac801468e309f6b7407051d1907cc1b7
 RELEASE_1.3_WIDE_DEF_SHA256 = ba9c908eb519600c37753e0e3a6aa628fbf9ae0694a19de1ad72786e2632add8
 
+# release 1.4: memory clock gates, threshold recovery and clock balance in both layouts (run 020)
+RELEASE_1.4_COMMIT = fd14a82c3465bf45512c4d3430307bd7e7297839
+RELEASE_1.4_DEF_SHA256 = 744b1464b5ac082b183dd4c41070a40307581a9a1f3d7707869b85427b666dc8
+RELEASE_1.4_WIDE_DEF_SHA256 = 7ff96cd9476c4bb27ff7c89d1a402142d0bc3c947df69b5b9a9edb557beff816
+
 # The release's own make runs with an empty environment apart from the installed tools' paths, and with an empty
 # HOME inside the worktree. Variables that this tree exports or takes on the command line, such as the thread
 # counts, would otherwise reach the release's flow, and its layout repeats only at that commit's default counts.
@@ -62,7 +67,7 @@ if [ -f $(2) ]; then actual=$$(sha256sum < $(2) | cut -c1-64); else actual=missi
   echo "$$verdict release $(1): $(2) sha256 $$actual, released $(3)" | tee -a $(RELEASE_DIR)/$(1)/build/release.log
 endef
 
-.PHONY: release-1.0.1 release-1.1 release-1.2 release-1.3
+.PHONY: release-1.0.1 release-1.1 release-1.2 release-1.3 release-1.4
 
 release-1.0.1:
 	$(call release_build,1.0.1,$(RELEASE_1.0.1_COMMIT),final)
@@ -94,4 +99,16 @@ release-1.3:
 	@status=0; \
 	  $(call release_compare,1.3,$(RELEASE_DIR)/1.3/build/flow/6_final.def,$(RELEASE_1.3_DEF_SHA256)); \
 	  $(call release_compare,1.3,$(RELEASE_DIR)/1.3/build/flow-wide/6_final.def,$(RELEASE_1.3_WIDE_DEF_SHA256)); \
+	  exit $$status
+
+# as release 1.3: the wide layout second, in the same worktree
+release-1.4:
+	$(call release_build,1.4,$(RELEASE_1.4_COMMIT),final)
+	@log=$(RELEASE_DIR)/1.4/build/release.log; start=$$(date +%s); \
+	  if ! $(call release_env,$(RELEASE_DIR)/1.4) make -C $(RELEASE_DIR)/1.4 final LAYOUT=wide 2>&1 | tee -a $$log; then \
+	    echo "FAIL release 1.4: make final LAYOUT=wide failed, log in $$log"; exit 1; fi; \
+	  echo "release 1.4: make final LAYOUT=wide took $$(( $$(date +%s) - start )) s" | tee -a $$log
+	@status=0; \
+	  $(call release_compare,1.4,$(RELEASE_DIR)/1.4/build/flow/6_final.def,$(RELEASE_1.4_DEF_SHA256)); \
+	  $(call release_compare,1.4,$(RELEASE_DIR)/1.4/build/flow-wide/6_final.def,$(RELEASE_1.4_WIDE_DEF_SHA256)); \
 	  exit $$status
