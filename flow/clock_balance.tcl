@@ -1,16 +1,6 @@
 source [file join [file dirname [info script]] scenes.tcl]
 
-# Clock balance on the routed database, after the threshold recovery and before the ECO. The tree builder balances
-# on placement estimates, and the routed tree's arrivals at clk_core's sinks spread by more than its estimate: in
-# the wide layout of release 1.4 the skew at SS read 88.3 ps against the bound of 80 (specification, Power, Clock
-# tree bounds), with the owner table's clock pin and a bank's snapshot registers earliest and one channel's
-# branch latest. This stage moves the extremes toward the middle by changing the threshold of clock tree cells
-# only: a slower twin on a branch that holds only early sinks, a faster twin on one that holds only late sinks.
-# Twins share footprint and pins, so the wires stay as routed. The clock tree check judges skew at all three
-# corners, so the typical corner is loaded here too, and each change is kept only if the worst distance to the
-# bounds over the three corners falls, no scene's worst setup or hold slack falls under its floor (or at all where
-# it lies under it) and no pin goes over an electrical limit.
-
+# the typical corner too, since the clock tree check judges skew at all three
 set corners {slow typical fast}
 if {![info exists ::env(TYPICAL_LIBS)]} {
   error "TYPICAL_LIBS is not set, so skew can't be judged at the typical corner"
@@ -348,6 +338,7 @@ proc judge {now} {
 
 set skews $before_skews
 set tried {}
+set proposals_kept 0
 set changes {}
 set attempts 0
 while {[distance $skews] > -$skew_margin && [dict size $changes] < $max_changes} {
@@ -430,6 +421,7 @@ while {[distance $skews] > -$skew_margin && [dict size $changes] < $max_changes}
     }
     set skews [corner_skews]
     set kept 1
+    incr proposals_kept
     puts "5_2_clock: $side [dict size $group] cells ($names) kept: [format_skews $skews]"
     break
   }
@@ -438,7 +430,7 @@ while {[distance $skews] > -$skew_margin && [dict size $changes] < $max_changes}
     puts "5_2_clock: no change at the extremes ($early_pin, $late_pin) kept in this round"
   }
   if {$attempts >= $max_attempts} {
-    puts "5_2_clock: stopped after $attempts changes tried"
+    puts "5_2_clock: stopped after $attempts proposals tried"
     break
   }
 }
@@ -448,8 +440,8 @@ set after_slacks [scene_slacks]
 set after_electrical [electrical_count]
 file mkdir $out_dir/reports
 set report [open $out_dir/reports/5_2_clock.balance.rpt w]
-puts $report "$clock_name skew against the bounds of [file tail $clock_bounds_file] less $skew_margin ps, $attempts changes\
-  tried, [dict size $changes] kept, [expr {[clock seconds] - $start}] s"
+puts $report "$clock_name skew against the bounds of [file tail $clock_bounds_file] less $skew_margin ps, $attempts proposals\
+  tried, $proposals_kept kept, [dict size $changes] cells changed, [expr {[clock seconds] - $start}] s"
 puts $report "before: [format_skews $before_skews]"
 puts $report "after:  [format_skews $skews]"
 puts $report [format "%-15s %12s %12s %12s %12s" scene "setup before" "setup after" "hold before" "hold after"]
@@ -467,8 +459,8 @@ dict for {cell masters} $changes {
   puts $report "$cell $masters"
 }
 close $report
-puts "5_2_clock: after: [format_skews $skews]; [dict size $changes] of $attempts changes kept in\
-  [expr {[clock seconds] - $start}] s"
+puts "5_2_clock: after: [format_skews $skews]; $proposals_kept of $attempts proposals kept, [dict size $changes] cells\
+  changed in [expr {[clock seconds] - $start}] s"
 if {[llength $fallen] > 0 || $after_electrical > $before_electrical} {
   error "clock balance lowered a worst slack under its floor ([join $fallen {, }]) or added electrical faults"
 }
