@@ -180,8 +180,11 @@ proc read_extraction {name} {
   read_parasitics $name
 }
 
+# The port budgets follow the tree's mean arrival when the constraints are read, so they are read again on the
+# extracted wires. Without it a stage judged hold at FF 0.5 ps apart from the next stage on the same database.
 proc read_parasitics {name} {
   foreach scene [sta::scenes] {
     read_spef -corner [$scene name] $::out_dir/$name.spef
   }
+  read_modes
 }
