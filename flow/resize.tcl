@@ -1,25 +1,21 @@
 source [file join [file dirname [info script]] common.tcl]
 
-load_stage 3_1_global_place
+load_stage 3_1_spare
 
 # port buffers go in before the constraints are read, as in placement, and of the cells that repair may use
 set_dont_use [lsearch -all -inline -not $dont_use_cells SDF*]
 buffer_ports
 
-# the clock ports keep no buffer of their own: the root buffer of each tree takes its place at the port
+# the clock ports keep no buffer of their own: the root buffer of each tree takes its place at the port. The spare
+# flops on both clock nets are dont_touch, so the port buffers leave these nets alone.
 set clock_ports {clk_core clk_ring}
-set clock_port_buffers {}
 foreach port $clock_ports {
   foreach cell [get_cells -of_objects [get_nets -of_objects [get_ports $port]]] {
     if {[get_property [get_property $cell liberty_cell] is_buffer]} {
-      lappend clock_port_buffers [get_full_name $cell]
+      error "port buffer [get_full_name $cell] on $port"
     }
   }
 }
-if {[llength $clock_port_buffers] != [llength $clock_ports]} {
-  error "expected one port buffer on each of $clock_ports, found [llength $clock_port_buffers]"
-}
-remove_buffers $clock_port_buffers
 read_timing
 estimate_parasitics -placement
 

@@ -98,6 +98,31 @@ set asynchronous_inputs {rst_core_n rst_ring_n}
 set synchronizer_first_stage {*_sync.stage\[0\]*}
 set scan_flop_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 
+# spare cells: the contents of one cluster by kind, master and count; every cluster also holds the tie cells that
+# hold the spares' inputs low, one for each spare_tie_fanout input pins, and the clusters nearest the ring node
+# hold a second flop on clk_ring
+set spare_prefix spare_
+set spare_cluster {
+  flop SDFHx1_ASAP7_75t_R 1
+  inv INVx2_ASAP7_75t_L 2
+  buf2 BUFx2_ASAP7_75t_L 1
+  buf4 BUFx4_ASAP7_75t_L 1
+  nand2 NAND2x1_ASAP7_75t_L 2
+  nor2 NOR2x1_ASAP7_75t_L 1
+  ao21 AO21x1_ASAP7_75t_L 1
+  ao22 AO22x1_ASAP7_75t_L 1
+  oa21 OA21x2_ASAP7_75t_L 1
+  xor2 XOR2x1_ASAP7_75t_L 1
+  tiehi TIEHIx1_ASAP7_75t_R 1
+}
+set spare_tie TIELOx1_ASAP7_75t_R
+set spare_tie_fanout 14
+set spare_ring_flop SDFHx1_ASAP7_75t_R
+set spare_ring_clusters 2
+set spare_row_width 2.2
+set spare_radius 30.0
+set spare_share 0.012
+
 # placement and timing
 set utilization_range {51 53}
 set place_density 0.55

@@ -40,7 +40,8 @@ $(FLOW_OUT)/1_floorplan.hash: $(NETLIST) $(TECH_LEF)
 $(eval $(call stage,1_floorplan,$(NETLIST) $(SDC) $(SENSOR_FILES) flow/scan_swap.tcl,,flow/floorplan.tcl))
 $(eval $(call stage,2_pdn,,1_floorplan,flow/pdn.tcl))
 $(eval $(call stage,3_1_global_place,$(SDC) flow/scan_stitch.tcl,2_pdn,flow/global_place.tcl))
-$(eval $(call stage,3_2_resize,$(SDC),3_1_global_place,flow/resize.tcl))
+$(eval $(call stage,3_1_spare,flow/spare_sites.py,3_1_global_place,flow/spare_cells.tcl))
+$(eval $(call stage,3_2_resize,$(SDC),3_1_spare,flow/resize.tcl))
 $(eval $(call stage,3_place,$(SDC),3_2_resize,flow/detail_place.tcl))
 
 floorplan: $(FLOW_OUT)/1_floorplan.odb
