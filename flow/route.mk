@@ -52,3 +52,11 @@ $(FLOW_OUT)/layout_final.png: $(FLOW_OUT)/6_final.odb flow/picture.tcl
 picture-final: $(FLOW_OUT)/layout_final.png
 
 .PHONY: picture-final
+
+# the final layout with each spare cluster marked
+$(FLOW_OUT)/layout_spares.png: $(FLOW_OUT)/6_final.gds flow/spare_picture.py
+	$(PYTHON_EXE) flow/spare_picture.py --gds $(FLOW_OUT)/6_final.gds --def $(FLOW_OUT)/6_final.def --out $@
+
+picture-spares: $(FLOW_OUT)/layout_spares.png
+
+.PHONY: picture-spares
