@@ -142,6 +142,39 @@ check-sensor-drop-placed:
 	@$(call run_check,checks/sensor_drop.tcl,$(CHECKS_OUT)/sensor_drop_placed/run.log,\
 	  CHECK_DEF=$(CHECK_PLACED_DEF) CHECK_OUT=$(CHECKS_OUT)/sensor_drop_placed)
 
+# spare cells of the final layout against the plan and against the stage that inserted them; pin access runs on the
+# spares and the cells within CHECK_SPARE_ACCESS_MARGIN um of them, or on the whole layout with the value whole
+CHECK_SPARE_START_DEF ?= $(FLOW_OUT)/3_1_spare.def
+CHECK_SPARE_ACCESS_MARGIN ?= 1.0
+spare_check_env = CHECK_START_DEF=$(CHECK_SPARE_START_DEF) CHECK_ACCESS_MARGIN=$(CHECK_SPARE_ACCESS_MARGIN)
+
+.PHONY: check-spares check-spares-faults
+check-spares:
+	@mkdir -p $(CHECKS_OUT)/spare_cells
+	@$(call run_check,checks/spare_cells.tcl,$(CHECKS_OUT)/spare_cells/run.log,\
+	  CHECK_DEF=$(CHECK_FINAL_DEF) CHECK_OUT=$(CHECKS_OUT)/spare_cells $(spare_check_env))
+
+# the check on faulty copies of the start layout: each must fail, for its own reason
+spare_faults = $(CHECKS_OUT)/spare_faults
+check-spares-faults:
+	python3 checks/spare_faults.py $(CHECK_SPARE_START_DEF) $(spare_faults)
+	@status=0; \
+	for fault in missing_cluster open_input; do \
+	  log=$(spare_faults)/$$fault.log; \
+	  if CHECK_DEF=$(spare_faults)/$$fault.def CHECK_OUT=$(spare_faults)/$$fault $(spare_check_env) \
+	      $(STA) checks/spare_cells.tcl > $$log 2>&1; then \
+	    echo "$$fault: the check passed"; status=1; continue; \
+	  fi; \
+	  line=$$(grep '^FAIL spare cells' $$log || echo "no FAIL line in $$log"); \
+	  reason=$$(cat $(spare_faults)/$$fault.reason); \
+	  if test -n "$$reason" && grep -q -F -- "$$reason" <<< "$$line"; then \
+	    echo "$$fault: failed as expected: $$line"; \
+	  else \
+	    echo "$$fault: failed for another reason: $$line"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
+
 # bump feed points for the sign-off configuration
 .PHONY: power-sources
 power-sources:
@@ -230,7 +263,7 @@ checks-placed: check-xstate check-scan-placed check-threshold-placed check-utili
   check-sensor-timing-placed check-sensor-drop-placed
 
 checks: check-xstate check-xstate-netlist check-scan check-threshold check-utilization check-sensor-timing \
-  check-sensor-drop check-clock-tree check-power-sources check-supply-outline
+  check-sensor-drop check-clock-tree check-power-sources check-supply-outline check-spares
 
 # leakage at TT and SS before and after the threshold recovery, from the netlists of the stages around it
 LEAKAGE_STAGES = 5_2_drt 5_2_threshold

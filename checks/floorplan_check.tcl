@@ -707,15 +707,39 @@ if {[catch {
   # scan
   set flops {}
   set plain {}
+  set spare_flops {}
   foreach inst [$block getInsts] {
-    if {[is_scan_flop $inst]} {
+    if {[is_scan_flop $inst] && [string match $spare_prefix* [$inst getName]]} {
+      lappend spare_flops $inst
+    } elseif {[is_scan_flop $inst]} {
       lappend flops $inst
     } elseif {[is_flop [$inst getMaster]]} {
       lappend plain [$inst getName]
     }
   }
   verdict scan_flops [expr {[llength $plain] == 0 && [llength $flops] > 0}] \
-    [expr {[llength $plain] ? "[llength $plain] flops without scan, such as [lindex $plain 0]" : "[llength $flops] scan flops, no other flop"}]
+    [expr {[llength $plain] ? "[llength $plain] flops without scan, such as [lindex $plain 0]" : "[llength $flops] scan flops, no other flop, and [llength $spare_flops] spare scan flops"}]
+
+  # spare flops stay out of the chains, with scan input and enable held low by a tie cell
+  set untied {}
+  foreach inst $spare_flops {
+    foreach pin {SI SE} {
+      set net [[$inst findITerm $pin] getNet]
+      set tied 0
+      if {$net != "NULL"} {
+        foreach term [$net getITerms] {
+          if {[$term isOutputSignal] && [string match TIELO* [[[$term getInst] getMaster] getName]]} {
+            set tied 1
+          }
+        }
+      }
+      if {!$tied} {
+        lappend untied [$inst getName]/$pin
+      }
+    }
+  }
+  verdict spare_flops [expr {[llength $untied] == 0}] \
+    [expr {[llength $untied] ? "[llength $untied] spare scan pins not held low, such as [lindex $untied 0]" : "[llength $spare_flops] spare flops with SI and SE held low"}]
 
   # scan_en tree: SE pins reached through buffers and inverters, and how many of them see it inverted
   set enable_loads 0
@@ -746,7 +770,7 @@ if {[catch {
   }
   set gates 0
   foreach inst [$block getInsts] {
-    if {[$inst findITerm SE] != "NULL"} {
+    if {[$inst findITerm SE] != "NULL" && ![string match $spare_prefix* [$inst getName]]} {
       incr gates
     }
   }
@@ -831,7 +855,17 @@ if {[catch {
         }
       }
     }
-    set missing [expr {[llength $flops] - [dict size $on_chain]}]
+    foreach inst $spare_flops {
+      if {[dict exists $on_chain [$inst getName]]} {
+        lappend problems "spare [$inst getName] on chain [dict get $on_chain [$inst getName]]"
+      }
+    }
+    set missing 0
+    foreach inst $flops {
+      if {![dict exists $on_chain [$inst getName]]} {
+        incr missing
+      }
+    }
     verdict scan_chains [expr {[llength $problems] == 0 && $missing == 0}] \
       [expr {[llength $problems] || $missing ? "[join [lrange $problems 0 3] {; }]; $missing flops on no chain" : "$scan_chains chains of [join $lengths {, }] flops on $scan_chain_clocks"}]
   }

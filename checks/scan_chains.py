@@ -7,6 +7,7 @@ parser.add_argument("netlist")
 parser.add_argument("models", nargs="+", help="Verilog models of every cell and macro, for pin directions")
 parser.add_argument("--chains", type=int, default=16)
 parser.add_argument("--plusargs", help="file for the simulation's chain lengths, inversions and clocks")
+parser.add_argument("--spare-prefix", default="spare_", help="name prefix of the spare cells, which stay off the chains")
 arguments = parser.parse_args()
 
 
@@ -179,12 +180,18 @@ for index in range(arguments.chains):
 
 for index, clock, length, parity in chains:
     print(f"chain {index:2d} on {clock}: {length} flops, {'inverting' if parity else 'non-inverting'}")
-outside = flops - on_chain
+
+# spare flops stay off the chains, with their scan inputs tied
+spares = {name for name in flops if name.startswith(arguments.spare_prefix)}
+if spares & on_chain:
+    fail(f"{len(spares & on_chain)} spare flops are on a chain, such as {sorted(spares & on_chain)[0]}")
+print(f"{len(spares)} spare flops outside the chains")
+outside = flops - spares - on_chain
 if outside:
-    fail(f"{len(outside)} of {len(flops)} scan flops are on no chain, such as {sorted(outside)[0]}")
+    fail(f"{len(outside)} of {len(flops) - len(spares)} scan flops are on no chain, such as {sorted(outside)[0]}")
 
 if arguments.plusargs:
     with open(arguments.plusargs, "w") as handle:
         for index, clock, length, parity in chains:
             handle.write(f"+length_{index}={length} +invert_{index}={parity} +ring_{index}={int(clock == 'clk_ring')}\n")
-print(f"traced {len(chains)} chains through {len(on_chain)} scan flops, every scan flop on a chain")
+print(f"traced {len(chains)} chains through {len(on_chain)} scan flops, every scan flop but the spares on a chain")
