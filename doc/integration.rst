@@ -95,6 +95,9 @@ pin-list``).
    * - ``pins.csv``
      - Every signal pin with its direction, edge, order, layer, coordinates
        and neighbour.
+   * - ``spares.csv``
+     - Every spare cell with its master, place, cluster and clock (see Spare
+       cells).
 
 Speed grades
 ------------
@@ -771,8 +774,9 @@ testbench checks.
 Scan
 ----
 
-Every flop is on one of 16 chains, each within one clock domain, and the RAMs
-are not scanned. In the shift mode both clocks run at 200 MHz and
+Every flop of the function is on one of 16 chains, each within one clock
+domain, and the RAMs are not scanned. The spare flops (Spare cells) are on no
+chain. In the shift mode both clocks run at 200 MHz and
 ``scan_en`` is high, which also holds every clock gate open. ``scan_en`` must
 be low in the func mode. The chain lengths below are those traced through the
 routed netlist (run 013, own scan check at both grades).
@@ -807,6 +811,62 @@ The chains hold 11,250 flops in all. The longest chain sets the shift time,
 741 x 5 ns = 3.705 us for one load at 200 MHz. The own scan check shifted a
 pattern through all 16 chains at once for 869 cycles and saw it come out of
 every chain in order, with the polarity above (run 013).
+
+Spare cells
+-----------
+
+The block holds clusters of unused cells for metal-only fixes. Each cluster
+contains a scan flop on ``clk_core``, inverters, buffers, simple gates, a
+tie-high cell and the tie-low cells that hold the spare inputs, and the
+clusters nearest the ring node also contain a scan flop on ``clk_ring``. The
+contents of a cluster, the number of clusters and the distance from any logic
+cell to the nearest spare flop are given in the specification's section Spare
+cells. Every spare instance is named ``spare_c<NN>_<kind><index>``, where
+``NN`` is the number of its cluster.
+
+Every spare input is on a tie net of its own cluster (``spare_c<NN>_tie<i>``),
+driven by one of the cluster's tie-low cells, and every spare output is open.
+The clock pin of a spare flop is on a leaf net of its clock's tree, and the
+spare flops are on no scan chain. The spares are fixed in place and marked
+dont_touch, so no step of the flow after their insertion moves, resizes or
+removes them. The project's spare check holds the final layout to all of this
+and checks that the router can reach every spare signal pin.
+
+``make handoff`` lists the spares of the final layout in ``spares.csv``, one
+row for each cell, and reads the list back against the final DEF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Column
+     - Contents
+   * - ``instance``
+     - Instance name.
+   * - ``master``
+     - Cell master.
+   * - ``threshold``
+     - ``R``, ``L`` or ``SL``, from the master's suffix.
+   * - ``x``, ``y``
+     - Lower-left corner of the placed cell, in um.
+   * - ``orientation``
+     - Orientation of the placed cell, as in DEF.
+   * - ``cluster``
+     - Cluster number.
+   * - ``clock_net``
+     - Net on the clock pin of a flop, a leaf of the clock tree. Empty for
+       other cells.
+   * - ``clock``
+     - Clock at the root of that net, ``clk_core`` or ``clk_ring``. Empty for
+       other cells.
+
+A metal-only fix takes its cells from the clusters nearest the logic that it
+changes. For each spare input that it uses, the fix cuts the tie net at that
+pin and connects the pin to its new signal, and it connects the spare's output
+to its new loads. Only the layers that the specification's section Spare cells
+names may change. A constant high is taken from the cluster's tie-high cell.
+The timing models and parasitics of this hand-off do not include a fix, so the
+block's views are built again from the changed layout.
 
 Sensor
 ------

@@ -47,12 +47,12 @@ handoff_sdcs = $(foreach grade,$(handoff_grades),$(call handoff_grade_sdcs,$(gra
 handoff_sensor = $(addprefix $(HANDOFF_OUT)/,hornet_sensor.lef hornet_sensor_ss.lib hornet_sensor_tt.lib \
   hornet_sensor_ff.lib hornet_sensor.cdl)
 handoff_views = $(handoff_gds) $(handoff_lef) $(handoff_netlists) $(handoff_spefs) $(handoff_libs) $(handoff_sdcs) \
-  $(handoff_sensor) $(HANDOFF_OUT)/pins.csv
+  $(handoff_sensor) $(HANDOFF_OUT)/pins.csv $(HANDOFF_OUT)/spares.csv
 
 # read-back: the router reads the LEF, KLayout the GDS, the LVS reader the sensor's circuit, and the timer every
 # grade and mode at every corner, the model of each and the netlist with supply pins
 handoff_timing_reads = $(addprefix timing_,$(handoff_views_timed)) timing_supply_tt
-handoff_reads = $(addprefix $(handoff_checked)/,$(addsuffix .ok,lef gds cdl $(handoff_timing_reads) compare))
+handoff_reads = $(addprefix $(handoff_checked)/,$(addsuffix .ok,lef gds cdl spares $(handoff_timing_reads) compare))
 
 # one step of the hand-off, with its log and run time: name, command
 define handoff_step
@@ -168,6 +168,12 @@ $(handoff_sensor): $(HANDOFF_OUT)/%: $(SENSOR_VIEWS)/%
 $(HANDOFF_OUT)/pins.csv: $(handoff_final)/6_final.def flow/pin_list.py
 	$(PYTHON_EXE) flow/pin_list.py $< --out $@
 
+# spare cells for metal-only changes, with the prefix that the layout's settings give them
+handoff_spare_prefix = $(shell printf 'source flow/settings.tcl\nputs $$spare_prefix\n' | LAYOUT=$(LAYOUT) tclsh)
+
+$(HANDOFF_OUT)/spares.csv: $(handoff_final)/6_final.def flow/handoff_spares.py $(handoff_settings)
+	$(PYTHON_EXE) flow/handoff_spares.py $< --prefix "$(handoff_spare_prefix)" --out $@
+
 # read-back
 handoff_read_libs = $(patsubst $(SENSOR_VIEWS)/%,$(HANDOFF_OUT)/%,$(handoff_libs_$(1)))
 handoff_word = $(word $(1),$(subst _, ,$(2)))
@@ -178,6 +184,10 @@ $(handoff_checked)/lef.ok: $(handoff_lef) $(HANDOFF_OUT)/hornet_sensor.lef flow/
 $(handoff_checked)/gds.ok: $(handoff_gds) flow/handoff_read_gds.py
 	$(call handoff_read,gds,$(PYTHON_EXE) flow/handoff_read_gds.py --gds $< --def $(handoff_final)/6_final.def \
 	  --top $(DESIGN_TOP) --black-box-lef $(MACRO_LEFS))
+
+$(handoff_checked)/spares.ok: $(HANDOFF_OUT)/spares.csv flow/handoff_spares.py
+	$(call handoff_read,spares,$(PYTHON_EXE) flow/handoff_spares.py $(handoff_final)/6_final.def \
+	  --prefix "$(handoff_spare_prefix)" --check $<)
 
 $(handoff_checked)/cdl.ok: $(HANDOFF_OUT)/hornet_sensor.cdl
 	$(call handoff_read,cdl,{ printf 'readnet spice %s\nports "%s hornet_sensor"\nquit\n' $< $< | $(NETGEN) \
