@@ -112,7 +112,7 @@ set spare_cluster {
   ao21 AO21x1_ASAP7_75t_L 1
   ao22 AO22x1_ASAP7_75t_L 1
   oa21 OA21x2_ASAP7_75t_L 1
-  xor2 XOR2x1_ASAP7_75t_L 1
+  xor2 XOR2x1_ASAP7_75t_L 2
   tiehi TIEHIx1_ASAP7_75t_R 1
 }
 set spare_tie TIELOx1_ASAP7_75t_R

@@ -63,7 +63,7 @@ if {$ring_loads == 0} {
 puts $file "ring [microns [expr {$ring_x / $ring_loads}]] [microns [expr {$ring_y / $ring_loads}]]"
 close $file
 
-# cluster sites: every logic cell and port within the radius of a site, and enough sites for the share
+# cluster sites: every free square of the core within the radius of a site, and enough sites for the share
 set logic_spares 0
 foreach {kind master count} $spare_cluster {
   if {![string match TIE* $master]} {

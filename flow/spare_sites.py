@@ -4,8 +4,8 @@ import math
 import sys
 
 BIN = 2.0
-# a cluster spans about 2 um by three rows before legalization; its flop may then lie 2 um from the site, and the
-# logic cells move on in legalization, repair and the clock tree
+# a cluster spans about 2 um by three rows before legalization, which may move its flop a little further from
+# the site
 SITE_HALF_WIDTH = 1.5
 SITE_HALF_HEIGHT = 0.6
 LEGALIZATION_ALLOWANCE = 4.0
@@ -64,20 +64,17 @@ def main():
 
     core, obstacles, points, ring = read_points(args.points)
 
-    # logic in bins; a bin counts as covered when its farthest corner is within the radius
+    # every square of the core where a cell can go, since repair and the clock tree add buffers wherever the wires
+    # run; the logic cells weigh the choice between sites that cover equally many squares
     bins = {}
+    for column in range(int(core[0] // BIN), int(core[2] // BIN) + 1):
+        for row in range(int(core[1] // BIN), int(core[3] // BIN) + 1):
+            x, y = (column + 0.5) * BIN, (row + 0.5) * BIN
+            if not inside(x, y, core, obstacles):
+                bins[(column, row)] = 0
     for x, y in points:
         key = (int(x // BIN), int(y // BIN))
         bins[key] = bins.get(key, 0) + 1
-
-    # and their neighbours, where repair and the clock tree add buffers beside the logic
-    for key in list(bins):
-        for dx in (-1, 0, 1):
-            for dy in (-1, 0, 1):
-                other = (key[0] + dx, key[1] + dy)
-                x, y = (other[0] + 0.5) * BIN, (other[1] + 0.5) * BIN
-                if other not in bins and not inside(x, y, core, obstacles):
-                    bins[other] = 0
     reach = args.radius - LEGALIZATION_ALLOWANCE - BIN
     steps = int(reach // BIN)
 
@@ -138,7 +135,7 @@ def main():
         for index, (x, y) in enumerate(centres):
             file.write(f"{index} {x:.3f} {y:.3f} {int(index in ring_clusters)}\n")
 
-    print(f"spare sites: {len(sites)} clusters, {covering} to cover {len(bins)} bins of logic and their neighbours within "
+    print(f"spare sites: {len(sites)} clusters, {covering} to cover {len(bins)} squares of the core within "
           f"{reach:.1f} um of a site, {len(sites) - covering} more for the share")
 
 
