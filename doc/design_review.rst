@@ -577,3 +577,97 @@ were recomputed or worked through and held.
        and said that clock gates sit beside their registers.
      - The sentences are corrected.
      - Specification
+
+Release 1.5: spare cells
+------------------------
+
+Before the first routed layout of release 1.5, the requirements, the plan and
+the specification with its section Spare cells were read to break the plan,
+without the scripts or the layout. The tie fanout, the count and its share of
+the final logic cells, the utilization, the layers, the ``base_layers``
+comparison against fill and decap, the clocks of the spare flops, the sites
+against the keep-out and the halos, the radius table against its own rule,
+and the cells of a counter bit, a core register bit, a missing next-state term
+and a completion override were recomputed or worked through and held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 34 30 22
+
+   * - Case
+     - Severity
+     - Finding
+     - Change
+     - Covered by
+   * - S1
+     - high
+     - The radius fits an inverter's detour to the median slack of the
+       channel ends. A compare or a counter bit needs an ``XOR2``, whose
+       detour at the full radius (106.4 ps at 2R = 60 um) exceeds the
+       medians of the channel ends (91.2 and 78.1 ps) and of two strips.
+     - None to the radius in this release. An ``XOR2`` at the channel ends'
+       median needs 20 um (tall) and 15 um (wide) there, which the stage's
+       single radius cannot give without covering the whole design at that
+       spacing. The specification states which fixes fit at the full radius,
+       and the run records give the distances that the layouts reached. A
+       radius by region is left open.
+     - ``make check-spares``, run 021
+   * - S2
+     - moderate
+     - The 55 endpoints beside the tall layout's keep-out need a spare within
+       20 um, and the cover only promises 30 um there.
+     - None, as S1. The specification no longer says that the ring node's
+       clusters provide it.
+     - Specification, Spare cells
+   * - S3
+     - moderate
+     - The cover puts clusters, each with a clocked flop, where no register
+       lies (the far ends of the channels beside the memory gates, the south
+       strip), and run 020 left only 3.4 and 3.7 ps under two clock tree
+       bounds.
+     - None to the mix, since every cluster must hold a flop. The bounds of
+       release 1.4 stand, the clock balance stage runs as before, and the
+       clock tree check judges the routed trees with the spares in.
+     - ``make check-clock-tree``, run 021
+   * - S4
+     - moderate
+     - The threshold recovery's exclusions did not name the spares, which
+       have no timed path and so every path's slack.
+     - None needed. The stage leaves every ``dont_touch`` cell alone, which
+       the spares are. The spare check compares every spare's master and
+       place on the final layout with the stage that inserted it.
+     - ``make check-spares``, run 021
+   * - S5
+     - moderate
+     - "The nearest chain" could put a ``ring_flop`` into a ``clk_core``
+       chain, the scan enable of a used spare flop was left tied low, and
+       "every flop is scanned" no longer held.
+     - A used spare flop joins a chain of its own clock and the ``scan_en``
+       tree. Clocking and test names the spare flops as the only flops
+       outside the chains, and the floorplan and scan checks count them
+       apart and fail if one is on a chain.
+     - ``make check-floorplan``, ``make check-scan``
+   * - S6
+     - moderate
+     - A cluster holds one ``XOR2``, so a two-bit compare needs a second
+       cluster, one cover spacing further away.
+     - Each cluster holds two ``XOR2``, so a two-bit compare (two ``XOR2``
+       and a ``NOR2``) fits one cluster.
+     - ``make check-spares`` (mix), run 021
+   * - S7
+     - low
+     - The plan gave no steps for a fix's ECO, and the flow's own repair,
+       which adds and resizes cells, would break ``base_layers``.
+     - Spare cells, Metal-only fixes gives the steps: rewire, route the
+       touched nets again, extract and time, and repair nothing.
+     - Specification
+   * - S8
+     - low
+     - Nothing measured the radius on the final layout, and buffers added
+       after the spare stage could fall outside the covered squares.
+     - The spare check measures the distance from every logic cell of the
+       final layout to the nearest cluster flop and fails beyond R. A work
+       tree layout then showed 40 cells beyond R, hold buffers at the banks'
+       pins and clock buffers in the north strip, so the stage now covers
+       every free square of the core.
+     - ``make check-spares``, run 021

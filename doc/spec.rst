@@ -942,7 +942,9 @@ the core, 5 ns into the ring) would be enough. The one shorter figure is used fo
 both directions and both modes, because these nets are short and it leaves the
 margin to the synchronizers at no cost.
 
-Every flop is scanned, including the synchronizer flops, and the RAMs are not.
+Every flop of the function is scanned, including the synchronizer flops, and
+the RAMs are not. The spare flops, an ECO reserve, are scan flops outside the
+chains (Spare cells).
 The library's scan flops have no reset pin, so every reset in the logic is
 synchronous. There are 16 chains, each kept within one clock domain. Chains 0
 to 14 are on ``clk_core`` and chain 15 on ``clk_ring``, from ``scan_in[i]`` to
@@ -2269,6 +2271,250 @@ twins tried in front of it (its gate, and the buffer that drives the gate)
 lowered the worst hold slack at FF, which lies under the floor (11.34 ps), so
 both were undone and the stage ended 5.3 ps under the bound at SS when no cell
 was left to try. The figures of each layout are in the run records.
+
+Spare cells
+-----------
+
+Both layouts hold spare cells from release 1.5 on, so that a later function
+fix can be made in the metal layers alone. Release 1.1's fix of ``DBE_INDEX``
+needed an ``INVx2`` and a ``NAND2x1`` and put them into a decap's sites, which
+changed the cells and their places. On a base that is committed, a fix can
+only rewire cells that are already there. It cannot add, move, resize or
+change the threshold of a cell. The spares are an ECO reserve and not logic of
+the function. The netlist from synthesis does not contain them, and its cell
+count is unchanged.
+
+Mix
+~~~
+
+The fixes that are most likely touch the core registers behind the ring node,
+the sequencer's classification and completions, the allocator, the counters
+and the writer lanes. These are enables, compares, counter bits and a missing
+term in a next-state equation, as in release 1.1. Each such fix needs an
+inverter or a buffer, a two-input gate, an and-or term for an enable or a hold,
+an exclusive-or for a compare or a count, and now and then a register. The
+kit has no multiplexer, so an ``AO22`` with an inverter on one select serves
+as one. Every cluster holds the same cells.
+
+.. list-table:: Contents of one cluster
+   :header-rows: 1
+   :widths: 14 34 8 44
+
+   * - Kind
+     - Master
+     - Count
+     - Use
+   * - ``flop``
+     - ``SDFHx1_ASAP7_75t_R``
+     - 1
+     - a register bit on ``clk_core``
+   * - ``inv``
+     - ``INVx2_ASAP7_75t_L``
+     - 2
+     - inversion, the select of a multiplexer
+   * - ``buf2``, ``buf4``
+     - ``BUFx2_ASAP7_75t_L``, ``BUFx4_ASAP7_75t_L``
+     - 1 each
+     - a delay or a longer wire
+   * - ``nand2``
+     - ``NAND2x1_ASAP7_75t_L``
+     - 2
+     - qualifying terms
+   * - ``nor2``
+     - ``NOR2x1_ASAP7_75t_L``
+     - 1
+     - qualifying terms
+   * - ``ao21``
+     - ``AO21x1_ASAP7_75t_L``
+     - 1
+     - an enable or a hold term
+   * - ``ao22``
+     - ``AO22x1_ASAP7_75t_L``
+     - 1
+     - a multiplexer with an ``inv``
+   * - ``oa21``
+     - ``OA21x2_ASAP7_75t_L``
+     - 1
+     - a qualified clear
+   * - ``xor2``
+     - ``XOR2x1_ASAP7_75t_L``
+     - 2
+     - a compare or a counter bit, or with a ``nor2`` a two-bit compare
+   * - ``tiehi``
+     - ``TIEHIx1_ASAP7_75t_R``
+     - 1
+     - a constant one for a fix
+   * - ``tielo``
+     - ``TIELOx1_ASAP7_75t_R``
+     - 2
+     - holds the spares' inputs low
+   * - ``ring_flop``
+     - ``SDFHx1_ASAP7_75t_R``
+     - 1
+     - a register bit on ``clk_ring``, in the two clusters nearest the ring
+       node only
+
+The registers are the design's own most common flop (``SDFHx1`` RVT, 8,883 of
+the 11,250 flops of the placed tall layout of release 1.4). The gates are LVT.
+A fix cannot change a spare's threshold, and the paths that a fix joins run at
+1.4 GHz, where the design's own gates are LVT or SLVT on a third of the cells.
+LVT is about twice as fast as RVT at SS for a small leakage. SLVT is not used,
+since a spare leaks for the life of the part whether or not a fix uses it. The
+gates have the smallest drive that the flow allows (``x1``, and ``x2`` for the
+inverter, as in release 1.1's fix, and for the ``OA21``, which the kit has in
+no smaller size), because a
+fix's wires are short (Placement) and a small gate loads the net that it is
+inserted into least. ``BUFx4`` is there for the longest wires. Each ``tielo``
+holds at most 14 inputs, so a cluster needs two, and three where it holds a
+``ring_flop``.
+
+Count
+~~~~~
+
+A cluster holds 13 spares beside its three tie cells, and 14 spares and four
+tie cells in the two clusters beside the ring node. The number of clusters is set by the radius
+(Placement) and is at least as many as 1.2% of the logic cells at insertion
+need, which leaves 1% of the final logic cells after the clock tree and the
+repairs have added up to a sixth more. The spares other than the tie cells
+are counted against the 1%. The figures of each layout are given in the run
+records and in the README beside the design's cell count.
+
+Placement
+~~~~~~~~~
+
+The radius R is the longest Manhattan distance from any logic cell to the
+flop of the nearest cluster. A fix inserts a spare gate into a net, so its
+driver takes a wire of up to R to the spare and the spare a wire of up to R
+back to the load.
+
+The radius is set by the slack of the paths that a fix joins. The setup slack
+of every ``clk_core`` endpoint of release 1.4's final layouts was timed at SS
+in ``func`` at 1.4 GHz with 5% OCV, on wires extracted from the final DEF, and
+sorted by the region in which the endpoint's cell lies. The added delay of a
+detour of 2R through each spare kind was timed at SS with the 5% late derate,
+with an ``INVx1`` RVT driver and a load of one input (the median driver and load
+of the design's nets), on wires of the extracted resistance and capacitance per
+micron of the layouts' nets (21.7 ohm and 0.140 fF). The detour through an
+``INVx2`` spare adds 32.8, 53.9, 75.8, 96.5 and 117.7 ps at 2R of 20, 40, 60, 80
+and 100 um, through a ``BUFx2`` 40.4, 61.4, 81.7, 101.2 and 120.3 ps, and
+through an ``XOR2x1``, the slowest kind, 59.0, 82.9, 106.4, 128.8 and 151.3 ps.
+The radius of a region is the largest, in steps of 5 um, at which the
+inverter's detour fits the median slack of the region's endpoints.
+
+.. list-table:: Median setup slack and radius by region
+   :header-rows: 1
+   :widths: 34 16 16 17 17
+
+   * - Region
+     - Tall median (ps)
+     - Wide median (ps)
+     - Tall radius (um)
+     - Wide radius (um)
+   * - Band
+     - 154.1
+     - 147.9
+     - 50 or more
+     - 50 or more
+   * - Channel ends, 40 um next to the band
+     - 91.2
+     - 78.1
+     - 35
+     - 30
+   * - Channels' far ends
+     - 277.6
+     - 129.8
+     - 50 or more
+     - 50 or more
+   * - Strips at the edges
+     - 113.9 (north), 96.5 (south)
+     - 127.4 (north), 94.6 (west, east)
+     - 40
+     - 35
+
+The channel ends bind, and R is 30 um in both layouts. A fix at the full
+radius through a ``BUFx2`` then adds 81.7 ps, 3.6 ps more than the median of
+the wide layout's channel ends. Most cells lie well within R of a cluster, and
+a fix on a path with less slack takes the nearest cluster or a spare flop,
+which splits the path (its data side adds 29.1 ps at 2R = 60 um). In the tall
+layout, the 55 endpoints beside the keep-out, at the band end of the sensor's
+channel, have a median of 61.8 ps, and a fix there must use a spare within
+20 um. A radius that fits the tenth percentile of every region would be 10 um
+or less and would need many times as many clusters, each with a clocked flop.
+
+A stage after global placement (``3_1_spare``) places the clusters. It divides
+the core into squares of 2 um and covers every square where a cell can stand,
+outside the macros' halos and the sensor's keep-out, by a greedy choice of
+sites. Each site covers the squares within R less 6 um, and among sites that
+cover equally many squares the one over more logic cells is taken. The 6 um
+allow for the size of a square and for the flop's place in its legalized
+cluster. Repair and the clock tree add buffers after the stage wherever wires
+run, at the banks' pins and in the strips as well as among the logic, so the
+cover takes every free square and not only those of the placed logic. More
+sites are added, each farthest from the others, when the count asks for them.
+The cells of a cluster are put in three rows of about 2.2 um at their site and
+legalized with the rest of the design. They are then fixed in place and marked
+``dont_touch``, so that no later stage moves, resizes, removes or
+re-thresholds them.
+
+Connections
+~~~~~~~~~~~
+
+Every spare is named ``spare_c<cluster>_<kind><index>`` (for example
+``spare_c07_nand21``), and ``spare_*`` finds all of them. Each input of a spare
+is held low by a ``tielo`` of its cluster on a net named
+``spare_c<cluster>_tie<index>``. No output of a spare is connected.
+
+The flops are scan flops with their data, scan input and scan enable tied low.
+They are in no scan chain. Their clock pins are joined to ``clk_core`` (and to
+``clk_ring`` for ``ring_flop``) before the clock tree is built, so the tree
+builder takes them as sinks and balances them with the registers around them.
+A fix then uses a spare flop with the clock it already has and changes nothing
+in the tree. The price is the clock power of about 150 flops, 1.3% of the registers. A gated leaf was not chosen, because a gate whose enable is tied
+low stops the clock, and the timer would then see the spare flops as
+unclocked registers.
+
+Metal-only fixes
+~~~~~~~~~~~~~~~~
+
+The router routes signals on M2 to M7, so a fix may change the signal wires
+and vias from V1 and M2 to M7. M1 holds the cells' pins and rails, and M8, M9
+and the power grid stay as they are. A fix cuts a spare's input from its tie
+net at the spare's pin and wires the pin to its new source, and wires the
+spare's output to its loads. The tie nets stay within their cluster, so
+cutting one touches no other cluster. A spare flop that takes function is
+threaded into a chain of its own clock (``ring_flop`` into the ``clk_ring``
+chain, a ``flop`` into the nearest ``clk_core`` chain) by cutting the chain
+between two neighbours, and its scan enable is joined to the nearest net of
+the ``scan_en`` tree. The chain then inverts once more, which the scan shift
+check traces. Until then the spare flops are the only flops outside the
+chains, and the scan checks name them apart.
+
+A fix is an ECO on the final database of this release. It rewires the spares
+and the nets that they join, routes those nets again incrementally, extracts
+and times the layout, and repairs nothing, because a repair adds or resizes
+cells. A fix that misses setup or hold after that takes a nearer or faster
+spare (a ``BUFx4`` for a long wire), or it is not a metal-only fix. The
+sign-off's ``[frozen]`` item ``base_layers`` judges it against this release's
+final layout.
+
+Effect on the layout
+~~~~~~~~~~~~~~~~~~~~
+
+A cluster takes about 1.7 um2, so about 150 clusters add about 0.2 point to
+the utilization. Their leakage, the clock power of the spare flops and their share
+of the grid's current are small beside the design's own. The run records give
+the measured figures for each layout. The clock tree check's bounds of release
+1.4 stand for release 1.5. The routed trees of release 1.4 read 79.4, 61.6 and
+53.7 ps of ``clk_core`` skew at SS, TT and FF in the tall layout (bounds 85, 65
+and 60 ps) and 76.3, 58.6 and 49.9 ps in the wide layout (bounds 80, 65 and
+60 ps) in run 020. The spare flops add about 1.3% to the sinks. Most lie among the
+registers, and those in the strips and at the channels' far ends lie near the
+port registers and the memory clock gates, which the tree already reaches, so
+its earliest and latest branches are not expected to change. The clock balance
+stage (Power, Clock balance) is still needed. The tree builder and the routing
+are those of release 1.4, whose wide tree read 87.4 ps at SS before the stage.
+The stage changes only clock tree cells, and a spare flop is a sink and not a
+tree cell, so the stage leaves the spares alone.
 
 Verification
 ------------
