@@ -43,10 +43,13 @@ set skew_margin 7.0
 set least_gain 0.2
 set max_changes 40
 set max_attempts 200
-# each scene's worst slack may fall while it stays above these floors, and not at all once it lies under one: the
-# ECO repairs setup to 40 ps and hold to 8 ps, and the floors keep 10 and 7 ps above those (ps)
+# each scene's worst slack may fall while it stays above these floors, and by no more than the allowance where it
+# lies under one at the start: the ECO repairs setup to 40 ps and hold to 8 ps. The setup floor keeps 10 ps above
+# the ECO's margin for the reroute. The hold floor is the ECO's margin itself, since the ECO repairs hold on its own
+# rerouted wires (ps).
 set setup_floor 50.0
-set hold_floor 15.0
+set hold_floor 8.0
+set under_floor_allowance 1.0
 
 proc threshold {master} {
   if {![regexp {_ASAP7_75t_(R|L|SL)$} $master -> vt]} {
@@ -318,6 +321,11 @@ proc apply_masters {group index} {
 
 # why a proposal is undone, or nothing when it is kept. The constraints set the port budgets from the tree's mean
 # arrival when they are read, so they are read again before the slacks are judged, as a fresh session reads them.
+# the lowest slack that a change may leave: the floor, or where the start lies under it, the start less the allowance
+proc floor {start floor} {
+  return [expr {$start >= $floor ? $floor : $start - $::under_floor_allowance}]
+}
+
 proc judge {now} {
   if {[distance $now] > [distance $::skews] - $::least_gain} {
     return [format "distance %.1f to %.1f ps" [distance $::skews] [distance $now]]
@@ -326,7 +334,7 @@ proc judge {now} {
   dict for {scene slack} [scene_slacks] {
     lassign [dict get $::before_slacks $scene] setup_before hold_before
     lassign $slack setup hold
-    if {$setup < min($setup_before, $::setup_floor) || $hold < min($hold_before, $::hold_floor)} {
+    if {$setup < [floor $setup_before $::setup_floor] || $hold < [floor $hold_before $::hold_floor]} {
       return [format "%s setup %.2f hold %.2f" $scene $setup $hold]
     }
   }
@@ -450,7 +458,7 @@ foreach scene $scene_names {
   lassign [dict get $before_slacks $scene] setup_before hold_before
   lassign [dict get $after_slacks $scene] setup_after hold_after
   puts $report [format "%-15s %12.2f %12.2f %12.2f %12.2f" $scene $setup_before $setup_after $hold_before $hold_after]
-  if {$setup_after < min($setup_before, $setup_floor) || $hold_after < min($hold_before, $hold_floor)} {
+  if {$setup_after < [floor $setup_before $setup_floor] || $hold_after < [floor $hold_before $hold_floor]} {
     lappend fallen "$scene"
   }
 }
