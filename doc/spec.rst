@@ -2255,22 +2255,26 @@ it, and a change is kept only if it lowers the worst distance to the bounds
 by at least 0.2 ps. The constraints set the port budgets from the tree's mean
 arrival when they are read, so they are read again after each change before
 the slacks are judged. A change is undone when a scene's worst setup slack
-falls under 50 ps (or at all where it lies under it, as at SS) or its worst
-hold slack falls under 15 ps (or at all where it lies under it, as at FF), or
-when a pin goes over a slew, capacitance or fanout limit. The stage stops when
+falls under 50 ps or its worst hold slack under 8 ps, or when a pin goes over
+a slew, capacitance or fanout limit. Where a scene's worst slack lies under its
+floor when the stage starts, it may fall by no more than 1 ps. The ECO stage
+repairs setup to 40 ps and hold to 8 ps on its own rerouted wires, so the setup
+floor keeps 10 ps for the reroute, and a hold of 8 ps leaves the ECO no hold
+work. Release 1.4 held hold to 15 ps and let no slack under its floor fall at
+all. In run 021 that left the wide layout 1.6 ps over its bound at SS, because
+the one early move, a slower twin for the owner table's memory gate, took
+0.9 ps of setup at SS and 1.2 ps of hold at FF, both already under their
+floors. The stage stops when
 every corner's skew lies 7 ps under its bound (5 ps of margin and the 2 ps by
 which the ECO and the final extraction moved the skew in run 019), or when no
 cell is left to try. It fails before it saves when a scene's worst slack ends
 under its floor or when electrical faults were added.
 
 A faster threshold in a clock cell shifts its delay by a different share at
-each corner, which is why all three corners are judged. Only the late side
-moved in run 020. The tall layout reached the aim with two changes. In the
-wide layout the earliest sink is the owner table's clock pin, and both slower
-twins tried in front of it (its gate, and the buffer that drives the gate)
-lowered the worst hold slack at FF, which lies under the floor (11.34 ps), so
-both were undone and the stage ended 5.3 ps under the bound at SS when no cell
-was left to try. The figures of each layout are in the run records.
+each corner, which is why all three corners are judged. In release 1.4 (run
+020) only the late side moved, and the wide layout's earliest sink, the owner
+table's clock pin, could not come later under the older floors. The figures of
+each layout are in the run records.
 
 Spare cells
 -----------
