@@ -8,7 +8,67 @@ trims the M9 supply straps. Release 1.2 is a new layout of release 1.1's
 function, signed off at 1.4 GHz and at 1.2 GHz on one GDS. Releases 1.0.1, 1.1
 and 1.2 can each be rebuilt from its own commit, and release 1.0's final DEF
 is that of release 1.0.1 (see Rebuilding releases). Release 1.4 keeps both
-slots of release 1.3 and gates the memories' clocks.
+slots of release 1.3 and gates the memories' clocks. Release 1.5 adds spare
+cells to both layouts for metal-only fixes.
+
+Release 1.5
+-----------
+
+Release 1.5 lays both layouts of release 1.4 out again with spare cells, so
+that a later function fix can be made in the metal layers alone. The RTL, the
+function, the ports, the pins and both outlines are those of release 1.4. A
+stage after global placement covers every free part of the core with
+clusters of 13 spares and their tie cells, at most 30 um from any logic cell,
+fixes them in place and keeps every later stage off them. The plan is in the
+specification (Spare cells) and its review in the design review (Release 1.5).
+The clock balance stage now lets hold fall to the ECO's margin (Power, Clock
+balance), after run 021's wide layout ended 2.2 ps over its clock tree bound.
+``make signoff`` built both layouts from a clean checkout and signed both off
+at 1.4 GHz (run 022). The same run's 1.2 GHz sign-off had not finished when
+this was written. ``make release-1.4`` rebuilt both of release 1.4's final
+DEFs (run 021).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure at 1.4 GHz (run 022)
+     - Tall
+     - Wide
+   * - Sign-off
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+   * - Spare cells, clusters
+     - 2,356 in 147
+     - 2,196 in 137
+   * - Farthest logic cell from a spare flop
+     - 26.8 um
+     - 26.7 um
+   * - Setup at SS, hold at FF
+     - +36.7 ps, +11.9 ps
+     - +37.2 ps, +11.5 ps
+   * - Port registers from the mean
+     - 13.5 ps
+     - 11.4 ps
+   * - ``clk_core`` skew at SS (bound)
+     - 78.3 ps (85)
+     - 79.4 ps (80)
+   * - IR drop VDD, VSS
+     - 1.33%, 1.63%
+     - 2.17%, 2.10%
+   * - Power at TT (ceiling)
+     - 111.7 mW (135)
+     - 112.2 mW (135)
+   * - SLVT share
+     - 10.9%
+     - 12.5%
+   * - Utilization
+     - 52.71%
+     - 52.74%
+
+The spares add 0.28 and 0.19 points of utilization, 0.8 mW of power at TT,
+and 2.2 and 4.3 uW of logic leakage at TT. Both hand-offs gained the spare
+list ``spares.csv`` and were built and read back in the clean checkout.
 
 Release 1.4
 -----------
@@ -790,14 +850,13 @@ it, with the core and the die as one. After finding V1 the placed design holds
 Rebuilding releases
 -------------------
 
-Releases 1.2, 1.1 and 1.0.1 are rebuilt from their own commits. ``make
-release-1.2``, ``make release-1.1`` and ``make release-1.0.1`` check the commit
-out with ``git worktree add --detach`` in ``build/releases/1.2``,
-``build/releases/1.1`` or ``build/releases/1.0.1``, give the worktree an
-ordinary ``build/`` folder, and run the commit's own make goal there, with
+Releases 1.4, 1.3, 1.2, 1.1 and 1.0.1 are rebuilt from their own commits.
+Each ``make release-N`` checks the commit out with ``git worktree add
+--detach`` in ``build/releases/N``, gives the worktree an
+ordinary ``build/`` folder, and runs the commit's own make goal there, with
 that commit's default thread counts, an environment that holds only the
 installed tools' paths and an empty HOME, because the layout repeats exactly
-only at those thread counts. The target then compares the final DEF's SHA-256
+only at those thread counts. The target then compares each final DEF's SHA-256
 with the released one and fails on a difference. The commands named in the
 release sections above are those of the releases' own commits.
 
@@ -811,6 +870,18 @@ release sections above are those of the releases' own commits.
      - DEF compared
      - Released SHA-256
      - Result
+   * - ``make release-1.4``
+     - fd14a82
+     - ``make final``, then ``make final LAYOUT=wide``
+     - ``build/flow/6_final.def``, and ``build/flow-wide/6_final.def``
+     - 744b1464..., and 7ff96cd9...
+     - PASS on both, 1,053 and 1,834 s, run 021
+   * - ``make release-1.3``
+     - 7772e79
+     - ``make final``, then ``make final LAYOUT=wide``
+     - ``build/flow/6_final.def``, and ``build/flow-wide/6_final.def``
+     - cabc99d6..., and ba9c908e...
+     - PASS on both, 326 and 475 s, run 019
    * - ``make release-1.2``
      - 820103f
      - ``make final``

@@ -2514,7 +2514,10 @@ and 60 ps) and 76.3, 58.6 and 49.9 ps in the wide layout (bounds 80, 65 and
 60 ps) in run 020. The spare flops add about 1.3% to the sinks. Most lie among the
 registers, and those in the strips and at the channels' far ends lie near the
 port registers and the memory clock gates, which the tree already reaches, so
-its earliest and latest branches are not expected to change. The clock balance
+its earliest and latest branches are not expected to change. This did not hold
+in run 022: in both layouts a spare flop in an empty part of the core is the
+earliest sink, and the wide tree read 79.4 ps at SS against its bound of 80 ps
+(the tall one 78.3 ps against 85 ps). The clock balance
 stage (Power, Clock balance) is still needed. The tree builder and the routing
 are those of release 1.4, whose wide tree read 87.4 ps at SS before the stage.
 The stage changes only clock tree cells, and a spare flop is a sink and not a

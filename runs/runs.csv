@@ -26,3 +26,7 @@ run,record,stage reached,setup WNS (ns),setup TNS (ns),hold WNS (ns),overflow,DR
 019,019-clean-checkout.rst,clean checkout: wide layout signed off at 1.4 GHz (figures) and 1.2 GHz; own clock tree check fails at SS,0.0311,0.000,0.0122,0,0,9037,47698,12.8
 020,020-clock-balance.rst,clean checkout with the clock balance stage: tall layout signed off at 1.4 GHz (figures) and 1.2 GHz; every own check passes,0.0339,0.000,0.0116,0,0,8907,47698,12.0
 020,020-clock-balance.rst,clean checkout with the clock balance stage: wide layout signed off at 1.4 GHz (figures) and 1.2 GHz; every own check passes,0.0302,0.000,0.0119,0,0,9036,47698,12.8
+021,021-spare-cells.rst,clean checkout with spare cells: tall layout built (flow final report),0.0370,0.000,0.0120,0,0,,47698,10.9
+021,021-spare-cells.rst,clean checkout with spare cells: wide layout built; own clock tree check fails at SS (82.2 ps of 80); stopped,0.0352,0.000,0.0120,0,0,,47698,
+022,022-clean-checkout.rst,clean checkout with spare cells: tall layout signed off at 1.4 GHz (figures),0.0367,0.000,0.0119,0,0,9243,47698,10.9
+022,022-clean-checkout.rst,clean checkout with spare cells: wide layout signed off at 1.4 GHz (figures),0.0372,0.000,0.0115,0,0,9262,47698,12.5

@@ -39,20 +39,20 @@ hornet_lpm_fast,bench_clear_cycles,2055
 hornet_lpm_fast,bench_lookup_latency_cycles,9
 hornet_lpm_fast,bench_update_interval_cycles,11.8
 hornet_lpm_fast,bench_writer_lanes,16
-hornet_lpm_fast,cell_area_um2,8906.64
+hornet_lpm_fast,cell_area_um2,9243.44
 hornet_lpm_fast,core_area_um2,121713
 hornet_lpm_fast,die_area_um2,121713
 hornet_lpm_fast,excepted_endpoints,152
 hornet_lpm_fast,exceptions,8
-hornet_lpm_fast,hold_slack_ns,0.011587
+hornet_lpm_fast,hold_slack_ns,0.01186
 hornet_lpm_fast,max_delays_ns,0.71429
 hornet_lpm_fast,period_ns,0.71429
-hornet_lpm_fast,power_mw,110.827
-hornet_lpm_fast,setup_slack_ns,0.033941
+hornet_lpm_fast,power_mw,111.654
+hornet_lpm_fast,setup_slack_ns,0.036686
 hornet_lpm_fast,synth_cells,47698
 hornet_lpm_fast,timed_endpoints,47230
 hornet_lpm_fast,update_interval_lanes,188.8
-hornet_lpm_fast,wire_length_um,544315
+hornet_lpm_fast,wire_length_um,546683
 hornet_lpm_wide,bench_clear_cycles,2055
 hornet_lpm_wide,bench_lookup_latency_cycles,9
 hornet_lpm_wide,bench_update_interval_cycles,13.8
@@ -75,17 +75,17 @@ hornet_lpm_wide_fast,bench_clear_cycles,2055
 hornet_lpm_wide_fast,bench_lookup_latency_cycles,9
 hornet_lpm_wide_fast,bench_update_interval_cycles,11.8
 hornet_lpm_wide_fast,bench_writer_lanes,16
-hornet_lpm_wide_fast,cell_area_um2,9035.94
+hornet_lpm_wide_fast,cell_area_um2,9261.61
 hornet_lpm_wide_fast,core_area_um2,121716
 hornet_lpm_wide_fast,die_area_um2,121716
 hornet_lpm_wide_fast,excepted_endpoints,152
 hornet_lpm_wide_fast,exceptions,8
-hornet_lpm_wide_fast,hold_slack_ns,0.011934
+hornet_lpm_wide_fast,hold_slack_ns,0.011493
 hornet_lpm_wide_fast,max_delays_ns,0.71429
 hornet_lpm_wide_fast,period_ns,0.71429
-hornet_lpm_wide_fast,power_mw,111.404
-hornet_lpm_wide_fast,setup_slack_ns,0.030247
+hornet_lpm_wide_fast,power_mw,112.166
+hornet_lpm_wide_fast,setup_slack_ns,0.037155
 hornet_lpm_wide_fast,synth_cells,47698
 hornet_lpm_wide_fast,timed_endpoints,47230
 hornet_lpm_wide_fast,update_interval_lanes,188.8
-hornet_lpm_wide_fast,wire_length_um,804099
+hornet_lpm_wide_fast,wire_length_um,792723

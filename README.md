@@ -8,67 +8,73 @@ hold the free-block list and the block owners, and the analog team's thermal and
 inside the block on its own supply `VDD_SNS`. The block is one flat level, `hornet_lpm`, in ASAP7, with `clk_core`
 at 1.4 GHz and at 1.2 GHz as a second speed grade, and the register ring on `clk_ring` at 200 MHz.
 
-Release 1.4 gates the clock of each of the 18 memories by its own access and gives back SLVT cells after routing,
-in both layouts of release 1.3 and at both grades, with the function, the ports, the pins and both outlines
-unchanged. The tall layout (268.326 x 453.6 um, height over width 1.69) has two rows of eight banks with the lookup
-band between them. The wide layout (453.978 x 268.11 um, height over width 0.591, the same die area) is the
-derivative for a slot where four slices stand side by side: one row of 16 banks on the south edge, the band above it,
-lookups and updates on the north edge and the ring passing from west to east.
+Release 1.5 adds spare cells to both layouts of release 1.4, so that a later function fix can be made in the metal
+layers alone. Clusters of 13 spares (a scan flop, inverters, buffers, NAND2, NOR2, AO21, AO22, OA21 and two XOR2)
+with their tie cells lie over every free part of the core, at most 30 um from any logic cell, and are kept out of
+every later step of the flow. The RTL, the function, the ports, the pins and both outlines are those of release
+1.4. The tall layout (268.326 x 453.6 um, height over width 1.69) has two rows of eight banks with the lookup band
+between them. The wide layout (453.978 x 268.11 um, height over width 0.591, the same die area) is the derivative
+for a slot where four slices stand side by side: one row of 16 banks on the south edge, the band above it, lookups
+and updates on the north edge and the ring passing from west to east.
 
-<img src="runs/layout_1p4_wide.png" width="320" alt="routed wide layout of release 1.4, M3 to M7: one row of sixteen banks along the south edge, the band above it">
+<img src="runs/layout_1p5_spares_wide.png" width="420" alt="final wide layout of release 1.5 with each of the 137 spare clusters marked by a red square: one row of sixteen banks along the south edge, the band above it">
 
-The specification is in `doc/spec.rst` (the memory clock gates, the threshold recovery and the clock balance in its
-section Power, the wide floorplan in Wide derivative), the ports and registers in `doc/interface.rst`, the reviews in
-`doc/design_review.rst`, and the notes for the chip team in `doc/integration.rst`. The releases, with their figures
-and what each closed and left open, are recorded in `doc/releases.rst`.
+The specification is in `doc/spec.rst` (the spare cells in its section Spare cells, the memory clock gates, the
+threshold recovery and the clock balance in Power, the wide floorplan in Wide derivative), the ports and registers
+in `doc/interface.rst`, the reviews in `doc/design_review.rst`, and the notes for the chip team in
+`doc/integration.rst`. The releases, with their figures and what each closed and left open, are recorded in
+`doc/releases.rst`.
 
 ## Targets
 
-Every figure is from run 020, the whole sign-off of both layouts at both grades from a clean checkout.
+The 1.4 GHz columns are from run 022, the whole sign-off of both layouts from a clean checkout. The same run's
+sign-off at 1.2 GHz had not finished when this was written, so the 1.2 GHz columns give release 1.4's figures (run
+020) and are marked as such.
 
-| Target | Specification | Tall 1.4 GHz | Tall 1.2 GHz | Wide 1.4 GHz | Wide 1.2 GHz |
+| Target | Specification | Tall 1.4 GHz | Tall 1.2 GHz (release 1.4) | Wide 1.4 GHz | Wide 1.2 GHz (release 1.4) |
 |---|---|---|---|---|---|
 | Core clock | 1.4 GHz or 1.2 GHz by grade | 714.29 ps | 833.33 ps | 714.29 ps | 833.33 ps |
-| Setup slack at SS, 5% OCV | at least 0 | +33.9 ps | +115.0 ps | +30.2 ps | +95.0 ps |
-| Hold slack at FF, every mode | at least 0 | +11.6 ps | +11.6 ps | +11.9 ps | +11.9 ps |
-| Port registers from the mean arrival, at SS | at most 5% of the period (35.7 ps at 1.4 GHz, 41.7 ps at 1.2 GHz) | 18.5 ps | 18.5 ps | 9.8 ps | 9.8 ps |
-| Power, workload at TT | at most 135 mW at 1.4 GHz, 117 mW at 1.2 GHz (goals of this release) | 110.8 mW | 94.8 | 111.4 mW | 95.4 |
-| Static IR drop on VDD | at most 3%, with 4.7 and 0.35 mW macros at 1.4 GHz, 4 and 0.3 mW at 1.2 GHz | 1.12% | 0.96% | 1.46% | 1.25% |
-| Static IR drop on VSS | at most 3% | 1.87% | 1.60% | 1.78% | 1.52% |
+| Setup slack at SS, 5% OCV | at least 0 | +36.7 ps | +115.0 ps | +37.2 ps | +95.0 ps |
+| Hold slack at FF, every mode | at least 0 | +11.9 ps | +11.6 ps | +11.5 ps | +11.9 ps |
+| Port registers from the mean arrival, at SS | at most 5% of the period (35.7 ps at 1.4 GHz, 41.7 ps at 1.2 GHz) | 13.5 ps | 18.5 ps | 11.4 ps | 9.8 ps |
+| Power, workload at TT | at most 135 mW at 1.4 GHz, 117 mW at 1.2 GHz (goals) | 111.7 mW | 94.8 mW | 112.2 mW | 95.4 mW |
+| Static IR drop on VDD | at most 3%, with 4.7 and 0.35 mW macros at 1.4 GHz, 4 and 0.3 mW at 1.2 GHz | 1.33% | 0.96% | 2.17% | 1.25% |
+| Static IR drop on VSS | at most 3% | 1.63% | 1.60% | 2.10% | 1.52% |
 | Drop at the sensor's `VDD_SNS` pin | at most 1% | 0.160% | 0.160% | 0.160% | 0.160% |
-| SLVT share | at most 28% of logic cells, 22% aimed at in this release | 12.0% (7,013 of 58,494) | 12.0% | 12.8% (7,742 of 60,285) | 12.8% |
-| Utilization | 52%, held to 1 point | 52.43% final | 52.43% | 52.55% final | 52.55% |
+| SLVT share | at most 28% of logic cells, 22% aimed at | 10.9% | 12.0% | 12.5% | 12.8% |
+| Utilization, spares in | 52%, held to 1 point | 52.71% | 52.43% | 52.74% | 52.55% |
+| Cells at synthesis, and spare cells | the synthesized count unchanged; spares at least 1% of the final logic cells | 47,698; 2,356 spares in 147 clusters (1,913 besides tie cells, 3.2%) | 47,698; none | 47,698; 2,196 spares in 137 clusters (1,783 besides tie cells, 3.0%) | 47,698; none |
+| Farthest logic cell from a spare flop | at most 30 um | 26.8 um | - | 26.7 um | - |
+| `clk_core` skew at SS, TT, FF (own check) | the specification's bounds: 85, 65, 60 ps (tall); 80, 65, 60 ps (wide) | 78.3, 59.0, 52.5 ps | 79.4, 61.6, 53.7 ps | 79.4, 63.3, 54.3 ps | 76.3, 58.6, 49.9 ps |
 | Outline and die area | height over width 1.6 to 1.8 (tall) or 0.556 to 0.625 (wide), 121,700 to 121,725 um2 | 268.326 x 453.6 um, 1.69, 121,712.7 um2 | the same | 453.978 x 268.11 um, 0.591, 121,716.0 um2 | the same |
 | Lookup latency | at most 9 cycles | 9 cycles | 9 cycles | 9 cycles | 9 cycles |
 | Update interval x writer lanes | at most 1,024 | 188.8 (11.8 x 16) | 220.8 (13.8 x 16) | 188.8 (11.8 x 16) | 220.8 (13.8 x 16) |
-| Mutants caught | 85% overall, 70% in control | 96.7%, 100% in control | 96.7%, 100% | 96.7%, 100% | 96.7%, 100% |
-| Own checks | every check passes | 19 of 19 PASS | 19 of 19 PASS | 19 of 19 PASS | 19 of 19 PASS |
+| Mutants caught | 85% overall, 70% in control | 96.7%, 100% in control | 96.7%, 100% | 96.7%, 100% in control | 96.7%, 100% |
+| Own checks | every check passes | 20 of 20 PASS | 19 of 19 PASS | 20 of 20 PASS | 19 of 19 PASS |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
 
 The RAM and sensor views are typical only, so every timing, power and IR figure that rests on them is an estimate.
 The sensor drop is the project's own check at 0.63 V; the sign-off command reads 0.07% on the `VDD_SNS` rail.
-Release 1.3 read 163.1 and 139.6 mW (tall) and 164.3 and 140.7 mW (wide) at the two grades; the memories' clock pins
-fell from 67.9 to 16.4 mW at 1.4 GHz (runs 018 to 020).
 
 ## Closed and open
 
-Release 1.4 meets its power ceilings and its SLVT aim in both layouts at both grades, both layouts are signed off,
-and every own check passes for the four configurations (run 020). The tall configurations keep release 1.2's slot
-and the wide ones release 1.3's, by their `[frozen]` tables, and `make release-1.3` rebuilt both of release 1.3's
-final DEFs (run 019). These items stay open:
+Release 1.5 places spare cells in both layouts by its plan (specification, Spare cells): the count, the mix and the
+radius hold in both, every spare input is tied, no spare output is connected, every spare keeps its master and place
+from the stage that inserted it, and every spare pin has an access point (run 022). Both layouts are signed off at
+1.4 GHz with their power goals, and both hand-offs, with the spare lists, were built and read back in the same clone.
+`make release-1.4` rebuilt both of release 1.4's final DEFs (run 021). These items stay open:
 
-- The clock trees meet their bounds with thin margins. Run 019's wide layout read 88.3 ps of `clk_core` skew at SS
-  against 80 ps; the clock balance stage (specification, Power, Clock balance) now gives 76.3 ps (wide, bound 80)
-  and 79.4 ps (tall, bound 85) at SS, and 58.6 and 61.6 ps at TT (bound 65), in the clock tree check (run 020). The
-  wide layout's earliest sink, the owner table's clock pin, cannot come later without lowering the worst hold slack
-  at FF, so the stage stopped 5.3 ps under the bound in its own timing, short of its 7 ps aim.
-- The ECO stage may choose SLVT again for the cells that it repairs. The final shares are 12.0% (tall) and 12.8%
-  (wide), against 12.2% and 12.7% after the recovery (runs 019 and 020). The final tall setup slack at 1.4 GHz
-  is 1.7 ps below release 1.3's (+33.9 against +35.6 ps, run 020), and the flow's final report read 28.8 ps against
-  33.7 ps for the same layout without the recovery (run 018).
-- The RAMs are not scanned, so the memory gates' enables are observed only through the RAMs; the functional benches
-  cover them (design review, P8).
-- The bump map is the one releases 1.0 to 1.3 were signed off with. The chip must confirm this reading of its bump
+- The sign-off of both layouts at 1.2 GHz in run 022, and the project's checks at that grade, had not finished when
+  this was written.
+- The clock trees meet their bounds with thin margins. The wide layout's `clk_core` skew reads 79.4 ps at SS against
+  80 ps and 63.3 ps at TT against 65 ps (run 022), and its earliest sink is a spare flop. The clock balance stage now
+  lets hold fall to the ECO's margin of 8 ps (specification, Power, Clock balance).
+- The radius of 30 um fits an inverter's detour to the median slack of every region. A compare or a counter bit at
+  the full radius exceeds the median of the channel ends; a radius by region is not built (design review, S1 and S2).
+- The wide layout's VDD drop rose from 1.46% to 2.17% with the spares in (run 022); the cause was not traced.
+- The ECO stage may choose SLVT again for the cells that it repairs. The RAMs are not scanned, so the memory gates'
+  enables are observed only through the RAMs (design review, P8).
+- The bump map is the one releases 1.0 to 1.4 were signed off with. The chip must confirm this reading of its bump
   array, and place the wide slices at a pitch that is a multiple of 40 um (design review, W2 and W3).
 - With a `BUFx2` in place of the constraints' `BUFx4` at the inputs, the func models at SS are optimistic at the
   reset setups by 5.0 ps (tall, run 014) and 2.6 ps (wide, run 016). The chip must add that margin itself.
@@ -95,15 +101,17 @@ the same netlist, which builds into `build/flow-wide` (for example `make final L
 | `make test` | the test command: `signoff run signoff/hornet_lpm_fast.toml --only lock,design,bench,coverage,mutants`, the bench at 1.2 GHz (`signoff/hornet_lpm.toml --only lock,design,bench`), the unit bench, the port cases, the memory clock bench with its faulty copies and the access count |
 | `make bench GRADE=1.4` or `GRADE=1.2`, `make unit-bench`, `make port-cases` | the parts of the test command one at a time |
 | `make synth` | synthesis at the slow corner |
-| `make place` | floorplan, power grid, scan, placement |
+| `make place` | floorplan, power grid, scan, global placement, spare cells, placement |
 | `make final gds` | clock tree, routing, threshold recovery, clock balance, ECO, final database and GDS |
+| `make picture-spares` | the final layout with each spare cluster marked |
 | `make final LAYOUT=wide` | the same stages for the wide layout |
 | `make power-sources` | the bump feed points for the IR analysis, from the final DEF |
 | `make leakage`, `make leakage-recovery` | leakage by threshold at TT (and SS with `LEAKAGE_CORNERS="TT SS"`) from the final netlist, or before and after the threshold recovery |
 | `make memory-clock`, `make memory-clock-faults` | the memory clock bench, and its faulty copies, each of which must fail it |
 | `make memory-access` | each memory's accessed cycles in the workload run by phase, and the clock pin power that they predict |
 | `make picture-final` | the routed layout picture |
-| `make check-floorplan`, `make checks` | the project's own checks |
+| `make check-floorplan`, `make checks` | the project's own checks, the spare check among them |
+| `make check-spares`, `make check-spares-faults` | the spare check of the final layout, and the check on faulty copies of the spare stage, each of which must fail it |
 | `make clock-spread` | clock arrival by sink class and region, from the routed database |
 | `make early`, `make equivalence` | early sign-off and equivalence of the placed design |
 | `make model` | the two protocol models of the update path (outside CI) |
@@ -111,18 +119,18 @@ the same netlist, which builds into `build/flow-wide` (for example `make final L
 | `make handoff`, `make handoff LAYOUT=wide` | the hand-off views of the final layout for both grades, each read back, the models against the block and the abstract inside the outline, in `build/handoff/` or `build/handoff-wide/` |
 | `make handoff-drivers` | the func models at SS against the block with the input driver replaced (BUFx2, BUFx4, BUFx16f), a report |
 | `make pin-list` | `doc/pins.csv` (`doc/pins_wide.csv` with `LAYOUT=wide`) from the final DEF |
-| `make release-1.3`, `make release-1.2`, `make release-1.1`, `make release-1.0.1` | each released layout rebuilt from its own commit in a worktree under `build/releases/` and compared with the released final DEF (`doc/releases.rst`, Rebuilding releases) |
+| `make release-1.4`, `make release-1.3`, `make release-1.2`, `make release-1.1`, `make release-1.0.1` | each released layout rebuilt from its own commit in a worktree under `build/releases/` and compared with the released final DEF (`doc/releases.rst`, Rebuilding releases) |
 
 `make handoff` writes the views into `build/handoff/`: the GDS (with the RAMs and the sensor as black boxes), an
 abstract LEF whose supply pins are the block's M9 straps, the netlists with and without supply pins, a SPEF per
 corner, the sensor's LEF, Liberty and CDL views, and for each grade its SDC per mode and its Liberty models per mode
-and corner. The models are compared with the routed block (`build/handoff/model_compare.rst`). The pin list for the
-neighbours is `doc/pins.csv`. The wide layout's views have the same names in `build/handoff-wide/`, and its pin
+and corner, and the list of spare cells (`spares.csv`). The models are compared with the routed block
+(`build/handoff/model_compare.rst`). The pin list for the neighbours is `doc/pins.csv`. The wide layout's views have the same names in `build/handoff-wide/`, and its pin
 list is `doc/pins_wide.csv`. `doc/integration.rst` describes each view and how the chip uses it, with a section for
 the wide derivative.
 
 CI runs `.ci/run`: synthesis, then three lanes side by side. One runs the test command. The tall lane runs placement,
 the floorplan check, the early sign-off on the placed DEF at both grades, the sensor view check and the
 equivalence of the placed netlist with the RTL. The wide lane runs placement, its floorplan check, its early
-sign-off at both grades and its equivalence. It passed on a fresh clone with an empty HOME in 404 s at
-commit adf6e27 (run 020).
+sign-off at both grades and its equivalence. It passed on a fresh clone with an empty HOME in 1,040 s at
+commit bd35c35, on a machine loaded with other runs (run 021); commit adf6e27 took 404 s on a quiet one (run 020).
