@@ -124,12 +124,14 @@ set_output_delay {*}$ring_clock -min 0 [get_ports {scan_out[15]}]
 # crossings between the two clocks, bounded by one period of the faster clock
 set crossing_bound $grade_period
 
-# core to ring: handshake acknowledge, read data held while it is high, and the core reset seen by the ring node
+# core to ring: handshake acknowledge and ready, read data held while the acknowledge is high, and the core reset seen
+# by the ring node
 set_max_delay -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_ring] $crossing_bound
 # core to ring: asynchronous clocks, so hold has no meaning across them
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ring]
 
-# ring to core: handshake request, with address, write data and direction held while it is high
+# ring to core: handshake request, with address, write data and direction held while it is high, the echo of ready,
+# and the ring reset seen by the core side
 set_max_delay -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_core] $crossing_bound
 # ring to core: asynchronous clocks, so hold has no meaning across them
 set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_core]

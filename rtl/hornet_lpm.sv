@@ -339,6 +339,7 @@ module hornet_lpm (
 
   lpm_ring_node u_ring_node (
     .clk_ring(clk_ring),
+    .rst_ring_n(rst_ring_n),
     .rst_ring_stage2_n(rst_ring_stage2_n),
     .rst_ring_stage3_n(rst_ring_stage3_n),
     .ring_in_data(ring_in_data),

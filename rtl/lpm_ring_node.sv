@@ -1,5 +1,6 @@
 module lpm_ring_node (
   input  logic clk_ring,
+  input  logic rst_ring_n,
   input  logic rst_ring_stage2_n,
   input  logic rst_ring_stage3_n,
   input  logic [15:0] ring_in_data,
@@ -102,6 +103,12 @@ module lpm_ring_node (
   logic ready;
   logic acknowledge_synced;
   logic ready_synced;
+  logic ready_echo;
+  logic ring_running;
+  logic ready_echo_synced;
+  logic core_open;
+  logic core_request;
+  logic registers_ready;
   logic core_lost;
   logic capture;
   logic [15:0] core_read_data;
@@ -328,9 +335,9 @@ module lpm_ring_node (
     .q(held)
   );
 
-  // ready falls only with a core reset. it also ends an access on a core reset
-  // shorter than a ring cycle, which the reset synchronizer can miss.
-  assign core_lost = core_in_reset | ((mailbox_state == MAILBOX_REQUEST) & !ready_synced);
+  // ready is low from a core reset until the ring side has seen it low, so a
+  // low ready seen at any time after the start ends the access with error.
+  assign core_lost = core_in_reset | !ready_synced;
   assign capture = (mailbox_state == MAILBOX_REQUEST) & acknowledge_synced & !core_lost;
 
   always_ff @(posedge clk_ring) begin
@@ -343,9 +350,9 @@ module lpm_ring_node (
       case (mailbox_state)
         MAILBOX_IDLE: begin
           if (start) begin
-            core_done <= core_in_reset;
-            core_error <= core_in_reset;
-            if (!core_in_reset) begin
+            core_done <= core_lost;
+            core_error <= core_lost;
+            if (!core_lost) begin
               mailbox_state <= MAILBOX_PREPARE;
             end
           end
@@ -355,7 +362,7 @@ module lpm_ring_node (
             mailbox_state <= MAILBOX_IDLE;
             core_done <= 1'b1;
             core_error <= 1'b1;
-          end else if (!acknowledge_synced && ready_synced) begin
+          end else if (!acknowledge_synced) begin
             mailbox_state <= MAILBOX_REQUEST;
             request <= 1'b1;
           end
@@ -376,8 +383,18 @@ module lpm_ring_node (
     end
   end
 
+  // ready as the mailbox last saw it. the mailbox raises no request while it
+  // sees ready low, so a low echo means that no request is left from before.
+  always_ff @(posedge clk_ring) begin
+    if (!rst_ring_stage3_n) begin
+      ready_echo <= 1'b0;
+    end else begin
+      ready_echo <= ready_synced;
+    end
+  end
+
   // read data under the synchronized acknowledge
-  assign core_read_enable = (capture & !held[14]) | (start & core_in_reset) | (busy & core_lost);
+  assign core_read_enable = (capture & !held[14]) | (start & core_lost) | (busy & core_lost);
   assign core_read_next = capture ? core_read_data : 16'h0000;
 
   lpm_ring_gated_register #(
@@ -392,17 +409,57 @@ module lpm_ring_node (
     .q(core_read_result)
   );
 
+  // ring reset, handshake request and ready echo seen from the core domain
+  lpm_sync #(
+    .STAGES(2)
+  ) u_ring_reset_sync (
+    .clk(clk_core),
+    .d(rst_ring_n),
+    .q(ring_running)
+  );
+
+  lpm_sync #(
+    .STAGES(2)
+  ) u_ready_echo_sync (
+    .clk(clk_core),
+    .d(ready_echo),
+    .q(ready_echo_synced)
+  );
+
+  // after a core reset the core side takes no request until the ring side has
+  // echoed the low ready, since a request raised before that can stem from a
+  // view of the core from before the reset. the ring domain must also be out of
+  // reset, since its flops hold any value until its reset has acted.
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_stage3_n) begin
+      core_open <= 1'b0;
+    end else if (ring_running && !ready_echo_synced) begin
+      core_open <= 1'b1;
+    end
+  end
+
+  // the gate opens only while the request is low, so it never shortens a request
+  assign core_request = request & core_open;
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_stage3_n) begin
+      ready <= 1'b0;
+    end else begin
+      ready <= registers_ready & core_open;
+    end
+  end
+
   lpm_ring_core_registers u_core (
     .clk_core(clk_core),
     .rst_core_stage2_n(rst_core_stage2_n),
     .rst_core_stage3_n(rst_core_stage3_n),
     .scan_en(scan_en),
-    .request(request),
+    .request(core_request),
     .request_address(held[13:6]),
     .request_data(held[5:0]),
     .request_write(held[14]),
     .acknowledge(acknowledge),
-    .ready(ready),
+    .ready(registers_ready),
     .read_data(core_read_data),
     .clear_done(clear_done),
     .free_blocks(free_blocks),

@@ -58,13 +58,14 @@ reason = "bits 3:0 of the command word are reserved and ignored (interface, comm
 scheme = "reset"
 from = ["rst_core_n", "rst_ring_n"]
 modes = ["func"]
-reason = "asynchronous reset inputs, each into two-flop synchronizers of the domains that it resets"
+reason = "asynchronous reset inputs, each into two-flop synchronizers of the domain that it resets and of the other domain, whose side of the register handshake waits for it"
 
 # ring node and core registers: four-phase handshake
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring_node.request", "u_ring_node.u_core.acknowledge", "u_ring_node.u_core.ready"]
-reason = "request, acknowledge and ready of the four-phase handshake, each into a two-flop synchronizer"
+from = ["u_ring_node.request", "u_ring_node.u_core.acknowledge", "u_ring_node.ready", "u_ring_node.ready_echo"]
+gated_by = ["u_ring_node.core_open"]
+reason = "request, acknowledge, ready and the echo of ready of the register handshake, each into a two-flop synchronizer, with the request held off by the core side after a core reset until the ring side has seen ready low"
 
 [[crossing]]
 scheme = "qualified"
