@@ -41,6 +41,7 @@ module lpm_ring_node (
   localparam logic [3:0] ADDRESS_CORE_RDATA = 4'hC;
 
   localparam logic [15:0] ID_VALUE = 16'h4C50;
+  localparam logic [4:0] OPEN_WAIT_CYCLES = 5'd20;
   localparam logic [3:0] STATUS_OK = 4'd0;
   localparam logic [3:0] STATUS_NO_REGISTER = 4'd1;
 
@@ -106,6 +107,7 @@ module lpm_ring_node (
   logic ready_echo;
   logic ring_running;
   logic ready_echo_synced;
+  logic [4:0] open_wait;
   logic core_open;
   logic core_request;
   logic registers_ready;
@@ -430,10 +432,24 @@ module lpm_ring_node (
   // echoed the low ready, since a request raised before that can stem from a
   // view of the core from before the reset. the ring domain must also be out of
   // reset, since its flops hold any value until its reset has acted.
+  //
+  // the echo is not read for OPEN_WAIT_CYCLES after the reset. a second core
+  // reset can follow the first before the ring side has echoed the ready that
+  // rose between them, and the low echo left from the first would open the gate
+  // to a request raised on that ready. 20 core cycles cover two ring cycles and
+  // the echo synchronizer at 1.4 GHz with five cycles to spare.
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_stage3_n) begin
+      open_wait <= '0;
+    end else if (open_wait != OPEN_WAIT_CYCLES) begin
+      open_wait <= open_wait + 5'd1;
+    end
+  end
+
   always_ff @(posedge clk_core) begin
     if (!rst_core_stage3_n) begin
       core_open <= 1'b0;
-    end else if (ring_running && !ready_echo_synced) begin
+    end else if (open_wait == OPEN_WAIT_CYCLES && ring_running && !ready_echo_synced) begin
       core_open <= 1'b1;
     end
   end
