@@ -5,7 +5,8 @@ module hornet_lpm_port_cases_tb;
 
   localparam real RING_PERIOD_NS = 5.0;
   localparam real RING_PHASE_NS = 1.93;
-  localparam real WATCHDOG_NS = 400_000.0;
+  localparam real WATCHDOG_NS = 2_000_000.0;
+  localparam longint NEVER = 64'h7FFF_FFFF_FFFF_FFFF;
   localparam int LANE_OFFSETS = 16;
   localparam int FLIP_OFFSETS = 10;
   localparam int RESET_OFFSETS = 48;
@@ -13,6 +14,16 @@ module hornet_lpm_port_cases_tb;
   localparam int RESET_FAR_OFFSET = 160;
   localparam int RESET_FAR_STEP = 16;
   localparam int STATUS_POLLS = 40;
+  localparam int SHORT_RESET_CYCLES = 4;
+  localparam int LONG_RESET_CYCLES = 100;
+  localparam int PLACEMENTS = 24;
+  localparam real PLACEMENT_STEP_NS = 0.2;
+  localparam real START_STEP_NS = RING_PERIOD_NS / 5.0;
+  localparam bit [15:0] INJECT_VALUE = 16'h0005;
+
+  // an access started later than this after rst_core_n rises must end without error (interface, a ring access
+  // against a core reset)
+  localparam real LATE_ERROR_BOUND_NS = 8.0 * RING_PERIOD_NS;
 
   real period_ns;
   real ring_delay_ns;
@@ -124,7 +135,7 @@ module hornet_lpm_port_cases_tb;
   // watchdog
   initial begin
     #(WATCHDOG_NS);
-    fail_now("watchdog: the run did not finish in 400 us of simulated time");
+    fail_now($sformatf("watchdog: the run did not finish in %0.0f ns of simulated time", WATCHDOG_NS));
   end
 
   function automatic void fail(string message);
@@ -455,6 +466,160 @@ module hornet_lpm_port_cases_tb;
       fail("bench: the offsets did not reach both an access started in reset and one seen done before it");
   endtask
 
+  // the agent moves rst_core_n only at a falling edge of clk_core, so these two move it at any time and keep the
+  // agent's reset bookkeeping
+  function automatic void core_reset_fall();
+    core.rst_core_n = 0;
+    core.in_reset = 1;
+    core.reset_a2 = core.edge_count + 2;
+    core.release_e1 = NEVER;
+    core.clear_done_edge = NEVER;
+    foreach (core.in_flight[position])
+      if (core.in_flight[position].request_edge + core.LATENCY > core.reset_a2)
+        core.in_flight[position].expect_response = 0;
+  endfunction
+
+  function automatic void core_reset_rise();
+    core.rst_core_n = 1;
+    core.in_reset = 0;
+    core.release_e1 = core.edge_count + 1;
+  endfunction
+
+  // one write of INJECT with a core reset of reset_cycles that falls fall_ns after the ring edge e that samples
+  // word 2 of the CORE_CTRL frame. The access starts at the ring edge after e, and the reset always falls before
+  // that, so the core cannot take the write before the reset. An access that ends with error must then leave INJECT
+  // at 0 after the clear, and one that ends with done alone must have written it.
+  task automatic reset_pulse_step(input int reset_cycles, input real fall_ns, output byte outcome,
+                                  output real start_after_rise_ns);
+    bit [15:0] read_data;
+    bit [15:0] value;
+    bit error;
+    int lead;
+    longint fall_edge;
+    real base_ns;
+    real edge_ns;
+    real seen_edge_ns;
+    real start_ns;
+    real fall_time_ns;
+    real rise_ns;
+    string reset_text;
+    if (fall_ns >= RING_PERIOD_NS)
+      fail("bench: the core reset falls after the access starts");
+    ring.write_ok(RING_CORE_ADDR, {8'h00, CORE_INJECT});
+    ring.write_ok(RING_CORE_WDATA, INJECT_VALUE);
+
+    // word 0 goes out at the falling edge after the frame is queued, so e is the third rising edge after that
+    lead = fall_ns < 0.0 ? int'($ceil(-fall_ns / RING_PERIOD_NS)) + 1 : 0;
+    @(posedge clk_ring);
+    base_ns = $realtime;
+    edge_ns = base_ns + real'(lead + 3) * RING_PERIOD_NS;
+    start_ns = edge_ns + RING_PERIOD_NS;
+    seen_edge_ns = 0.0;
+    fall_time_ns = 0.0;
+    rise_ns = 0.0;
+    fork
+      begin
+        repeat (lead) @(posedge clk_ring);
+        ring.write_ok(RING_CORE_CTRL, 16'h0003);
+        ring.finish_access(read_data, error);
+      end
+      begin
+        repeat (3) @(ring.word_driven);
+        @(posedge clk_ring);
+        seen_edge_ns = $realtime;
+      end
+      begin
+        #(edge_ns + fall_ns - $realtime);
+        core_reset_fall();
+        fall_time_ns = $realtime;
+        fall_edge = core.edge_count;
+        #(real'(reset_cycles) * period_ns);
+        core_reset_rise();
+        rise_ns = $realtime;
+        if (core.edge_count - fall_edge != reset_cycles)
+          fail($sformatf("bench: the core reset held %0d rising edges, %0d intended", core.edge_count - fall_edge,
+                         reset_cycles));
+      end
+    join
+    start_after_rise_ns = start_ns - rise_ns;
+    if (seen_edge_ns < edge_ns - 0.001 || seen_edge_ns > edge_ns + 0.001)
+      fail($sformatf("bench: word 2 of CORE_CTRL sampled at %0.3f ns, expected at %0.3f ns", seen_edge_ns, edge_ns));
+
+    // INJECT after the clear
+    reset_text = $sformatf("rst_core_n low from %0.2f to %0.2f ns after the access start", fall_time_ns - start_ns,
+                           rise_ns - start_ns);
+    core.wait_clear();
+    repeat (4) @(negedge clk_ring);
+    ring.core_read_value(CORE_INJECT, value);
+    if (error) begin
+      outcome = "e";
+      if (value != 16'h0000)
+        fail($sformatf("INJECT %04h after a core write that ended with error, %0s: the write was made after the reset",
+                       value, reset_text));
+    end
+    else begin
+      outcome = "o";
+      if (start_ns < rise_ns)
+        fail($sformatf("a core write started %0.2f ns before rst_core_n rose ended without error",
+                       rise_ns - start_ns));
+      if (value != INJECT_VALUE)
+        fail($sformatf("INJECT %04h after a core write that ended with done alone, %0s, %04h expected", value,
+                       reset_text, INJECT_VALUE));
+    end
+  endtask
+
+  // the shortest core reset falling from 0.2 to 4.8 ns after the ring edge that samples word 2 of the CORE_CTRL
+  // write, so that it ends shortly before the access starts or overlaps the start. Some of these resets fall between
+  // two ring edges.
+  task automatic short_reset_case();
+    byte outcome;
+    real start_after_rise_ns;
+    string placements;
+    string outcomes;
+    outcomes = "";
+    for (int placement = 1; placement <= PLACEMENTS; placement++) begin
+      reset_pulse_step(SHORT_RESET_CYCLES, real'(placement) * PLACEMENT_STEP_NS, outcome, start_after_rise_ns);
+      outcomes = {outcomes, string'(outcome)};
+    end
+    placements = $sformatf("rst_core_n falls %0.1f to %0.1f ns after word 2 is sampled, in steps of %0.1f ns",
+                           PLACEMENT_STEP_NS, real'(PLACEMENTS) * PLACEMENT_STEP_NS, PLACEMENT_STEP_NS);
+    $display("core write against short core reset: %0s, outcomes %0s (o done, e error)", placements, outcomes);
+  endtask
+
+  // access starts from the rise of rst_core_n until two ring cycles past the bound. They are half a step off the
+  // ring edges, so that rst_core_n never rises at a ring edge.
+  task automatic late_start_case(int reset_cycles);
+    byte outcome;
+    real start_after_rise_ns;
+    real latest_ns;
+    real reset_ns;
+    int steps;
+    string title;
+    string outcomes;
+    reset_ns = real'(reset_cycles) * period_ns;
+    steps = int'((LATE_ERROR_BOUND_NS + 2.0 * RING_PERIOD_NS) / START_STEP_NS);
+    latest_ns = -1.0;
+    outcomes = "";
+    for (int step = 0; step <= steps; step++) begin
+      reset_pulse_step(reset_cycles, RING_PERIOD_NS - reset_ns - (real'(step) + 0.5) * START_STEP_NS, outcome,
+                       start_after_rise_ns);
+      outcomes = {outcomes, string'(outcome)};
+      if (outcome == "e") begin
+        latest_ns = start_after_rise_ns;
+        if (start_after_rise_ns > LATE_ERROR_BOUND_NS)
+          fail($sformatf("a core write started %0.2f ns after rst_core_n rose ended with error, bound %0.2f ns",
+                         start_after_rise_ns, LATE_ERROR_BOUND_NS));
+      end
+    end
+    title = $sformatf("access start after a core reset of %0d cycles", reset_cycles);
+    $display("%0s: %0.1f to %0.1f ns after rst_core_n rises, in steps of %0.1f ns, outcomes %0s (o done, e error)",
+             title, 0.5 * START_STEP_NS, (real'(steps) + 0.5) * START_STEP_NS, START_STEP_NS, outcomes);
+    $display("%0s: the latest start ending with error is %0.1f ns (%0.2f ring cycles) after the rise, bound %0.1f ns",
+             title, latest_ns, latest_ns / RING_PERIOD_NS, LATE_ERROR_BOUND_NS);
+    if (latest_ns < 0.0)
+      fail("bench: no access ended with error, so the starts did not begin early enough");
+  endtask
+
   initial begin
     $display("port cases, clk_core period %0.5f ns, %0d writer lanes", period_ns, lpm_pkg::WRITER_LANES);
     #1;
@@ -463,6 +628,9 @@ module hornet_lpm_port_cases_tb;
     flip_case();
     reset_case(0);
     reset_case(1);
+    short_reset_case();
+    late_start_case(SHORT_RESET_CYCLES);
+    late_start_case(LONG_RESET_CYCLES);
     core.wait_quiet(0);
     $display("port cases: %0d commands accepted, %0d completed, %0d lookups checked, core edge %0d",
              core.accepted_count, core.completed_count, core.response_count, core_edge());
