@@ -61,25 +61,34 @@ check-scan: $(CELL_MODELS)
 check-scan-placed: $(CELL_MODELS)
 	$(call scan_shift,$(CHECK_PLACED_NETLIST),placed)
 
-# four-state run after reset: the RTL, then the synthesized netlist
+# four-state run after reset in each release order: the RTL, then the synthesized netlist
+XSTATE_ORDERS = ring-first core-first late-ring-clock
+
+define xstate_runs
+	@status=0; \
+	for order in $(XSTATE_ORDERS); do \
+	  echo "$(CHECK_SIMULATE) reset_xcheck_tb $(1)/files.f $(1)/$$order.log +reset_order=$$order"; \
+	  rm -f $(1)/$$order.log; \
+	  $(CHECK_SIMULATE) reset_xcheck_tb $(1)/files.f $(1)/$$order.log +reset_order=$$order > /dev/null || true; \
+	  grep -E '^(unknown|PASS|FAIL) ' $(1)/$$order.log || true; \
+	  grep -q "^PASS reset x-check $$order:" $(1)/$$order.log || status=1; \
+	done; \
+	exit $$status
+endef
+
 .PHONY: check-xstate check-xstate-netlist
 check-xstate:
 	@mkdir -p $(CHECKS_OUT)/xstate_rtl
 	@printf '%s\n' $(RTL_FILES) sim/ICGx1_ASAP7_75t_R.v $(MACRO_MODELS) checks/reset_xcheck_tb.sv \
 	  > $(CHECKS_OUT)/xstate_rtl/files.f
-	$(CHECK_SIMULATE) reset_xcheck_tb $(CHECKS_OUT)/xstate_rtl/files.f $(CHECKS_OUT)/xstate_rtl/run.log > /dev/null || true
-	@grep -E '^(unknown|PASS|FAIL) ' $(CHECKS_OUT)/xstate_rtl/run.log || true
-	@grep -q '^PASS reset x-check' $(CHECKS_OUT)/xstate_rtl/run.log
+	$(call xstate_runs,$(CHECKS_OUT)/xstate_rtl)
 
 check-xstate-netlist: $(CELL_MODELS)
 	@mkdir -p $(CHECKS_OUT)/xstate_netlist
 	@test -f $(CHECK_SYNTH_NETLIST) || { echo "FAIL reset x-check: $(CHECK_SYNTH_NETLIST) is missing"; exit 1; }
 	@printf '%s\n' $(CELL_MODELS) $(MACRO_MODELS) $(CHECK_SYNTH_NETLIST) checks/reset_xcheck_tb.sv \
 	  > $(CHECKS_OUT)/xstate_netlist/files.f
-	$(CHECK_SIMULATE) reset_xcheck_tb $(CHECKS_OUT)/xstate_netlist/files.f $(CHECKS_OUT)/xstate_netlist/run.log \
-	  > /dev/null || true
-	@grep -E '^(unknown|PASS|FAIL) ' $(CHECKS_OUT)/xstate_netlist/run.log || true
-	@grep -q '^PASS reset x-check' $(CHECKS_OUT)/xstate_netlist/run.log
+	$(call xstate_runs,$(CHECKS_OUT)/xstate_netlist)
 
 # share of super-low-threshold cells: the specification's 28% everywhere, and the final layouts held to the 22% that
 # the threshold recovery aims at

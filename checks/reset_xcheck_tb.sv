@@ -5,6 +5,7 @@ module reset_xcheck_tb;
   localparam realtime CORE_PERIOD = 0.83333ns;
   localparam realtime RING_PERIOD = 5.0ns;
   localparam int RESET_EDGES = 6;
+  localparam int RING_CLOCK_DELAY = 16;
   localparam int READY_TIMEOUT = 4000;
   localparam int COMPLETION_TIMEOUT = 3000;
   localparam int MAX_REPORTS = 10;
@@ -58,9 +59,15 @@ module reset_xcheck_tb;
     .scan_out(scan_out)
   );
 
+  string order;
+  bit ring_clock_on = 1'b0;
+
   always #(CORE_PERIOD / 2) clk_core = ~clk_core;
 
-  always #(RING_PERIOD / 2) clk_ring = ~clk_ring;
+  initial begin
+    wait (ring_clock_on);
+    forever #(RING_PERIOD / 2) clk_ring = ~clk_ring;
+  end
 
   // outputs are judged after each rising edge, from the fourth edge of each reset on
   bit core_checked = 1'b0;
@@ -100,22 +107,59 @@ module reset_xcheck_tb;
     end
   end
 
-  // both resets from power-up, so that each domain has been reset before the other leaves its reset; each is
-  // released at a falling edge of its clock
   initial begin
     repeat (4) @(posedge clk_core);
     core_checked = 1'b1;
-    repeat (RESET_EDGES) @(posedge clk_ring);
-    @(negedge clk_core);
-    rst_core_n = 1'b1;
   end
 
   initial begin
     repeat (4) @(posedge clk_ring);
     ring_checked = 1'b1;
-    repeat (RESET_EDGES - 4) @(posedge clk_ring);
-    @(negedge clk_ring);
-    rst_ring_n = 1'b1;
+  end
+
+  // both resets low from power-up, each released at a falling edge of its own clock. core-first releases the core
+  // while the ring logic has not yet taken its reset, and late-ring-clock starts the ring clock once the core
+  // logic runs.
+  initial begin
+    if (!$value$plusargs("reset_order=%s", order)) begin
+      order = "";
+    end
+
+    case (order)
+      "ring-first": begin
+        ring_clock_on = 1'b1;
+        repeat (RESET_EDGES) @(posedge clk_ring);
+        @(negedge clk_ring);
+        rst_ring_n = 1'b1;
+        @(posedge clk_ring);
+        @(negedge clk_core);
+        rst_core_n = 1'b1;
+      end
+      "core-first": begin
+        ring_clock_on = 1'b1;
+        repeat (4) @(posedge clk_core);
+        @(negedge clk_core);
+        rst_core_n = 1'b1;
+        repeat (RESET_EDGES) @(posedge clk_ring);
+        @(negedge clk_ring);
+        rst_ring_n = 1'b1;
+      end
+      "late-ring-clock": begin
+        repeat (RESET_EDGES) @(posedge clk_core);
+        @(negedge clk_core);
+        rst_core_n = 1'b1;
+        repeat (RING_CLOCK_DELAY) @(posedge clk_core);
+        ring_clock_on = 1'b1;
+        repeat (RESET_EDGES) @(posedge clk_ring);
+        @(negedge clk_ring);
+        rst_ring_n = 1'b1;
+      end
+      default: begin
+        $display("FAIL reset x-check: no release order '%0s', give +reset_order=ring-first, core-first or late-ring-clock",
+                 order);
+        $fatal(1, "release order");
+      end
+    endcase
   end
 
   task automatic lookup(input logic [21:0] key);
@@ -218,14 +262,15 @@ module reset_xcheck_tb;
       #(20us);
     join_any
     if (!(core_done && ring_done)) begin
-      $display("FAIL reset x-check: the stimulus did not finish within 20 us");
+      $display("FAIL reset x-check %0s: the stimulus did not finish within 20 us", order);
       $error("watchdog");
     end else if (unknown > 0 || stalled) begin
-      $display("FAIL reset x-check: %0d unknown output samples%0s", unknown, stalled ? ", and the block stalled" : "");
+      $display("FAIL reset x-check %0s: %0d unknown output samples%0s", order, unknown,
+               stalled ? ", and the block stalled" : "");
       $error("unknown outputs");
     end else begin
-      $display("PASS reset x-check: no unknown output in %0d core and %0d ring cycles from the fourth reset edge on",
-               core_cycles, ring_cycles);
+      $display("PASS reset x-check %0s: no unknown output in %0d core and %0d ring cycles from the fourth reset edge on",
+               order, core_cycles, ring_cycles);
     end
     $finish;
   end
