@@ -23,7 +23,7 @@ module hornet_lpm_port_cases_tb;
 
   // an access started later than this after rst_core_n rises must end without error (interface, a ring access
   // against a core reset)
-  localparam real LATE_ERROR_BOUND_NS = 8.0 * RING_PERIOD_NS;
+  localparam real LATE_ERROR_BOUND_NS = 7.0 * RING_PERIOD_NS;
 
   real period_ns;
   real ring_delay_ns;
