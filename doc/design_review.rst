@@ -22,7 +22,8 @@ interface.
        9-bit epoch has wrapped, the new write looks older and is refused, and
        lookups keep the old next hop.
      - Serious
-     - Order comes from the holds and from lanes working in command order.
+     - Order comes from the holds and from lanes working in the order in
+       which commands start.
        The epoch only shows that an entry is unchanged between a read and its
        write.
      - Bench run ``epoch``, ``make model``
@@ -77,10 +78,11 @@ interface.
      - A ring read overlaps a core reset and returns a cleared word with OK, or
        a write lands after the reset.
      - Moderate
-     - A sticky core-reset flag on the ring side fails the access. Read data is
-       held in ring flops, and the core takes a new request only after seeing
-       the request low.
-     - Bench run ``core_reset``
+     - The ring side fails the access when it sees the synchronized core reset
+       or a low ``ready``, which stays low after a core reset until the ring
+       side has returned it. The core takes a request only after that, and
+       read data is held in ring flops. Rows H1 to H5 below.
+     - Bench run ``core_reset``, ``make port-cases``
    * - 9
      - A double-bit error on the first-level entry of a /24 insert. A pointer
        cannot be told from a route, and a guess loses a block.
@@ -318,16 +320,16 @@ held. Each row gives the case, its severity, the change and what covers it.
        (gatesim), run 013
    * - G2
      - serious
-     - The shortest core reset (4 core edges, 2.86 ns at 1.4 GHz) is shorter
+     - The shortest core reset (4 core edges, just over 2.14 ns at 1.4 GHz) is shorter
        than a ring period, so the ring side's synchronizer of ``rst_core_n``
        can miss it, and a pending access would wait for an acknowledge that
        never comes.
-     - None needed in the design. The core side's ``ready`` falls with stage 3
-       of the reset and rises only after the request is seen low, and the ring
-       side ends a pending access with error when ``ready`` is low. The
-       specification's reset section states it for both grades.
+     - The core side's ``ready`` falls with stage 3 of the reset and rises
+       only after the ring side has returned it low, and the ring side ends an
+       access with error when it sees ``ready`` low at any time after the
+       start (row H1).
      - Unit bench, core reset at each edge of an access; port cases bench,
-       core reset swept across accesses
+       core reset swept across accesses and across the start of a write
    * - G3
      - moderate
      - Moving the spare stage t+7 cannot serve as a reserve. The return
@@ -671,3 +673,106 @@ and a completion override were recomputed or worked through and held.
        pins and clock buffers in the north strip, so the stage now covers
        every free square of the core.
      - ``make check-spares``, run 021
+
+Register handshake across resets
+--------------------------------
+
+Two failing cases at the ports changed the handshake between the ring node's
+mailbox and the core registers (rows H1 and H2). The changed plan, the
+specification's sections Ring node and Reset and the interface's rules around
+resets were then read to break it, without the RTL. Long core resets at every
+ring phase, ring resets whose first stage takes the reset on time, both resets
+at power-up in either release order, ``clk_ring`` starting late, overlapping
+resets, back-to-back accesses after each reset and the read path held, and no
+wait of the handshake can deadlock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 34 30 22
+
+   * - Case
+     - Severity
+     - Finding
+     - Change
+     - Covered by
+   * - H1
+     - serious
+     - A shortest core reset falls between the ring edge that samples word 2
+       of a write to ``INJECT`` and the next one. The mailbox raises the
+       request on its view of ``ready`` from before the reset, the core,
+       back in IDLE, takes it and writes after the reset, and the ring side
+       then reports error.
+     - ``ready`` stays low after a core reset until the ring side returns it
+       low (the echo), and the core lets the request through only after
+       that. The ring side fails an access on a low ``ready`` at any time
+       after the start.
+     - ``make port-cases``, 24 reset placements from 0.2 to 4.8 ns, INJECT
+       read after the clear
+   * - H2
+     - serious
+     - At power-up the core leaves its reset while the ring domain's flops
+       still hold a raised request and a held write of ``INJECT``. The core
+       takes it, and the clear writes a double-bit error into bank 3.
+     - The core side synchronizes ``rst_ring_n`` and lets no request
+       through until it shows the ring domain out of reset.
+     - ``make port-cases`` (power-up bench), the four-state check in three
+       release orders on RTL and netlist
+   * - H3
+     - serious
+     - A second shortest core reset 1.5 ns after the first ends. The echo is
+       still low from the first, so the core would open at once, while the
+       ring side has seen the ``ready`` between the two and raises a request
+       on it.
+     - The core side reads the echo only 20 core cycles after its reset.
+       That covers two ring cycles and the echo's synchronizer at 1.4 GHz
+       with 5 cycles to spare.
+     - Specification, Ring node (derivation); not reached by a bench case
+   * - H4
+     - moderate
+     - The text left open whether the echo is the synchronizer's output,
+       whether the gate follows it directly and what the core's handshake
+       state resets to. Under one reading the core takes the old request
+       after a single shortest reset.
+     - Ring node states that the echo is a mailbox flop loaded at the edge
+       at which the mailbox acts, that the gate is a flop, and that after a
+       core reset the core waits to see the request low.
+     - Specification
+   * - H5
+     - moderate
+     - A shortest ring reset taken one edge late acts only after
+       ``rst_ring_n`` rises. A gate that followed the synchronized pin could
+       open while the request and a reset copy were changing.
+     - None needed. The gate closes only at a core reset, and the held copy
+       has no reset and changes only at a start, so a request taken before
+       the ring reset drops it is made once with its own copy.
+     - Specification, Ring node
+   * - H6
+     - moderate
+     - The status table and the integration notes said that an overlapped
+       access ends with error, while the concurrent-request rules allow done
+       when the acknowledge reaches the ring side first, and the reset
+       section read as if the core's read data were reset.
+     - One rule in the interface, which the status table and the
+       integration notes cite. The core's read data has no reset, so such a
+       read returns the data of before the reset and a write is then
+       cleared.
+     - Interface, Concurrent requests
+   * - H7
+     - moderate
+     - ``ready`` and the echo form a loop that could stay unknown in a
+       four-state run if the echo had no reset.
+     - The echo has a synchronous reset to 0 in the ring domain, and the
+       four-state check runs ring-first, core-first and with ``clk_ring``
+       starting late, on RTL and netlist.
+     - ``make checks`` (four-state check)
+   * - H8
+     - minor
+     - The shortest reset was given as 4 periods where 4 edges take a little
+       over 3, the reset edges did not say that a late-resolving first stage
+       moves them by one, and the time after release in which an access can
+       still fail was to come from simulation, which resolves every
+       synchronizer on time.
+     - The reset section and Reset timing say so. The 35 ns is counted with
+       every synchronizer resolving one edge late, and the port cases bench
+       checks it (30.5 ns at most at 1.2 GHz).
+     - ``make port-cases``

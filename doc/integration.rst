@@ -424,7 +424,10 @@ Each clock domain has its own active-low reset, ``rst_core_n`` on the west
 edge and ``rst_ring_n`` on the north edge. Both may fall and rise at any time
 relative to the clocks. Each enters its domain through a two-flop
 synchronizer, so the domain's clock must run while its reset is low, and the
-reset must be held low across at least 4 rising edges of that clock. The
+reset must be held low across at least 4 rising edges of that clock. The core
+may run while ``clk_ring`` is still stopped, provided that ``rst_ring_n`` is
+held low until ``clk_ring`` has run that long. Core register accesses are held
+off until then, and lookups and commands are not affected. The
 timing of every port around a reset, counted in edges of the domain's clock,
 is given in the HORNET-LPM interface, Reset timing.
 
@@ -445,7 +448,10 @@ is given in the HORNET-LPM interface, Reset timing.
        ``upd_cmd_ready`` stays low and every lookup result is a miss until the
        clear is done.
      - The ring forwards frames. A core register access that overlaps the
-       reset ends with the error bit of ``CORE_STATUS`` set.
+       reset, or starts up to 35 ns after its release, ends with the error
+       bit of ``CORE_STATUS`` set, unless the core acknowledged it before the
+       reset reached the ring side (HORNET-LPM interface, Concurrent
+       requests).
    * - ``rst_ring_n``
      - The ring-side registers. ``ring_out_frame`` is low from the cycle
        after the second edge of the reset, and a frame being received or sent

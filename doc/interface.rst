@@ -225,7 +225,9 @@ Commands
      - Next hop. For an insert the route's, for a delete, delete-last or repair
        the replacement's.
    * - 9:5
-     - Replacement length (delete, delete-last and repair)
+     - Replacement length (delete, delete-last and repair). A repair's
+       replacement length must not be above the repair's own length (16 or
+       24). A larger one is not allowed, and the design does not refuse it.
    * - 4
      - Replacement present. When 0 the replacement is empty, and the next hop
        and replacement length are ignored.
@@ -272,8 +274,8 @@ every write of that command.
    * - 1
      - BAD_COMMAND
      - Opcode 4 to 7, length above 24, a repair of a length other than 16 or
-       24, a delete-last of length 16 or less, or a delete-last whose
-       replacement length is above 16. Nothing changed.
+       24, a delete-last of length 16 or less, or a delete-last whose present
+       replacement has a length above 16. Nothing changed.
    * - 2
      - BAD_REPLACEMENT
      - A delete or delete-last whose present replacement has a length equal
@@ -315,7 +317,10 @@ The ring carries 16-bit words with a frame bit. A frame is exactly 3 words with
 the frame bit high on all three, and frames are separated by at least one idle
 word with the frame bit low. The header is a word with the frame bit high that
 follows an idle word. Input data in an idle word is ignored, and idle words are
-sent as zero.
+sent as zero. A frame cut short by a reset of the node upstream is passed on
+with the words that came, changed as in a whole frame (the hop count lowered,
+or the header of a request to this node turned into its response), and a
+write whose word 2 never came is not made.
 
 .. list-table::
    :header-rows: 1
@@ -450,8 +455,8 @@ writes. A ring reset sets every register to its reset value.
      - 2 error, 1 done, 0 busy
      - 0x0000
      - Busy while an access is outstanding. Done when an access has finished
-       since the last start. Error when that access overlapped a core reset or
-       was started while the core was in reset.
+       since the last start. Error when that access failed against a core
+       reset (Concurrent requests, A ring access against a core reset).
    * - 0x0C
      - ``CORE_RDATA``
      - ro
@@ -637,6 +642,8 @@ Reset timing
 The edges are counted on the clock of the domain that is reset. A1 is the
 first rising edge after the reset input falls, and A2 and A3 follow it. E1 is
 the first rising edge after the reset input rises, and E2, E3 and E4 follow it.
+An input that changes within the setup and hold window of an edge can be taken
+one edge later, which moves every edge of the table by one.
 The shortest reset and the loss of work in flight are given in the HORNET-LPM
 specification, Reset. The table shows what each port sees.
 
@@ -668,8 +675,8 @@ specification, Reset. The table shows what each port sees.
      - Words sampled at A2 or later are not passed on, so a frame still
        arriving at A2 is lost.
      - Words sampled at E1, E2 and E3 are dropped, and so is a frame still
-       arriving at E4. The first header taken can be the word sampled at
-       E4.
+       arriving at E4. A header sampled at E4 after an idle word at E3 is
+       taken.
    * - ``ring_out_*``
      - Low from the cycle after A2. A frame being sent then is cut short, and
        the downstream node receives fewer than 3 of its words.
@@ -717,7 +724,11 @@ A delete-last against later commands
 
 Completions of concurrent commands
    Commands that cover no common first-level index run side by side, and their
-   completions come in any order. The tag identifies each.
+   completions come in any order. The tag identifies each. Repairs of length
+   16 are the exception, because the allocator's owner search serves one at a
+   time. It reads the 64 owner entries at one every two core cycles and stops
+   at the owner, so repairs of length 16 on indices that own no block
+   complete one after the other, about 131 core cycles apart.
 
 Block availability
    Whether an insert gets a block is decided in command order, counting the
@@ -726,15 +737,22 @@ Block availability
    completions.
 
 A ring access against a core reset
-   A core access that a core reset overlaps, or that is started while the core
-   is in reset, ends with error set in ``CORE_STATUS`` and ``CORE_RDATA`` at 0.
-   A write in such an access may or may not have been made before the reset
-   cleared the core registers. The core takes no access after edge A2 of its
-   reset, and one taken at A1 or A2 is acknowledged at A2 or A3. If that
-   acknowledge reaches the ring side before the reset does, the access ends
-   with done and no error, with the write made or with the read data of before
-   the reset. The ring frames themselves are answered with OK and forwarding
-   goes on.
+   A core access starts at the ring edge after the one that samples word 2 of
+   the write to ``CORE_CTRL``. An access that a core reset overlaps, or that
+   starts while the core is in reset or up to 35 ns (7 ring cycles) after
+   ``rst_core_n`` rises, ends with error set in ``CORE_STATUS`` and
+   ``CORE_RDATA`` at 0. The 35 ns hold at both grades for any reset length and
+   for every way in which the synchronizers resolve. An access that starts
+   later ends without error unless another core reset overlaps it. A write in
+   an access that ends with error may have been made before the reset cleared
+   the core registers, and is never made after the reset.
+
+   The core takes no access after edge A2 of its reset, and one taken at A1 or
+   A2 is acknowledged at A2 or A3. If that acknowledge reaches the ring side
+   before the reset does, the access ends with done and no error. A read then
+   returns the data of before the reset, and a write was made and then cleared
+   by the reset. The ring frames themselves are answered with OK and
+   forwarding goes on.
 
 A ring reset against a core access in progress
    The access is made once or not at all, and its result is not reported.

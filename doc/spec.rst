@@ -421,15 +421,18 @@ the same indices. The hold therefore covers the fill and the flip of an insert
 and the write-back of a delete-last. A command that is refused for its fields
 (BAD_COMMAND or BAD_REPLACEMENT) covers no index.
 
-Lanes work on their entries in command order. A lane keeps more than one entry
-in flight, with a read ahead of the write before it, and stalls when its next
-entry is one that it has still to write. Each bank is written only by the lane
-that serves it, so an entry still has the epoch that the lane read when the lane
-writes it. With the holds in place no other command writes F between an
-insert's classification and its flip, so the flip writes the pointer without
-comparing F with the word read at classification. The protocol models assert
-that F is unchanged at every flip. A command
-completes when all of its writes, and its flip or write-back, are done.
+Lanes work on their entries in the order in which commands start. A held command
+starts when its hold ends, so its lane work comes after that of later commands
+that started in the meantime, and it can complete thousands of cycles after the
+command that held it. A lane keeps more than one entry in flight, with a read
+ahead of the write before it, and stalls when its next entry is one that it has
+still to write. Each bank is written only by the lane that serves it, so an
+entry still has the epoch that the lane read when the lane writes it. With the
+holds in place no other command writes F between an insert's classification and
+its flip, so the flip writes the pointer without comparing F with the word read
+at classification. The protocol models assert that F is unchanged at every flip.
+A command completes when all of its writes, and its flip or write-back, are
+done.
 
 Block availability
 ~~~~~~~~~~~~~~~~~~
@@ -528,18 +531,44 @@ and counters. The sensor control sits in the ring domain next to the sensor, so
 the sensor pins need no crossing.
 
 A core register is reached by a four-phase request and acknowledge between the
-two domains, with an ``lpm_sync`` in each direction. Address, write data and
-the write bit are held stable while the request is high, and the read data is
-captured in ring-domain flops. The core side takes a new request only after it
-has seen the request low, also after a core reset. The ring side waits for the
-acknowledge to be low before it raises a new request, also after a ring reset.
+two domains, with an ``lpm_sync`` in each direction. Address, write data and the
+write bit are held stable while the request is high, and the read data is
+captured in ring-domain flops. The held copy is loaded only at the start of an
+access, which is the ring edge after the one that samples word 2 of the write to
+``CORE_CTRL``, and has no reset. The core side's read data register has no reset
+either, so a core reset does not change it under an acknowledge that the ring
+side has not yet seen. The core side takes no request while stage 2 of its reset
+is low, and after a core reset it takes a new request only after it has seen the
+request low. The ring side waits for the acknowledge to be low before it raises
+a new request, also after a ring reset.
 
-``rst_core_n`` enters the ring domain through a separate ``lpm_sync``. A
-sticky flag on the ring side is set when that synchronized reset is asserted
-while an access is outstanding, and it ends that access with an error. While
-the core is in reset, a started access ends at once with an error. A ring reset
-drops the request, and the core side completes its handshake when it sees the
-request low.
+A core reset reaches the ring side through the core side's ``ready``, a flop
+that stage 3 resets. It stays low until the ring side has seen it low. For this
+the mailbox keeps a flop, the echo, that it loads with the synchronized
+``ready`` at the edge at which it acts on that value, and the echo crosses back
+through an ``lpm_sync``. After a core reset the core side waits 20 core cycles,
+then sets a gate flop once it sees the echo low, and only then raises ``ready``
+and lets the request through. The mailbox raises no request while it sees
+``ready`` low and drops its request at the edge at which the echo falls, so a
+request raised on a view of the core from before the reset is gone when the gate
+opens. The 20 cycles matter when a second core reset follows the first closely.
+The echo can then still be low from the first reset while the ring side has
+already seen the ``ready`` that rose between the two. Two ring cycles and the
+echo's synchronizer take at most 15 core cycles at 1.4 GHz, so after 20 cycles
+the echo shows every ring-side view of ``ready`` from before the reset. The ring
+side ends an access with error when it sees ``ready`` low at any time after the
+start, and the core never makes such an access after its reset. The gate closes
+only at a core reset.
+
+Each reset also enters the other domain through an ``lpm_sync``. While the
+synchronized ``rst_core_n`` shows the core in reset, a started access ends at
+once with error. The core side sets its gate only while the synchronized
+``rst_ring_n`` is high, because the ring domain's flops can hold any value, a
+raised request among them, until its synchronous reset has acted. That reset
+acts before ``rst_ring_n`` rises, since the reset is held across at least 4 ring
+edges. A ring reset drops the request, and the core side completes its handshake
+when it sees the request low. A request taken before that is made once with the
+held copy, which the ring reset leaves unchanged.
 
 The core-side part of the node receives these signals from the other units, all
 on ``clk_core``:
@@ -597,16 +626,16 @@ Reset
 
 The two domains are reset alone and alike. Each reset input enters its domain
 through an ``lpm_sync`` of two plain flops without reset, whose second stage is
-the resolved reset. One more plain register gives stage 3. The port outputs
-that start a transfer (``upd_cmd_ready``, ``upd_cpl_valid`` and
-``lkp_rsp_valid`` in the core domain, ``ring_out_frame`` in the ring domain) are
-ANDed with stage 2, and the data outputs are forced to zero with them. All
-other logic takes a synchronous reset from stage 3, so the ports close one
-cycle before the logic resets and open only after the logic runs. No output is
-gated by stage 1, which may be metastable. The registers' clock gates are
-held open while stage 3 is low, so that gated registers see their reset. The
-memories hold no reset state, so their clock gates follow the access alone
-(Power, Memory clock gates).
+the resolved reset. One more plain register gives stage 3. The port outputs that
+start a transfer (``upd_cmd_ready``, ``upd_cpl_valid`` and ``lkp_rsp_valid`` in
+the core domain, ``ring_out_frame`` in the ring domain) are ANDed with stage 2,
+and the data outputs are forced to zero with them. All other control logic takes
+a synchronous reset from stage 3, so the ports close one cycle before the logic
+resets and open only after the logic runs. Data registers that a valid bit or a
+handshake qualifies can have no reset. No output is gated by stage 1, which may
+be metastable. The registers' clock gates are held open while stage 3 is low, so
+that gated registers see their reset. The memories hold no reset state, so their
+clock gates follow the access alone (Power, Memory clock gates).
 
 With E1 the first rising edge of the domain's clock after release, and E2, E3
 and E4 the edges that follow, stage 1 is high after E1, stage 2 after E2 and
@@ -614,17 +643,16 @@ stage 3 after E3, and the logic first runs at E4. The edges at which each port
 closes and opens are given in the HORNET-LPM interface, Reset timing.
 
 The shortest reset holds ``rst_core_n`` or ``rst_ring_n`` low across at least 4
-rising edges of its clock, with the clock running. A core reset that short
-(2.86 ns at 1.4 GHz, 3.33 ns at 1.2 GHz) can fall between two ring edges, so
-the ring side's synchronizer of ``rst_core_n`` may miss it. The core side's
-``ready`` then carries it: it falls with stage 3 and rises only after the
-request has been seen low, and the ring side ends a pending access with error
-while ``ready`` is low. Work in flight when the reset
-reaches stage 2 is lost. Commands get no completion, lookups get no response
-and frames are not forwarded. A core reset clears the table, the copies, the
-allocator and the core registers, and the clear then runs. The ring domain goes
-on forwarding frames during a core reset, and the core domain goes on with
-lookups and commands during a ring reset. The sensor has no reset.
+rising edges of its clock, with the clock running, which takes a little over 3
+clock periods. A core reset that short (just over 2.14 ns at 1.4 GHz and 2.50 ns
+at 1.2 GHz) can fall between two ring edges, so the ring side's synchronizer of
+``rst_core_n`` may miss it. The core side's ``ready`` then carries it, since it
+stays low until the ring side has seen it low (Ring node). Work in flight when
+the reset reaches stage 2 is lost. Commands get no completion, lookups get no
+response and frames are not forwarded. A core reset clears the table, the
+copies, the allocator and the core registers, and the clear then runs. The ring
+domain goes on forwarding frames during a core reset, and the core domain goes
+on with lookups and commands during a ring reset. The sensor has no reset.
 
 Sizes and margins
 -----------------
