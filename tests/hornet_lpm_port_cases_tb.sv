@@ -20,6 +20,10 @@ module hornet_lpm_port_cases_tb;
   localparam real PLACEMENT_STEP_NS = 0.2;
   localparam real START_STEP_NS = RING_PERIOD_NS / 5.0;
   localparam bit [15:0] INJECT_VALUE = 16'h0005;
+  localparam real RING_LAG = 0.2;
+  localparam int LATER_RELEASES = 2;
+  localparam int EARLIER_RELEASE_RINGS = 2;
+  localparam real FALL_RINGS = 3.5;
 
   // an access started later than this after rst_core_n rises must end without error (interface, a ring access
   // against a core reset)
@@ -620,6 +624,186 @@ module hornet_lpm_port_cases_tb;
       fail("bench: no access ended with error, so the starts did not begin early enough");
   endtask
 
+  // rising edges of clk_ring RING_LAG core periods after a rising edge of clk_core. The two clocks are close to a
+  // whole ratio at both grades, so the order of their edges stays put for a whole step.
+  task automatic align_ring_clock();
+    real lag_ns;
+    @(posedge clk_ring);
+    lag_ns = $realtime - period_ns / 2.0;
+    lag_ns = lag_ns - $floor(lag_ns / period_ns) * period_ns;
+    ring_delay_ns = RING_LAG * period_ns - lag_ns;
+    if (ring_delay_ns < 0.0)
+      ring_delay_ns += period_ns;
+    wait (ring_delay_ns == 0.0);
+    @(posedge clk_ring);
+  endtask
+
+  // one write of INJECT whose access starts at ring edge s, after a long core reset that rises release_cycles and a
+  // half core cycles before the core edge ahead of s, and a shortest core reset that falls fall_cycles and a half
+  // before it (none when negative). rst_core_n thus moves midway between core edges and away from the ring edges.
+  task automatic double_reset_step(input int release_cycles, input int fall_cycles, output byte outcome);
+    bit [15:0] read_data;
+    bit [15:0] value;
+    bit error;
+    int lead;
+    longint fall_edge;
+    real base_ns;
+    real edge_ns;
+    real seen_edge_ns;
+    real start_ns;
+    real release_ns;
+    real first_fall_ns;
+    real fall_ns;
+    real rise_ns;
+    bit overlapped;
+    string reset_text;
+    ring.write_ok(RING_CORE_ADDR, {8'h00, CORE_INJECT});
+    ring.write_ok(RING_CORE_WDATA, INJECT_VALUE);
+    align_ring_clock();
+
+    // the CORE_CTRL frame waits lead ring cycles so that the long reset falls after this edge
+    lead = int'($ceil((real'(release_cycles + LONG_RESET_CYCLES) + RING_LAG + 0.5) * period_ns / RING_PERIOD_NS)) - 3;
+    if (lead < 0)
+      lead = 0;
+    base_ns = $realtime;
+    edge_ns = base_ns + real'(lead + 3) * RING_PERIOD_NS;
+    start_ns = edge_ns + RING_PERIOD_NS;
+    release_ns = start_ns - (real'(release_cycles) + RING_LAG + 0.5) * period_ns;
+    first_fall_ns = release_ns - real'(LONG_RESET_CYCLES) * period_ns;
+    fall_ns = start_ns - (real'(fall_cycles) + RING_LAG + 0.5) * period_ns;
+    rise_ns = fall_ns + real'(SHORT_RESET_CYCLES) * period_ns;
+    overlapped = fall_cycles >= 0 && rise_ns > start_ns;
+    seen_edge_ns = 0.0;
+    fork
+      begin
+        repeat (lead) @(posedge clk_ring);
+        ring.write_ok(RING_CORE_CTRL, 16'h0003);
+        ring.finish_access(read_data, error);
+      end
+      begin
+        repeat (3) @(ring.word_driven);
+        @(posedge clk_ring);
+        seen_edge_ns = $realtime;
+      end
+      begin
+        #(first_fall_ns - $realtime);
+        core_reset_fall();
+        fall_edge = core.edge_count;
+        #(release_ns - $realtime);
+        core_reset_rise();
+        if (core.edge_count - fall_edge != LONG_RESET_CYCLES)
+          fail($sformatf("bench: the first core reset held %0d rising edges, %0d intended", core.edge_count - fall_edge,
+                         LONG_RESET_CYCLES));
+        if (fall_cycles >= 0) begin
+          #(fall_ns - $realtime);
+          core_reset_fall();
+          fall_edge = core.edge_count;
+          #(rise_ns - $realtime);
+          core_reset_rise();
+          if (core.edge_count - fall_edge != SHORT_RESET_CYCLES)
+            fail($sformatf("bench: the second core reset held %0d rising edges, %0d intended",
+                           core.edge_count - fall_edge, SHORT_RESET_CYCLES));
+        end
+      end
+    join
+    if (seen_edge_ns < edge_ns - 0.001 || seen_edge_ns > edge_ns + 0.001)
+      fail($sformatf("bench: word 2 of CORE_CTRL sampled at %0.3f ns, expected at %0.3f ns", seen_edge_ns, edge_ns));
+
+    // INJECT after the clear
+    if (fall_cycles >= 0)
+      reset_text = $sformatf("rst_core_n rising %0.2f ns and falling again %0.2f ns before the access start",
+                             start_ns - release_ns, start_ns - fall_ns);
+    else
+      reset_text = $sformatf("rst_core_n rising %0.2f ns before the access start", start_ns - release_ns);
+    core.wait_clear();
+    repeat (4) @(negedge clk_ring);
+    ring.core_read_value(CORE_INJECT, value);
+    if (error) begin
+      outcome = "e";
+      if (value != 16'h0000) begin
+        outcome = "w";
+        fail($sformatf("INJECT %04h after a core write that ended with error, %0s: the write was made after the reset",
+                       value, reset_text));
+      end
+    end
+    else begin
+      outcome = "o";
+      if (value != INJECT_VALUE && !(overlapped && value == 16'h0000)) begin
+        outcome = "m";
+        fail($sformatf("INJECT %04h after a core write that ended with done alone, %0s, %04h expected", value,
+                       reset_text, INJECT_VALUE));
+      end
+    end
+  endtask
+
+  // a shortest core reset soon after the ready that follows a long one. The first sweep moves the release of the long
+  // reset alone back from the start, and the first release for which the access ends without error puts the rise of
+  // ready just before the ring edges that the start looks back to. The second sweep moves the first release from
+  // two core cycles after that one to two ring cycles before it, and the second fall from the start back to 3.5
+  // ring cycles before it. The falls reach the start itself because the request can follow the start.
+  task automatic double_reset_case();
+    byte outcome;
+    int ring_cycles;
+    int locate_cycles;
+    int first_done;
+    int first_release;
+    int last_release;
+    int last_fall;
+    int steps;
+    real offset;
+    string placements;
+    string legend;
+    string outcomes;
+    ring_cycles = int'(RING_PERIOD_NS / period_ns);
+    locate_cycles = int'($ceil((LATE_ERROR_BOUND_NS + RING_PERIOD_NS) / period_ns));
+    offset = RING_LAG + 0.5;
+    legend = "o done, e error, w error with the write made, m done without the write";
+
+    // long reset alone
+    first_done = -1;
+    outcomes = "";
+    for (int release_cycles = 0; release_cycles <= locate_cycles; release_cycles++) begin
+      double_reset_step(release_cycles, -1, outcome);
+      outcomes = {outcomes, string'(outcome)};
+      if (outcome == "e")
+        first_done = -1;
+      else if (first_done < 0)
+        first_done = release_cycles;
+    end
+    placements = $sformatf("starts %0.1f to %0.1f core cycles after rst_core_n rises", offset,
+                           real'(locate_cycles) + offset);
+    $display("core write after a long core reset: %0s, outcomes %0s (%0s)", placements, outcomes, legend);
+    if (first_done <= 0) begin
+      fail("bench: the starts after the long reset did not go from error to done");
+      return;
+    end
+
+    // second reset, one group of outcomes for each first release
+    first_release = first_done - LATER_RELEASES;
+    last_release = first_done + EARLIER_RELEASE_RINGS * ring_cycles - 1;
+    last_fall = int'(FALL_RINGS * real'(ring_cycles)) - 1;
+    outcomes = "";
+    steps = 0;
+    for (int release_cycles = first_release; release_cycles <= last_release; release_cycles++) begin
+      if (release_cycles > first_release)
+        outcomes = {outcomes, " "};
+      for (int fall_cycles = 0; fall_cycles <= last_fall; fall_cycles++) begin
+        if (fall_cycles >= release_cycles) begin
+          outcomes = {outcomes, "-"};
+          continue;
+        end
+        double_reset_step(release_cycles, fall_cycles, outcome);
+        outcomes = {outcomes, string'(outcome)};
+        steps++;
+      end
+    end
+    placements = $sformatf("first rise %0.1f to %0.1f and second fall %0.1f to %0.1f core cycles before the start",
+                           real'(first_release) + offset, real'(last_release) + offset, offset,
+                           real'(last_fall) + offset);
+    $display("core write against two core resets: %0s, %0d placements, outcomes %0s (%0s, - none)", placements,
+             steps, outcomes, legend);
+  endtask
+
   initial begin
     $display("port cases, clk_core period %0.5f ns, %0d writer lanes", period_ns, lpm_pkg::WRITER_LANES);
     #1;
@@ -631,6 +815,7 @@ module hornet_lpm_port_cases_tb;
     short_reset_case();
     late_start_case(SHORT_RESET_CYCLES);
     late_start_case(LONG_RESET_CYCLES);
+    double_reset_case();
     core.wait_quiet(0);
     $display("port cases: %0d commands accepted, %0d completed, %0d lookups checked, core edge %0d",
              core.accepted_count, core.completed_count, core.response_count, core_edge());
