@@ -719,14 +719,16 @@ wait of the handshake can deadlock.
        release orders on RTL and netlist
    * - H3
      - serious
-     - A second shortest core reset 1.5 ns after the first ends. The echo is
-       still low from the first, so the core would open at once, while the
-       ring side has seen the ``ready`` between the two and raises a request
-       on it.
+     - A shortest core reset falls in the last ring cycle before an access
+       starts, soon after the core side has raised ``ready`` at the end of an
+       earlier reset, and no ring edge catches it. The echo is still low from
+       the earlier reset, so the core would open at once, while the ring side
+       has seen the ``ready`` between the two and raises a request on it.
      - The core side reads the echo only 20 core cycles after its reset.
        That covers two ring cycles and the echo's synchronizer at 1.4 GHz
        with 5 cycles to spare.
-     - Specification, Ring node (derivation); not reached by a bench case
+     - ``make port-cases``, two core resets swept around the rise of
+       ``ready`` (294 placements at 1.2 GHz, 400 at 1.4 GHz)
    * - H4
      - moderate
      - The text left open whether the echo is the synchronizer's output,

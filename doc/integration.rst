@@ -448,10 +448,10 @@ is given in the HORNET-LPM interface, Reset timing.
        ``upd_cmd_ready`` stays low and every lookup result is a miss until the
        clear is done.
      - The ring forwards frames. A core register access that overlaps the
-       reset, or starts up to 35 ns after its release, ends with the error
-       bit of ``CORE_STATUS`` set, unless the core acknowledged it before the
-       reset reached the ring side (HORNET-LPM interface, Concurrent
-       requests).
+       reset ends with the error bit of ``CORE_STATUS`` set, unless the core
+       acknowledged it before the reset reached the ring side, and one that
+       starts up to 35 ns after the release can end so too (HORNET-LPM
+       interface, Concurrent requests).
    * - ``rst_ring_n``
      - The ring-side registers. ``ring_out_frame`` is low from the cycle
        after the second edge of the reset, and a frame being received or sent

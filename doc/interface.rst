@@ -739,13 +739,14 @@ Block availability
 A ring access against a core reset
    A core access starts at the ring edge after the one that samples word 2 of
    the write to ``CORE_CTRL``. An access that a core reset overlaps, or that
-   starts while the core is in reset or up to 35 ns (7 ring cycles) after
-   ``rst_core_n`` rises, ends with error set in ``CORE_STATUS`` and
-   ``CORE_RDATA`` at 0. The 35 ns hold at both grades for any reset length and
-   for every way in which the synchronizers resolve. An access that starts
-   later ends without error unless another core reset overlaps it. A write in
-   an access that ends with error may have been made before the reset cleared
-   the core registers, and is never made after the reset.
+   starts while the core is in reset, ends with error set in ``CORE_STATUS``
+   and ``CORE_RDATA`` at 0. One that starts up to 35 ns (7 ring cycles) after
+   ``rst_core_n`` rises can also end with error, and one that starts later
+   ends without error unless another core reset overlaps it. The 35 ns hold
+   at both grades for any reset length and for every way in which the
+   synchronizers resolve. A write in an access that ends with error may have
+   been made before the reset cleared the core registers, and is never made
+   after the reset.
 
    The core takes no access after edge A2 of its reset, and one taken at A1 or
    A2 is acknowledged at A2 or A3. If that acknowledge reaches the ring side
