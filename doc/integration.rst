@@ -420,16 +420,19 @@ insertion delay.
 Resets
 ------
 
-Each clock domain has its own active-low reset, ``rst_core_n`` on the west
-edge and ``rst_ring_n`` on the north edge. Both may fall and rise at any time
-relative to the clocks. Each enters its domain through a two-flop
-synchronizer, so the domain's clock must run while its reset is low, and the
-reset must be held low across at least 4 rising edges of that clock. The core
-may run while ``clk_ring`` is still stopped, provided that ``rst_ring_n`` is
-held low until ``clk_ring`` has run that long. Core register accesses are held
-off until then, and lookups and commands are not affected. The
-timing of every port around a reset, counted in edges of the domain's clock,
-is given in the HORNET-LPM interface, Reset timing.
+Each clock domain has its own active-low reset, ``rst_core_n`` on the west edge
+and ``rst_ring_n`` on the north edge. Both may fall and rise at any time
+relative to the clocks. Each enters its domain through a two-flop synchronizer,
+so the domain's clock must run while its reset is low, and the reset must be
+held low across at least 4 rising edges of that clock. The core may run while
+``clk_ring`` is still stopped, provided that ``rst_ring_n`` is held low until
+``clk_ring`` has run that long. Core register accesses are held off until then,
+and lookups and commands are not affected. After a core reset the register
+handshake waits 20 core cycles before it trusts the ring side's view of the core
+(HORNET-LPM specification, Ring node). That covers ring periods up to 6.8 ns at
+1.4 GHz and 7.9 ns at 1.2 GHz, so ``clk_ring`` must not run below 147 MHz at 1.4
+GHz or 127 MHz at 1.2 GHz. The timing of every port around a reset, counted in
+edges of the domain's clock, is given in the HORNET-LPM interface, Reset timing.
 
 .. list-table::
    :header-rows: 1
