@@ -15,60 +15,86 @@ Release 1.5
 -----------
 
 Release 1.5 lays both layouts of release 1.4 out again with spare cells, so
-that a later function fix can be made in the metal layers alone. The RTL, the
-function, the ports, the pins and both outlines are those of release 1.4. A
-stage after global placement covers every free part of the core with
-clusters of 13 spares and their tie cells, at most 30 um from any logic cell,
-fixes them in place and keeps every later stage off them. The plan is in the
-specification (Spare cells) and its review in the design review (Release 1.5).
-The clock balance stage now lets hold fall to the ECO's margin (Power, Clock
-balance), after run 021's wide layout ended 2.2 ps over its clock tree bound.
-``make signoff`` built both layouts from a clean checkout and signed both off
-at 1.4 GHz (run 022). The same run's 1.2 GHz sign-off had not finished when
-this was written. ``make release-1.4`` rebuilt both of release 1.4's final
-DEFs (run 021).
+that a later function fix can be made in the metal layers alone, and mends the
+ring node's register handshake across resets. The ports, the pins and both
+outlines are those of release 1.4. A stage after global placement covers every
+free part of the core with clusters of 13 spares and their tie cells, at most
+30 um from any logic cell, fixes them in place and keeps every later stage off
+them. The plan is in the specification (Spare cells) and its review in the
+design review (Release 1.5). The clock balance stage lets hold fall to the
+ECO's margin (Power, Clock balance), after run 021's wide layout ended 2.2 ps
+over its clock tree bound. The handshake keeps ``ready`` low after a core reset
+until the ring side has returned it, lets a request through only 20 core cycles
+after the reset and only while the ring domain is out of reset, and fails an
+access on a low ``ready`` seen at any time after its start (specification, Ring
+node; design review, Register handshake across resets). Run 022 signed off the
+spare-cell layouts at 1.4 GHz before the mend. ``make signoff`` then built both
+layouts with the mended RTL from a clean checkout and signed each off at both
+grades, and both hand-offs were built and read back in the same clone (run
+023). ``make release-1.4`` rebuilt both of release 1.4's final DEFs (run 021).
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 28 18 18 18 18
 
-   * - Figure at 1.4 GHz (run 022)
-     - Tall
-     - Wide
+   * - Figure (run 023)
+     - Tall 1.4 GHz
+     - Tall 1.2 GHz
+     - Wide 1.4 GHz
+     - Wide 1.2 GHz
    * - Sign-off
      - SIGNOFF PASS
      - SIGNOFF PASS
-   * - Spare cells, clusters
-     - 2,356 in 147
-     - 2,196 in 137
-   * - Farthest logic cell from a spare flop
-     - 26.8 um
-     - 26.7 um
+     - SIGNOFF PASS
+     - SIGNOFF PASS
    * - Setup at SS, hold at FF
-     - +36.7 ps, +11.9 ps
-     - +37.2 ps, +11.5 ps
+     - +28.9 ps, +11.7 ps
+     - +102.3 ps, +11.7 ps
+     - +31.2 ps, +12.0 ps
+     - +90.7 ps, +12.0 ps
    * - Port registers from the mean
-     - 13.5 ps
-     - 11.4 ps
-   * - ``clk_core`` skew at SS (bound)
-     - 78.3 ps (85)
-     - 79.4 ps (80)
-   * - IR drop VDD, VSS
-     - 1.33%, 1.63%
-     - 2.17%, 2.10%
+     - 10.0 ps
+     - 10.0 ps
+     - 10.9 ps
+     - 10.9 ps
    * - Power at TT (ceiling)
-     - 111.7 mW (135)
-     - 112.2 mW (135)
+     - 112.0 mW (135)
+     - 95.9 mW (117)
+     - 112.9 mW (135)
+     - 96.6 mW (117)
+   * - IR drop VDD, VSS
+     - 1.71%, 1.62%
+     - 1.46%, 1.38%
+     - 1.81%, 2.20%
+     - 1.55%, 1.88%
+   * - Spare cells, clusters
+     - 2,340 in 146
+     - the same
+     - 2,244 in 140
+     - the same
+   * - Farthest logic cell from a spare flop
+     - 26.6 um
+     - the same
+     - 26.6 um
+     - the same
+   * - ``clk_core`` skew at SS (bound)
+     - 76.9 ps (85)
+     - the same
+     - 75.1 ps (80)
+     - the same
    * - SLVT share
-     - 10.9%
-     - 12.5%
+     - 11.1%
+     - the same
+     - 13.1%
+     - the same
    * - Utilization
-     - 52.71%
-     - 52.74%
+     - 52.81%
+     - the same
+     - 52.81%
+     - the same
 
-The spares add 0.28 and 0.19 points of utilization, 0.8 mW of power at TT,
-and 2.2 and 4.3 uW of logic leakage at TT. Both hand-offs gained the spare
-list ``spares.csv`` and were built and read back in the clean checkout.
+The spares add about 0.3 points of utilization and 0.8 mW of power at TT
+(run 022). Both hand-offs carry the spare list ``spares.csv``.
 
 Release 1.4
 -----------

@@ -30,3 +30,8 @@ run,record,stage reached,setup WNS (ns),setup TNS (ns),hold WNS (ns),overflow,DR
 021,021-spare-cells.rst,clean checkout with spare cells: wide layout built; own clock tree check fails at SS (82.2 ps of 80); stopped,0.0352,0.000,0.0120,0,0,,47698,
 022,022-clean-checkout.rst,clean checkout with spare cells: tall layout signed off at 1.4 GHz (figures),0.0367,0.000,0.0119,0,0,9243,47698,10.9
 022,022-clean-checkout.rst,clean checkout with spare cells: wide layout signed off at 1.4 GHz (figures),0.0372,0.000,0.0115,0,0,9262,47698,12.5
+023,023-reset-handshake.rst,clean checkout of 9f7d9c7 (handshake without the 20-cycle wait): both layouts built; stopped in the 1.4 GHz sign-off after review finding H3,,,,,,,,
+023,023-reset-handshake.rst,clean checkout with the mended handshake: tall layout signed off at 1.4 GHz,0.0289,0.000,0.0117,0,0,9365,47670,11.1
+023,023-reset-handshake.rst,clean checkout with the mended handshake: tall layout signed off at 1.2 GHz,0.1023,0.000,0.0117,0,0,9365,47670,11.1
+023,023-reset-handshake.rst,clean checkout with the mended handshake: wide layout signed off at 1.4 GHz,0.0312,0.000,0.0120,0,0,9356,47670,13.1
+023,023-reset-handshake.rst,clean checkout with the mended handshake: wide layout signed off at 1.2 GHz,0.0907,0.000,0.0120,0,0,9356,47670,13.1

@@ -11,13 +11,15 @@ at 1.4 GHz and at 1.2 GHz as a second speed grade, and the register ring on `clk
 Release 1.5 adds spare cells to both layouts of release 1.4, so that a later function fix can be made in the metal
 layers alone. Clusters of 13 spares (a scan flop, inverters, buffers, NAND2, NOR2, AO21, AO22, OA21 and two XOR2)
 with their tie cells lie over every free part of the core, at most 30 um from any logic cell, and are kept out of
-every later step of the flow. The RTL, the function, the ports, the pins and both outlines are those of release
-1.4. The tall layout (268.326 x 453.6 um, height over width 1.69) has two rows of eight banks with the lookup band
+every later step of the flow. The ports, the pins and both outlines are those of release 1.4. The RTL differs from
+release 1.4 in the ring node alone, whose register handshake now holds core register access off across core and
+ring resets: the core never makes an access after its reset that the ring side reports as failed, and never takes a
+request that the ring domain raised before its own reset acted (specification, Ring node). The tall layout (268.326 x 453.6 um, height over width 1.69) has two rows of eight banks with the lookup band
 between them. The wide layout (453.978 x 268.11 um, height over width 0.591, the same die area) is the derivative
 for a slot where four slices stand side by side: one row of 16 banks on the south edge, the band above it, lookups
 and updates on the north edge and the ring passing from west to east.
 
-<img src="runs/layout_1p5_spares_wide.png" width="420" alt="final wide layout of release 1.5 with each of the 137 spare clusters marked by a red square: one row of sixteen banks along the south edge, the band above it">
+<img src="runs/layout_1p5_spares_wide.png" width="420" alt="final wide layout of release 1.5 with each of the 140 spare clusters marked by a red square: one row of sixteen banks along the south edge, the band above it">
 
 The specification is in `doc/spec.rst` (the spare cells in its section Spare cells, the memory clock gates, the
 threshold recovery and the clock balance in Power, the wide floorplan in Wide derivative), the ports and registers
@@ -27,30 +29,28 @@ in `doc/interface.rst`, the reviews in `doc/design_review.rst`, and the notes fo
 
 ## Targets
 
-The 1.4 GHz columns are from run 022, the whole sign-off of both layouts from a clean checkout. The same run's
-sign-off at 1.2 GHz had not finished when this was written, so the 1.2 GHz columns give release 1.4's figures (run
-020) and are marked as such.
+All four columns are from run 023, the whole sign-off of both layouts at both grades from a clean checkout.
 
-| Target | Specification | Tall 1.4 GHz | Tall 1.2 GHz (release 1.4) | Wide 1.4 GHz | Wide 1.2 GHz (release 1.4) |
+| Target | Specification | Tall 1.4 GHz | Tall 1.2 GHz | Wide 1.4 GHz | Wide 1.2 GHz |
 |---|---|---|---|---|---|
 | Core clock | 1.4 GHz or 1.2 GHz by grade | 714.29 ps | 833.33 ps | 714.29 ps | 833.33 ps |
-| Setup slack at SS, 5% OCV | at least 0 | +36.7 ps | +115.0 ps | +37.2 ps | +95.0 ps |
-| Hold slack at FF, every mode | at least 0 | +11.9 ps | +11.6 ps | +11.5 ps | +11.9 ps |
-| Port registers from the mean arrival, at SS | at most 5% of the period (35.7 ps at 1.4 GHz, 41.7 ps at 1.2 GHz) | 13.5 ps | 18.5 ps | 11.4 ps | 9.8 ps |
-| Power, workload at TT | at most 135 mW at 1.4 GHz, 117 mW at 1.2 GHz (goals) | 111.7 mW | 94.8 mW | 112.2 mW | 95.4 mW |
-| Static IR drop on VDD | at most 3%, with 4.7 and 0.35 mW macros at 1.4 GHz, 4 and 0.3 mW at 1.2 GHz | 1.33% | 0.96% | 2.17% | 1.25% |
-| Static IR drop on VSS | at most 3% | 1.63% | 1.60% | 2.10% | 1.52% |
+| Setup slack at SS, 5% OCV | at least 0 | +28.9 ps | +102.3 ps | +31.2 ps | +90.7 ps |
+| Hold slack at FF, every mode | at least 0 | +11.7 ps | +11.7 ps | +12.0 ps | +12.0 ps |
+| Port registers from the mean arrival, at SS | at most 5% of the period (35.7 ps at 1.4 GHz, 41.7 ps at 1.2 GHz) | 10.0 ps | 10.0 ps | 10.9 ps | 10.9 ps |
+| Power, workload at TT | at most 135 mW at 1.4 GHz, 117 mW at 1.2 GHz (goals) | 112.0 mW | 95.9 mW | 112.9 mW | 96.6 mW |
+| Static IR drop on VDD | at most 3%, with 4.7 and 0.35 mW macros at 1.4 GHz, 4 and 0.3 mW at 1.2 GHz | 1.71% | 1.46% | 1.81% | 1.55% |
+| Static IR drop on VSS | at most 3% | 1.62% | 1.38% | 2.20% | 1.88% |
 | Drop at the sensor's `VDD_SNS` pin | at most 1% | 0.160% | 0.160% | 0.160% | 0.160% |
-| SLVT share | at most 28% of logic cells, 22% aimed at | 10.9% | 12.0% | 12.5% | 12.8% |
-| Utilization, spares in | 52%, held to 1 point | 52.71% | 52.43% | 52.74% | 52.55% |
-| Cells at synthesis, and spare cells | the synthesized count unchanged; spares at least 1% of the final logic cells | 47,698; 2,356 spares in 147 clusters (1,913 besides tie cells, 3.2%) | 47,698; none | 47,698; 2,196 spares in 137 clusters (1,783 besides tie cells, 3.0%) | 47,698; none |
-| Farthest logic cell from a spare flop | at most 30 um | 26.8 um | - | 26.7 um | - |
-| `clk_core` skew at SS, TT, FF (own check) | the specification's bounds: 85, 65, 60 ps (tall); 80, 65, 60 ps (wide) | 78.3, 59.0, 52.5 ps | 79.4, 61.6, 53.7 ps | 79.4, 63.3, 54.3 ps | 76.3, 58.6, 49.9 ps |
+| SLVT share | at most 28% of logic cells, 22% aimed at | 11.1% | 11.1% | 13.1% | 13.1% |
+| Utilization, spares in | 52%, held to 1 point | 52.81% | 52.81% | 52.81% | 52.81% |
+| Cells at synthesis, and spare cells | spares at least 1% of the final logic cells | 47,670; 2,340 spares in 146 clusters (1,900 besides tie cells, 3.2%) | the same | 47,670; 2,244 spares in 140 clusters (1,822 besides tie cells, 3.0%) | the same |
+| Farthest logic cell from a spare flop | at most 30 um | 26.6 um | the same | 26.6 um | the same |
+| `clk_core` skew at SS, TT, FF (own check) | the specification's bounds: 85, 65, 60 ps (tall); 80, 65, 60 ps (wide) | 76.9, 57.0, 52.2 ps | the same | 75.1, 57.4, 51.1 ps | the same |
 | Outline and die area | height over width 1.6 to 1.8 (tall) or 0.556 to 0.625 (wide), 121,700 to 121,725 um2 | 268.326 x 453.6 um, 1.69, 121,712.7 um2 | the same | 453.978 x 268.11 um, 0.591, 121,716.0 um2 | the same |
 | Lookup latency | at most 9 cycles | 9 cycles | 9 cycles | 9 cycles | 9 cycles |
 | Update interval x writer lanes | at most 1,024 | 188.8 (11.8 x 16) | 220.8 (13.8 x 16) | 188.8 (11.8 x 16) | 220.8 (13.8 x 16) |
 | Mutants caught | 85% overall, 70% in control | 96.7%, 100% in control | 96.7%, 100% | 96.7%, 100% in control | 96.7%, 100% |
-| Own checks | every check passes | 20 of 20 PASS | 19 of 19 PASS | 20 of 20 PASS | 19 of 19 PASS |
+| Own checks | every check passes | 24 of 24 PASS | 24 of 24 PASS | 24 of 24 PASS | 24 of 24 PASS |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
 
 The RAM and sensor views are typical only, so every timing, power and IR figure that rests on them is an estimate.
@@ -58,20 +58,32 @@ The sensor drop is the project's own check at 0.63 V; the sign-off command reads
 
 ## Closed and open
 
+The ring node's register handshake holds core register access off across resets (specification, Ring node; design
+review, Register handshake across resets). After a core reset `ready` stays low until the ring side has returned it
+low, and the core lets a request through only 20 core cycles after its reset, once that echo is low and while the ring
+domain is out of reset. The port cases bench (`make port-cases`) sweeps a shortest core
+reset across the start of a write to `INJECT`, two core resets close together, access starts after a reset against
+the 35 ns bound, and a power-up state of the ring domain with the core released first, and the four-state reset
+check runs in three release orders. Each of these failed on the RTL before the mend (run 023). Both layouts were
+built again from a clean checkout and signed off at both grades with their power goals, every own check passing,
+and both hand-offs with their spare lists were built and read back in the same clone (run 023).
+
 Release 1.5 places spare cells in both layouts by its plan (specification, Spare cells): the count, the mix and the
 radius hold in both, every spare input is tied, no spare output is connected, every spare keeps its master and place
-from the stage that inserted it, and every spare pin has an access point (run 022). Both layouts are signed off at
-1.4 GHz with their power goals, and both hand-offs, with the spare lists, were built and read back in the same clone.
-`make release-1.4` rebuilt both of release 1.4's final DEFs (run 021). These items stay open:
+from the stage that inserted it, and every spare pin has an access point (run 023). `make release-1.4` rebuilt both
+of release 1.4's final DEFs (run 021). These items stay open:
 
-- The sign-off of both layouts at 1.2 GHz in run 022, and the project's checks at that grade, had not finished when
-  this was written.
-- The clock trees meet their bounds with thin margins. The wide layout's `clk_core` skew reads 79.4 ps at SS against
-  80 ps and 63.3 ps at TT against 65 ps (run 022), and its earliest sink is a spare flop. The clock balance stage now
-  lets hold fall to the ECO's margin of 8 ps (specification, Power, Clock balance).
+- The handshake's 20-cycle wait after a core reset is derived for the ring clock of 200 MHz and covers ring periods
+  up to 6.8 ns at 1.4 GHz (integration notes, Resets). The two-reset case H3 and the 35 ns bound rest on counting
+  edges with every synchronizer resolving late, which no simulation does. The bench reaches H3 with synchronizers that
+  resolve on time, and the late cases rest on the count alone.
+- The clock trees meet their bounds, the wide one with 4.9 ps to spare at SS (75.1 ps against 80, run 023). The
+  earliest sinks are spare flops in both layouts. The clock balance stage lets hold fall to the ECO's margin of 8 ps
+  (specification, Power, Clock balance).
 - The radius of 30 um fits an inverter's detour to the median slack of every region. A compare or a counter bit at
   the full radius exceeds the median of the channel ends; a radius by region is not built (design review, S1 and S2).
-- The wide layout's VDD drop rose from 1.46% to 2.17% with the spares in (run 022); the cause was not traced.
+- The wide layout's drop reads 1.81% on VDD and 2.20% on VSS at 1.4 GHz (run 023), against 1.46% and 1.78% in
+  release 1.4; the rise with the spares in was not traced.
 - The ECO stage may choose SLVT again for the cells that it repairs. The RAMs are not scanned, so the memory gates'
   enables are observed only through the RAMs (design review, P8).
 - The bump map is the one releases 1.0 to 1.4 were signed off with. The chip must confirm this reading of its bump
@@ -115,7 +127,7 @@ the same netlist, which builds into `build/flow-wide` (for example `make final L
 | `make clock-spread` | clock arrival by sink class and region, from the routed database |
 | `make early`, `make equivalence` | early sign-off and equivalence of the placed design |
 | `make model` | the two protocol models of the update path (outside CI) |
-| `make signoff` | the netlist, then the tall and the wide layout side by side, each to GDS and signed off at 1.4 GHz and then 1.2 GHz (the whole sign-off run with `--record`, then the project's checks); run 020 took 8,560 s with `SIGNOFF_CORES=6` |
+| `make signoff` | the netlist, then the tall and the wide layout side by side, each to GDS and signed off at 1.4 GHz and then 1.2 GHz (the whole sign-off run with `--record`, then the project's checks); run 023 took about 8,970 s with `SIGNOFF_CORES=6`, beside both hand-offs |
 | `make handoff`, `make handoff LAYOUT=wide` | the hand-off views of the final layout for both grades, each read back, the models against the block and the abstract inside the outline, in `build/handoff/` or `build/handoff-wide/` |
 | `make handoff-drivers` | the func models at SS against the block with the input driver replaced (BUFx2, BUFx4, BUFx16f), a report |
 | `make pin-list` | `doc/pins.csv` (`doc/pins_wide.csv` with `LAYOUT=wide`) from the final DEF |
@@ -130,7 +142,7 @@ list is `doc/pins_wide.csv`. `doc/integration.rst` describes each view and how t
 the wide derivative.
 
 CI runs `.ci/run`: synthesis, then three lanes side by side. One runs the test command. The tall lane runs placement,
-the floorplan check, the early sign-off on the placed DEF at both grades, the sensor view check and the
-equivalence of the placed netlist with the RTL. The wide lane runs placement, its floorplan check, its early
-sign-off at both grades and its equivalence. It passed on a fresh clone with an empty HOME in 1,040 s at
-commit bd35c35, on a machine loaded with other runs (run 021); commit adf6e27 took 404 s on a quiet one (run 020).
+the floorplan check, the early sign-off on the placed DEF at both grades, the sensor view check and the equivalence
+of the placed netlist with the RTL. The wide lane runs placement, its floorplan check, its early sign-off at both
+grades and its equivalence. It passed on a fresh clone of commit 62238c9 with an empty HOME in 494 s, on a machine
+running the 1.2 GHz checks of run 023.
