@@ -465,12 +465,13 @@ writes. A ring reset sets every register to its reset value.
      - Data of the last finished core read, 0 after an access that ended with
        an error
 
-An access copies ``CORE_ADDR``, ``CORE_WDATA`` and the write bit at its start
-and holds the copy stable for the crossing. Writes to ``CORE_ADDR`` and
-``CORE_WDATA`` while it is busy take effect for the next access. A write to
+An access starts at the ring edge after the one that samples word 2 of the write
+to ``CORE_CTRL``. It copies ``CORE_ADDR``, ``CORE_WDATA`` and the write bit at
+its start and holds the copy stable for the crossing. Writes to ``CORE_ADDR``
+and ``CORE_WDATA`` while it is busy take effect for the next access. A write to
 ``CORE_CTRL`` while busy is ignored and answered with OK. A start clears done
-and error and sets busy. When the
-access finishes, busy falls and done rises, with error set if the access failed.
+and error and sets busy. When the access finishes, busy falls and done rises,
+with error set if the access failed.
 
 A core register is read by writing its address to ``CORE_ADDR``, writing 1 to
 ``CORE_CTRL``, reading ``CORE_STATUS`` until done is set and then reading
@@ -737,16 +738,14 @@ Block availability
    completions.
 
 A ring access against a core reset
-   A core access starts at the ring edge after the one that samples word 2 of
-   the write to ``CORE_CTRL``. An access that a core reset overlaps, or that
-   starts while the core is in reset, ends with error set in ``CORE_STATUS``
-   and ``CORE_RDATA`` at 0. One that starts up to 35 ns (7 ring cycles) after
-   ``rst_core_n`` rises can also end with error, and one that starts later
-   ends without error unless another core reset overlaps it. The 35 ns hold
-   at both grades for any reset length and for every way in which the
-   synchronizers resolve. A write in an access that ends with error may have
-   been made before the reset cleared the core registers, and is never made
-   after the reset.
+   An access that a core reset overlaps, or that starts while the core is in
+   reset, ends with error set in ``CORE_STATUS`` and ``CORE_RDATA`` at 0. One
+   that starts up to 35 ns (7 ring cycles) after ``rst_core_n`` rises can also
+   end with error, and one that starts later ends without error unless another
+   core reset overlaps it. The 35 ns hold at both grades for any reset length
+   and for every way in which the synchronizers resolve. A write in an access
+   that ends with error may have been made before the reset cleared the core
+   registers, and is never made after the reset.
 
    The core takes no access after edge A2 of its reset, and one taken at A1 or
    A2 is acknowledged at A2 or A3. If that acknowledge reaches the ring side
