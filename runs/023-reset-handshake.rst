@@ -37,7 +37,8 @@ with no ring edge catching the second reset.
      - 24 of 24 placements write INJECT after the reset, with error reported
      - 24 of 24 end with error, INJECT 0
    * - Two core resets around the rise of ``ready``
-     - passes on cae7566. On 9f7d9c7, 6 of 294 placements (14 of 400 at 1.4 GHz) write after the second reset
+     - 77 of 228 placements write INJECT after the second reset with error reported. On 9f7d9c7, 6 of 294 (14 of 400
+       at 1.4 GHz)
      - 294 of 294 end with error, INJECT 0 (400 of 400 at 1.4 GHz)
    * - Power-up with the ring domain in PREPARE and a held write of INJECT, core released first
      - INJECT reads 0x0013, an insert completes PARTIAL, DBE_COUNT reads 2
